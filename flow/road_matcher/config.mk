@@ -11,6 +11,9 @@ TOP_RTL ?= rtl/common/road_pkg.sv \
            $(sort $(wildcard rtl/top/*.sv))
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE = constraints/road_matcher/top.sdc
+
+# The SDC is read again once the tree is built, and ORFS has cleared
+# SDC_FILE by then.
 export TOP_SDC = constraints/road_matcher/top.sdc
 
 # Macro views. The tile's come from its own run, the bank's Liberty is a

@@ -1,7 +1,9 @@
 # Top floorplan geometry shared by the floorplan, pin, grid and check scripts (um)
 
 namespace eval floorplan {
-  # Outline targets
+  # Outline targets. The spine's 770 wires need 24 um. It is planned at
+  # 60 um, which the 53% outline leaves free anyway, so that the spine
+  # stages, the merge and the tiles' pin escapes have room beside them.
   variable utilization 0.53
   variable spine_width 60.0
   variable channel 5.0

@@ -53,6 +53,13 @@ set regions [list \
   spine_middle [list [expr {$middle - 10.0}] $ly [expr {$middle + 90.0}] $uy] \
     {{^u_spine_[a-z_]+_1[./]}}]
 
+# The stream registers at the pins: hit_input and track_input take the
+# ports' budgets, cand_output drives them, so they stay in the pin strip.
+lassign [floorplan::core_box] core_lx core_ly core_ux core_uy
+lappend regions west_pins [list $core_lx [expr {$core_ly + 10.0}] \
+    [expr {$core_lx + $floorplan::pin_strip}] [expr {$core_uy - 10.0}]] \
+  {{^u_hit_input[./]} {^u_track_input[./]} {^u_cand_output[./]}}
+
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE

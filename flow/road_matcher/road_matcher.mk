@@ -74,7 +74,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 
-.PHONY: top-views top-synth top-floorplan top-place top-check top-timing top-ir top-picture top-ci-flow
+.PHONY: top-views top-synth top-floorplan top-place top-check top-timing top-ir top-sources top-picture top-ci-flow
 top-views: $(TOP_VIEWS)/road_tile.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -99,6 +99,11 @@ top-ir: top-place
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/road_tile_typical.lib $$(BANK_LIB)' \
 		RUN_LOG_NAME_STEM=ir_estimate IR_ODB=$(TOP_RESULTS)/3_place.odb \
 		IR_TILE_POWER=$(TOP_VIEWS)/road_tile_power.txt IR_DIR=$(TOP_WORK)/ir
+
+# Bump feed points for sign-off's [power] sources
+top-sources: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+		SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
 
 # Layout picture of the placed top
 top-picture: top-place
