@@ -9,7 +9,7 @@ export OMP_NUM_THREADS := $(NUM_CORES)
 # Each flow step already runs on NUM_CORES threads.
 .NOTPARALLEL:
 
-.PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place check-floorplan check-flow check-flow-flow \
+.PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place cts grt route final tile-clock tile-chains check-floorplan check-flow check-flow-flow \
 	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile FORCE
 all: place
 
@@ -50,8 +50,8 @@ FLOORPLAN_VARS := DIE_AREA CORE_AREA FOOTPRINT_TCL TILE_PIN_ORDER PRE_FLOORPLAN_
 FLOORPLAN_FILES := flow/road_tile/pins.tcl flow/road_tile/pin_order.txt flow/road_tile/floorplan.tcl \
 	flow/road_tile/pdn.tcl flow/common/dont_use.tcl flow/common/scan_swap.tcl
 
-PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_DETAIL_PLACE_TCL
-PLACE_FILES := flow/common/global_connect.tcl
+PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_DETAIL_PLACE_TCL SCAN_CHAINS
+PLACE_FILES := flow/common/global_connect.tcl flow/common/scan_stitch.tcl
 
 # Each stamp holds the hashes of its stage's inputs and of the stage before,
 # and is rewritten only when one of them changes.
@@ -84,9 +84,57 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place | $(TILE_RESULTS)/2_floorplan.
 	$(TILE_FLOW) do-place
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/placed.odb
 
+CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ARGS
+CTS_FILES := flow/road_tile/cts.tcl flow/road_tile/post_cts.tcl $(TILE_SDC)
+GRT_VARS := ROUTING_LAYER_ADJUSTMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
+	SKIP_ANTENNA_REPAIR MIN_CLK_ROUTING_LAYER
+ROUTE_VARS := DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+FINAL_VARS := PRE_FINAL_REPORT_TCL
+
+$(TILE_STAMPS)/cts: $(TILE_STAMPS)/place FORCE
+	@$(STAMP) $@ --vars $(CTS_VARS) --files $(CTS_FILES) $< --text "$(call overrides,$(CTS_VARS))"
+
+$(TILE_STAMPS)/grt: $(TILE_STAMPS)/cts FORCE
+	@$(STAMP) $@ --vars $(GRT_VARS) --files $< --text "$(call overrides,$(GRT_VARS))"
+
+$(TILE_STAMPS)/route: $(TILE_STAMPS)/grt FORCE
+	@$(STAMP) $@ --vars $(ROUTE_VARS) --files $< --text "$(call overrides,$(ROUTE_VARS))"
+
+$(TILE_STAMPS)/final: $(TILE_STAMPS)/route FORCE
+	@$(STAMP) $@ --vars $(FINAL_VARS) --files $< --text "$(call overrides,$(FINAL_VARS))"
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts | $(TILE_RESULTS)/3_place.odb
+	$(TILE_FLOW) do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt | $(TILE_RESULTS)/4_cts.odb
+	$(TILE_FLOW) do-grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route | $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final | $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-finish do-gds
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/final.odb
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
+
+# Insertion, skew and port-register spread of the routed tile, a session a corner
+TILE_CLOCK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_ODB=$(TILE_RESULTS)/6_final.odb \
+	CLOCK_SDC=constraints/road_tile/func.sdc CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef
+
+tile-clock: final
+	mkdir -p $(TILE_WORK)/clock
+	$(foreach corner,slow fast,$(TILE_CLOCK) CORNERS=$(corner) RUN_LOG_NAME_STEM=clock_$(corner) \
+		CLOCK_OUT=$(TILE_WORK)/clock/$(corner).txt &&) true
+	cat $(TILE_WORK)/clock/slow.txt $(TILE_WORK)/clock/fast.txt
+
 synth: $(TILE_RESULTS)/1_synth.odb
 floorplan: $(TILE_RESULTS)/2_floorplan.odb
 place: $(TILE_RESULTS)/3_place.odb
+cts: $(TILE_RESULTS)/4_cts.odb
+grt: $(TILE_RESULTS)/5_1_grt.odb
+route: $(TILE_RESULTS)/5_route.odb
+final: $(TILE_RESULTS)/6_final.gds
 
 # Checks on the placed tile
 
@@ -109,6 +157,13 @@ $(addprefix check-flow-,$(TILE_MODES)): check-flow-%: place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$* \
 		CHECK_SDC=constraints/road_tile/$*.sdc $(if $(filter shift,$*),CHECK_HELD_GATES=1)
 
+# Scan chain description of the tile, traced from the database. The top's
+# description reads it, so it comes from the same database as the views.
+TILE_CHAINS_DB ?= $(TILE_RESULTS)/3_place.odb
+tile-chains: place
+	SCAN_DB=$(TILE_CHAINS_DB) SCAN_CHAINS=4 SCAN_REPORT=$(TILE_WORK)/road_tile.chains \
+		openroad -exit -no_init -threads 1 scripts/scan_chains.tcl
+
 # Pictures and a global-route congestion table for judging the placement, not part of CI
 tile-images: place
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/tile_images.tcl RUN_LOG_NAME_STEM=tile_images \
@@ -116,7 +171,7 @@ tile-images: place
 	$(PYTHON_EXE) scripts/tile_picture.py $(TILE_REPORTS)/images/cells.tsv \
 		--units $(TILE_REPORTS)/images/units.png --density $(TILE_REPORTS)/images/density.png
 
-ci-flow: check-floorplan check-flow
+ci-flow: check-floorplan check-flow tile-chains
 
 # road_matcher
 -include flow/road_matcher/road_matcher.mk

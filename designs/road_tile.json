@@ -76,6 +76,7 @@
    "+test=config +seed=4",
    "+test=resets +seed=5 +verilator+rand+reset+2",
    "+test=crossing +seed=6",
+   "+test=applies +seed=10",
    "+test=tap +seed=7",
    "+test=bist +seed=8",
    "+test=bist +seed=9 +fault=5,77,13"

@@ -178,7 +178,7 @@ Track stream
 
 An event on the track stream is a run of track beats ending with ``track_last``.
 Track ``n`` of an event (counting from 0) goes to tile ``n mod 8``, slot
-``n div 8``. Tracks beyond ``8 x TRACK_SLOTS`` (64) are dropped and counted
+``n div 8``. Tracks beyond ``8 x TRACK_SLOTS`` (56) are dropped and counted
 (``TRACKS_DROPPED``). A beat with the empty flag set carries no track. An event
 with no tracks is a single beat with the empty flag and ``track_last`` set.
 
@@ -269,7 +269,7 @@ its last hit word. The design's figure is 18.
 Windows and matching
 --------------------
 
-Each tile holds ``TRACK_SLOTS`` (8) tracks. For the track in slot ``j`` of tile
+Each tile holds ``TRACK_SLOTS`` (7) tracks. For the track in slot ``j`` of tile
 ``t`` and each station ``s`` the tile computes a phi window and a time window from
 the track and the tile's configuration registers (below). Products are exact
 two's-complement products, ``>>>`` is an arithmetic shift and ``>>`` a logical one.

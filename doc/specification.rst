@@ -5,12 +5,12 @@ The road matcher takes the drift-tube hits of one barrel wheel and the tracker
 tracks of the same events, and reports which tracks have a road of hits in the
 four muon stations. Each chip serves one wheel in one of eight time slices, so a
 system has 40 chips. A new event arrives every 200 cycles of the 1.0 GHz core
-clock, with up to 768 hits and 64 tracks. The design is built in ASAP7 and closed
+clock, with up to 768 hits and 56 tracks. The design is built in ASAP7 and closed
 at the slow corner (SS, 0.63 V, 100 C).
 
 Hits are binned by sector into twelve SRAM banks that hold eight events. Once an
 event's tracks have arrived, the reader broadcasts its hits to eight identical
-tiles. Each tile holds eight tracks, opens a phi window and a time window for each
+tiles. Each tile holds seven tracks, opens a phi window and a time window for each
 track in each station, and sets one bit for every layer hit inside them. The top
 merges the eight ranked lists and sends the best 16 candidates. What is seen at the
 ports and registers is specified in :doc:`interface`. This page is the plan: the
@@ -81,7 +81,7 @@ unit                          job
 ``track_store``               pending and active sets of track windows and masks
 ``window_calc``               pipelined multiplier shared over slots and stations
 ``hit_decode``                global cell index and time of each lane
-``compare_array``             4 lanes x 8 slots of window comparators
+``compare_array``             4 lanes x 7 slots of window comparators
 ``layer_accum``               32-bit layer mask a slot, double-buffered
 ``track_ranker``              popcount and sort, ties to the lower slot
 ``rank_output``               the ranked list to the top, one entry a cycle
@@ -94,7 +94,7 @@ SRAMs, clock gates and synchronizers are reached only through their wrappers
 Event budget
 ------------
 
-Every unit must keep up with one event of 768 hits and 64 tracks in 200 cycles.
+Every unit must keep up with one event of 768 hits and 56 tracks in 200 cycles.
 
 =======================  ==================================  =========
 unit                     work for a full event               cycles

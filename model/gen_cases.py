@@ -22,7 +22,7 @@ MAX_HIT_BEATS = 8192
 MAX_TRACK_BEATS = 8192
 MAX_RECORDS = 1024
 MAX_EXPECT_WORDS = 65536
-MAX_CONFIGS = 16
+MAX_CONFIGS = 32
 MAX_PHASES = 128
 
 
@@ -85,7 +85,39 @@ def nudge_config(rng, base, registers):
             config.twidth[tile][station] = rng.randint(0, 400)
         else:
             config.smask[tile][station] = 0xFFF & ~(1 << rng.randrange(12)) & ~(1 << rng.randrange(12))
+    # One time window moves in every tile, so that consecutive configurations
+    # differ in every tile's time windows too
+    for tile in range(rm.TILES):
+        station = rng.randrange(rm.STATIONS)
+        if rng.randrange(2):
+            config.toff[tile][station] = (config.toff[tile][station] + rng.randint(40, 400)) & 0xFFFF
+        else:
+            config.twidth[tile][station] = rng.choice([0, rng.randint(40, 300), 1023])
     config.sector_enable = 0xFFF & ~(1 << rng.randrange(12))
+    return config
+
+
+def wide_config(rng):
+    """Half widths of 512 cells and more, clamped at 575, with time windows
+    that keep the layer masks apart."""
+    config = rm.Config()
+    for tile in range(rm.TILES):
+        for station in range(rm.STATIONS):
+            config.bend[tile][station] = rng.randint(-400, 400) & 0xFFFF
+            config.width0[tile][station] = rng.randint(512, 1023)
+            config.toff[tile][station] = rng.randint(0, 2000)
+            config.twidth[tile][station] = rng.randint(60, 400)
+    return config
+
+
+def bend_config(rng):
+    """Narrow windows whose place follows BEND, new in every tile and station."""
+    config = rm.Config()
+    for tile in range(rm.TILES):
+        for station in range(rm.STATIONS):
+            config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
+            config.width0[tile][station] = rng.randint(3, 12)
+            config.twidth[tile][station] = rng.randint(200, 512)
     return config
 
 
@@ -201,7 +233,7 @@ class CaseBuilder:
         return self.rng.getrandbits(bits)
 
     # Hit stream
-    def hit_event(self, event, bx, hits=(), group3=0, idle_beats=0, sparse=0.0, trailer=False):
+    def hit_event(self, event, bx, hits=(), group3=0, idle_beats=0, sparse=0.0, trailer=False, in_order=False):
         rng = self.rng
         header = (event & 0xFF) | (bx & 0xFFF) << 8 | self.garbage(12) << 20 | self.garbage(96) << 32
         lanes = [[] for _ in range(rm.LANES)]
@@ -213,7 +245,10 @@ class CaseBuilder:
             lanes[lane].append(rm.hit_word(3, rng.randrange(4), rng.randrange(8), rng.randrange(96),
                                            rng.randrange(rm.ORBIT_BINS)))
         for lane in lanes:
-            rng.shuffle(lane)
+            if in_order:
+                lane.reverse()
+            else:
+                rng.shuffle(lane)
         beats = []
         while any(lanes):
             data = 0
@@ -391,7 +426,7 @@ def varied_event(case, event, config, size=None):
     bx = event_bx(rng)
     shape = size if size is not None else rng.choice(["empty", "one", "sparse", "sparse", "medium", "full"])
     track_count = {"empty": rng.choice([0, 0, 3]), "one": rng.randint(1, 10), "sparse": rng.randint(0, 20),
-                   "medium": rng.randint(10, 64), "full": 64}[shape]
+                   "medium": rng.randint(10, rm.MAX_TRACKS), "full": rm.MAX_TRACKS}[shape]
     tracks = case.new_tracks(track_count, bx, mismatches=rng.choice([0, 0, 0, 1, 2]) if track_count else 0)
     if shape == "empty":
         case.hit_event_empty(event, bx, trailer=rng.random() < 0.5)
@@ -433,6 +468,48 @@ def odd_event(case, event, config):
     case.track_event(event, tracks)
 
 
+def spread_event(case, event, config, track_count=rm.CANDIDATES):
+    """No more tracks than candidates, so that every track's mask is seen."""
+    rng = case.rng
+    bx = event_bx(rng)
+    tracks = case.new_tracks(track_count, bx)
+    case.hit_event(event, bx, make_hits(rng, tracks, config, [2, 4, 8, 12], rng.randint(40, 120)))
+    case.track_event(event, tracks)
+
+
+def leading_tile_event(case, event, config, leader):
+    """The tracks of one tile hold the best layer counts, so that its whole
+    list is sent and the merge reads every list position of that tile. The
+    windows are spread apart, so that each hit sets a layer of one track."""
+    rng = case.rng
+    bx = event_bx(rng)
+    tracks = case.new_tracks(rm.MAX_TRACKS, bx)
+    for number, track in enumerate(tracks):
+        track.phi = (number * 65536 // rm.MAX_TRACKS + rng.randrange(64)) % 65536
+    hits = []
+    counts = [0] * rm.SECTORS
+    for number, track in enumerate(tracks):
+        tile = number % rm.TILES
+        windows = rm.track_windows(track, config, tile)
+        if tile == leader:
+            layers = rng.sample(range(32), 32 - number // rm.TILES - rng.randint(0, 1))
+        else:
+            layers = rng.sample(range(32), rng.randint(0, 4))
+        for code in layers:
+            station, layer = divmod(code, 8)
+            window = windows[station]
+            if window.time_width == 0:
+                continue
+            cell_index = (window.centre + rng.randint(-window.half_width, window.half_width)) % rm.WHEEL_CELLS
+            time = (window.time_start + rng.randrange(window.time_width)) % rm.ORBIT_BINS
+            sector, cell = divmod(cell_index, rm.CELLS_PER_SECTOR)
+            if counts[sector] < rm.SECTOR_HITS:
+                counts[sector] += 1
+                hits.append((sector, station, layer, cell, time))
+    case.hit_event(event, bx, hits)
+    case.track_event(event, tracks)
+
+
 def case_mixed(seed):
     case = CaseBuilder("mixed", seed)
     rng = case.rng
@@ -457,7 +534,7 @@ def case_mixed(seed):
 
     # Odd counts per sector while the reader is busy with the previous event
     bx = event_bx(rng)
-    tracks = case.new_tracks(64, bx)
+    tracks = case.new_tracks(rm.MAX_TRACKS, bx)
     case.hit_event(event, bx, fill_hits(rng, tracks, reference, rm.SECTOR_HITS))
     case.track_event(event, tracks)
     event += 1
@@ -465,6 +542,21 @@ def case_mixed(seed):
         odd_event(case, event, reference)
         event += 1
     case.end_phase(config, hit_gap=0, track_gap=0, lag=-1)
+
+    # Half widths of 512 cells and more
+    wide = case.add_config(wide_config(rng))
+    for _ in range(4):
+        spread_event(case, event, case.configs[wide])
+        event += 1
+    case.end_phase(wide, hit_gap=200, track_gap=200, lag=1)
+
+    # Each tile in turn holds the best tracks, with nearly full masks
+    leaders = list(range(rm.TILES))
+    rng.shuffle(leaders)
+    for leader in leaders:
+        leading_tile_event(case, event, case.configs[0], leader)
+        event += 1
+    case.end_phase(0, hit_gap=100, track_gap=100, lag=1)
     return case
 
 
@@ -491,8 +583,9 @@ def case_overflow(seed):
     hits = make_hits(rng, tracks, reference, [4], 0, sector_cap=1000)
     hits += [(3, rng.randrange(4), rng.randrange(8), rng.randrange(96), rng.randrange(rm.ORBIT_BINS))
              for _ in range(90)]
-    hits += [(11, rng.randrange(4), rng.randrange(8), rng.randrange(96), rng.randrange(rm.ORBIT_BINS))
-             for _ in range(66)]
+    for sector in range(rm.SECTORS):
+        hits += [(sector, rng.randrange(4), rng.randrange(8), rng.randrange(96), rng.randrange(rm.ORBIT_BINS))
+                 for _ in range(rm.SECTOR_HITS - 4 + sector)]
     case.hit_event(event, bx, hits, group3=17)
     case.track_event(event, tracks + extra, empty_beats=3)
     event += 1
@@ -524,15 +617,50 @@ def case_overflow(seed):
 
     # Beats that are not headers where a header is due, then full events
     case.stray_hit_beats(3)
-    for _ in range(3):
+    for extra in [1, rng.randint(2, 40), rng.randint(2, 40)]:
         bx = event_bx(rng)
-        tracks = case.new_tracks(rng.randint(70, 100), bx)
-        hits = make_hits(rng, tracks, reference, [2, 4], 50, sector_cap=rng.choice([64, 80]))
+        tracks = case.new_tracks(rm.MAX_TRACKS + extra, bx)
+        hits = make_hits(rng, tracks, reference, [2, 4], 50, sector_cap=rng.choice([rm.SECTOR_HITS, rm.SECTOR_HITS + 16]))
         case.hit_event(event, bx, hits, group3=rng.randint(0, 5))
         case.track_event(event, tracks)
         event += 1
     case.end_phase(config, hit_gap=200, track_gap=200, lag=2)
+
+    # Hits past 64 in every sector that would change the masks if kept
+    for _ in range(2):
+        overflow_event(case, event)
+        event += 1
+    case.end_phase(0)
     return case
+
+
+def overflow_event(case, event):
+    """Every sector gets 64 hits that match no track, then hits that would set
+    layers of the tracks if they were kept. The tracks' windows cover every
+    sector, and there are no more tracks than candidates."""
+    rng = case.rng
+    config = case.configs[0]
+    bx = event_bx(rng)
+    tracks = case.new_tracks(rm.CANDIDATES, bx)
+    for number, track in enumerate(tracks):
+        track.phi = (number * 65536 // rm.CANDIDATES + rng.randrange(1024)) % 65536
+        track.curv = rng.randint(-200, 200)
+    late = (32 * bx + rm.ORBIT_BINS // 2) % rm.ORBIT_BINS
+    hits = []
+    for sector in range(rm.SECTORS):
+        hits += [(sector, rng.randrange(4), rng.randrange(8), rng.randrange(96), late)
+                 for _ in range(rm.SECTOR_HITS)]
+    extra = [[] for _ in range(rm.SECTORS)]
+    for number, track in enumerate(tracks):
+        for station, window in enumerate(rm.track_windows(track, config, number % rm.TILES)):
+            for _ in range(3):
+                cell_index, time = window_hit(rng, window)
+                sector, cell = divmod(cell_index, rm.CELLS_PER_SECTOR)
+                extra[sector].append((sector, station, rng.randrange(8), cell, time))
+    for sector in range(rm.SECTORS):
+        hits += extra[sector][:12]
+    case.hit_event(event, bx, hits, in_order=True)
+    case.track_event(event, tracks)
 
 
 def case_config(seed):
@@ -551,6 +679,15 @@ def case_config(seed):
         case.track_event(event, tracks)
         event += 1
 
+    # Broadcast of a full event overlaps the load of the next one
+    def full_event(config):
+        nonlocal event
+        bx = event_bx(rng)
+        tracks = case.new_tracks(rm.MAX_TRACKS, bx)
+        case.hit_event(event, bx, fill_hits(rng, tracks, case.configs[config], rm.SECTOR_HITS))
+        case.track_event(event, tracks)
+        event += 1
+
     # Every register distinct, read back, then applied
     for _ in range(3):
         small_event(distinct)
@@ -562,8 +699,11 @@ def case_config(seed):
     for _ in range(11):
         previous = case.add_config(nudge_config(rng, case.configs[previous], 3))
         sequence.append(previous)
-    for _ in range(56):
-        small_event(rng.choice(sequence))
+    for number in range(56):
+        if number % 4 == 3:
+            full_event(rng.choice(sequence))
+        else:
+            small_event(rng.choice(sequence))
     case.end_phase(base, hit_gap=700, track_gap=300, lag=1, param=len(sequence))
 
     # Writes refused while the copy waits on a core reset
@@ -626,6 +766,26 @@ def case_crossing(seed):
     return case
 
 
+def case_applies(seed):
+    """One event a phase, each with its own BEND values in every tile. The
+    phase parameter is the delay in clk cycles from the apply header to the
+    release of the event's tracks, falling from phase to phase."""
+    case = CaseBuilder("applies", seed)
+    rng = case.rng
+    base = bend_config(rng)
+    event = 0x60
+    for step in range(24):
+        config = base.copy()
+        for tile in range(rm.TILES):
+            for station in range(rm.STATIONS):
+                config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
+        index = case.add_config(config)
+        spread_event(case, event, config)
+        event += 1
+        case.end_phase(index, param=200 - 6 * step)
+    return case
+
+
 def case_tap(seed):
     case = CaseBuilder("tap", seed)
     rng = case.rng
@@ -658,6 +818,7 @@ CASES = {
     "config": lambda: case_config(404),
     "resets": lambda: case_resets(505),
     "crossing": lambda: case_crossing(606),
+    "applies": lambda: case_applies(909),
     "tap": lambda: case_tap(707),
     "bist": lambda: case_bist(808),
 }

@@ -8,7 +8,7 @@ outcomes, the 16 candidate words of every paired event and the counter values.
 from dataclasses import dataclass, field
 
 TILES = 8
-TRACK_SLOTS = 8
+TRACK_SLOTS = 7
 MAX_TRACKS = TILES * TRACK_SLOTS
 SECTORS = 12
 LANES = 4

@@ -13,7 +13,11 @@ changed.
 7                26,259             25,872          0 ps
 ===============  =================  ==============  ===================
 
-Seven slots come nearer the plan (0.5% under, against 6.2% over). The design
-stays at 8 slots in this revision, because 7 would cut an event to 56 tracks, and
-the model, the generated cases and the interface would change with it. The choice
-is open and listed in the README.
+Seven slots come nearer the plan (0.5% under, against 6.2% over), so the design
+takes ``TRACK_SLOTS = 7`` and an event carries at most 56 tracks. The model, the
+generated cases, the testbench and the interface follow the package constant.
+
+With the 7-slot netlist the tile outline was derived again (the floorplan comment in
+``flow/road_tile/config.mk``): 3548 um2 at synthesis, 3915 um2 placed, a core of
+124.2 x 62.1 um and a die of 126.36 x 63.18 um, placed at 50.6% by
+``make check-floorplan``.

@@ -29,3 +29,16 @@ model = ["tb/fakeram_256x64_model.sv"]
 name = "road_tile"
 lef = "build/road_matcher/tile_views/road_tile.lef"
 lib = { slow = "build/road_matcher/tile_views/road_tile_slow.lib", typical = "build/road_matcher/tile_views/road_tile_typical.lib", fast = "build/road_matcher/tile_views/road_tile_fast.lib" }
+
+# Lockup latches between clock branches of a scan chain, added by the stitch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain crosses between clock branches or domains"
+
+# The stitch rewires the scan ports through the top's own segments
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "each chain is a top segment stitched ahead of a tile chain in layout"

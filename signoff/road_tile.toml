@@ -44,6 +44,8 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [files]
 synth = "build/road_tile/synth.v"
+odb = "build/road_tile/final.odb"
+gds = "build/road_tile/final.gds"
 
 # Scan flops replace the functional ones after synthesis
 [[inserted]]
@@ -56,3 +58,20 @@ reason = "scan flops are swapped in after synthesis and stitched in layout"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.sv"]
+
+# Lockup latches between clock branches of a scan chain, added by the stitch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain crosses between clock branches or domains"
+
+# Configuration copy from the ring node into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.copy_ack", "u_config.copy_request"]
+reason = "request and acknowledge of the configuration copy, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.g_station[*].bend_q", "u_config.g_station[*].smask_q", "u_config.g_station[*].width0_q", "u_config.g_station[*].width1_q", "u_config.g_station[*].twidth_q", "u_config.g_station[*].toff_q"]
+reason = "ring registers that stay still while a copy is requested; the core takes them only on the synchronized copy request"

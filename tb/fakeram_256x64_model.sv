@@ -30,44 +30,38 @@ module fakeram_256x64 (
   int own_bank;
   bit fault_here;
 
-  function automatic int parse_field(string text, inout int position);
-    int value;
-    value = 0;
-    while (position < text.len() && text.getc(position) >= "0" && text.getc(position) <= "9") begin
-      value = value * 10 + (text.getc(position) - "0");
-      position++;
-    end
-    if (position < text.len() && text.getc(position) == ",")
-      position++;
-    return value;
-  endfunction
-
   // The bank number is the last number in the instance path before u_sram
   // (u_bank_5.u_sram, or g_bank[5].u_bank.u_sram), because the macro has no
   // parameter for it.
   function automatic int bank_from_path(string path);
-    int position;
-    int last;
     int stop;
-    last = -1;
+    int last;
+    int value;
+    bit in_number;
+    byte character;
     stop = path.len();
-    for (position = 0; position + 6 <= path.len(); position++)
+    for (int position = 0; position + 6 <= path.len(); position++)
       if (path.substr(position, position + 5) == "u_sram")
         stop = position;
-    position = 0;
-    while (position < stop) begin
-      if (path.getc(position) >= "0" && path.getc(position) <= "9") begin
-        last = parse_field(path, position);
+    last = -1;
+    value = 0;
+    in_number = 0;
+    for (int position = 0; position < stop; position++) begin
+      character = path[position];
+      if (character >= "0" && character <= "9") begin
+        value = (in_number ? value * 10 : 0) + (character - "0");
+        in_number = 1;
       end else begin
-        position++;
+        if (in_number)
+          last = value;
+        in_number = 0;
       end
     end
-    return last;
+    return in_number ? value : last;
   endfunction
 
   initial begin
     string text;
-    int position;
     noise = 64'h9E37_79B9_7F4A_7C15;
     fault_here = 0;
     fault_bank = -1;
@@ -76,12 +70,7 @@ module fakeram_256x64 (
     fault_value = 1;
     own_bank = bank_from_path($sformatf("%m"));
     if ($value$plusargs("fault=%s", text)) begin
-      position = 0;
-      fault_bank = parse_field(text, position);
-      fault_address = parse_field(text, position);
-      fault_bit = parse_field(text, position);
-      if (position < text.len())
-        fault_value = parse_field(text, position);
+      void'($sscanf(text, "%d,%d,%d,%d", fault_bank, fault_address, fault_bit, fault_value));
       fault_here = (fault_bank == own_bank);
     end
   end

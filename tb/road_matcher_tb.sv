@@ -8,7 +8,7 @@ module road_matcher_tb;
   localparam int MAX_TRACK_BEATS = 8192;
   localparam int MAX_RECORDS = 1024;
   localparam int MAX_EXPECT_WORDS = 65536;
-  localparam int MAX_CONFIGS = 16;
+  localparam int MAX_CONFIGS = 32;
   localparam int MAX_PHASES = 128;
   localparam int CONFIG_WORDS = 288;
   localparam int PACKETS = 4096;
@@ -235,6 +235,7 @@ module road_matcher_tb;
   int ring_high_edges;
   bit ring_reset_seen;
   bit bist_mode_set;
+  bit test_mode_set;
   bit core_unconfigured;
   longint core_rise_cycle;
   bit monitors_on;
@@ -718,7 +719,7 @@ module road_matcher_tb;
         fail("ring_in_ready is high while ring_rst_n is low");
       if (ring_low_edges >= 4 && ring_out_valid)
         fail("ring_out_valid is high while ring_rst_n is low");
-      if (ring_reset_seen && ring_high_edges >= 1 && ring_high_edges <= 2 && ring_in_ready)
+      if (ring_reset_seen && !test_mode_set && ring_high_edges >= 1 && ring_high_edges <= 2 && ring_in_ready)
         fail("ring_in_ready rose before the ring reset was synchronized");
       if (ring_reset_seen && ring_high_edges == 4) begin
         if (!ring_in_ready)
@@ -1024,6 +1025,29 @@ module road_matcher_tb;
       fail($sformatf("instruction register captured %04b", captured[3:0]));
   endtask
 
+  // Instruction load that pauses in Pause-IR after its first two bits
+  task automatic tap_instruction_paused(logic [3:0] code);
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      tap_step(bit_index == 1 || bit_index == 3, code[bit_index]);
+      captured[bit_index] = tdo_sample;
+      if (bit_index == 1) begin
+        tap_step(1'b0, 1'b1);
+        tap_step(1'b0, 1'b1);
+        tap_step(1'b1, 1'b1);
+        tap_step(1'b0, 1'b1);
+      end
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %04b on a paused load", captured));
+  endtask
+
   task automatic tap_test_control(logic [2:0] value);
     logic [31:0] unused;
     tap_instruction(IR_TEST_CTRL);
@@ -1035,6 +1059,32 @@ module road_matcher_tb;
     tap_shift(1'b0, 32, 32'h0, value);
     if (value != IDCODE_VALUE)
       fail($sformatf("IDCODE reads %08h", value));
+  endtask
+
+  // IDCODE loaded and read twice without passing Run-Test/Idle: Update-IR and
+  // Update-DR each go straight on to Select-DR
+  task automatic tap_chained_idcode();
+    logic [31:0] value;
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      tap_step(bit_index == 3, IR_IDCODE[bit_index]);
+    tap_step(1'b1, 1'b0);
+    for (int scan = 0; scan < 2; scan++) begin
+      tap_step(1'b1, 1'b0);
+      tap_step(1'b0, 1'b0);
+      tap_step(1'b0, 1'b0);
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        tap_step(bit_index == 31, 1'b0);
+        value[bit_index] = tdo_sample;
+      end
+      tap_step(1'b1, 1'b0);
+      if (value != IDCODE_VALUE)
+        fail($sformatf("chained IDCODE scan %0d reads %08h", scan, value));
+    end
+    tap_step(1'b0, 1'b0);
   endtask
 
   task automatic tap_reset(real length_ns);
@@ -1208,7 +1258,7 @@ module road_matcher_tb;
     end
     $display("FIGURE event_interval_cycles %0d",
              (interval_sum + events_seen - 6) / (events_seen - 5));
-    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE last_hit_to_candidate_cycles %0d", worst);
   endtask
 
   task automatic test_mixed();
@@ -1225,7 +1275,13 @@ module road_matcher_tb;
     if (value != held)
       fail($sformatf("EVENTS_DONE changed to %0d without a SNAPSHOT (was %0d)", value, held));
     check_counters();
-    run_phase(2, 1'b1);
+    for (int phase = 2; phase < phase_count; phase++) begin
+      if (phase_word(phase, 3) != ring_config) begin
+        apply_config(phase_word(phase, 3));
+        config_strict(phase_word(phase, 3));
+      end
+      run_phase(phase, 1'b1);
+    end
   endtask
 
   // Every register of every node holds its own value and reads it back
@@ -1395,6 +1451,55 @@ module road_matcher_tb;
     ring_read(8, 8'h01, value);
     config_strict(refused_config);
     run_phase(3, 1'b1);
+  endtask
+
+  // The apply header enters the ring a swept delay before or after the tracks
+  // of the event are offered, so that the bind meets every cycle around the
+  // last copy. Each event is checked against one configuration.
+  int apply_refusals;
+
+  task automatic apply_against_load(int phase);
+    int delay;
+    int sent;
+    bit refused;
+    delay = phase_word(phase, 7) >> 8;
+    $display("phase %0d at %0t, tracks %0d cycles after the apply", phase, $realtime, delay);
+    phase_setup(phase);
+    hit_enable = 1'b1;
+    track_enable = 1'b0;
+    while (hit_pointer < hit_end)
+      @(posedge clk);
+    config_write(phase_word(phase, 3));
+    config_push(phase_word(phase, 3));
+    ring_idle = 0;
+    sent = apply_headers_sent;
+    fork
+      ring_apply(refused);
+      begin
+        while (apply_headers_sent == sent)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        track_enable = 1'b1;
+      end
+    join
+    ring_idle = 30;
+    if (refused)
+      apply_refusals++;
+    phase_drain(phase, 20000);
+  endtask
+
+  task automatic test_applies();
+    start_up();
+    apply_config(phase_word(0, 3));
+    config_strict(phase_word(0, 3));
+    wait_ready(4000);
+    apply_refusals = 0;
+    for (int phase = 0; phase < phase_count; phase++)
+      apply_against_load(phase);
+    check_counters();
+    $display("applies: %0d of %0d refused, %0d switches seen", apply_refusals, phase_count, config_switches);
+    if (config_switches < phase_count / 2)
+      fail($sformatf("only %0d configuration switches were seen", config_switches));
   endtask
 
   // Resets alone and together, in mid-traffic
@@ -1683,9 +1788,10 @@ module road_matcher_tb;
     tap_check_idcode();
     tap_instruction(IR_IDCODE);
     tap_check_idcode();
+    tap_chained_idcode();
 
     // BYPASS and an unused code: one-bit register that captures 0
-    tap_instruction(IR_BYPASS);
+    tap_instruction_paused(IR_BYPASS);
     pattern = $urandom;
     tap_shift(1'b0, 32, pattern, value);
     if (value != {pattern[30:0], 1'b0})
@@ -1740,6 +1846,48 @@ module road_matcher_tb;
     check_counters();
     tap_idle(1);
     tap_check_idcode();
+    test_mode_resets();
+  endtask
+
+  // test_mode bypasses the reset synchronizers, so the ring leaves its reset
+  // two ring_clk edges earlier than through the synchronizer
+  task automatic test_mode_resets();
+    int configuration;
+    configuration = ring_config;
+    tap_test_control(3'b001);
+    test_mode_set = 1'b1;
+    repeat (30) @(posedge clk);
+    if (!hit_ready || !track_ready)
+      fail("a stream ready is low in test_mode before any reset");
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        repeat (2) @(posedge clk);
+        #(input_delay);
+        if (hit_ready || track_ready)
+          fail("a stream ready is high two clk edges after rst_n fell in test_mode");
+      end
+    join
+    fork
+      pulse_ring_reset(RING_RESET_CYCLES);
+      begin
+        @(negedge ring_rst_n);
+        repeat (2) @(posedge ring_clk);
+        #(RING_INPUT_DELAY);
+        if (ring_in_ready)
+          fail("ring_in_ready is high two ring_clk edges after ring_rst_n fell in test_mode");
+        @(posedge ring_rst_n);
+        repeat (2) @(posedge ring_clk);
+        #(RING_INPUT_DELAY);
+        if (!ring_in_ready)
+          fail("ring_in_ready is low two ring_clk edges after ring_rst_n rose in test_mode");
+      end
+    join
+    tap_test_control(3'b000);
+    test_mode_set = 1'b0;
+    restore_after_ring_reset(configuration);
+    apply_after_core_reset(configuration);
   endtask
 
   task automatic test_bist();
@@ -1830,6 +1978,7 @@ module road_matcher_tb;
     ring_high_edges = 0;
     ring_reset_seen = 1'b0;
     bist_mode_set = 1'b0;
+    test_mode_set = 1'b0;
     core_unconfigured = 1'b1;
     core_reset_active = 1'b0;
     monitors_on = 1'b0;
@@ -1907,6 +2056,7 @@ module road_matcher_tb;
       "config": test_config();
       "resets": test_resets();
       "crossing": test_crossing();
+      "applies": test_applies();
       "tap": test_tap();
       "bist": test_bist();
       default: fail({"unknown test ", test_name});

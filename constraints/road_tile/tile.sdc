@@ -37,8 +37,8 @@ if {$tile_mode in {func capture}} {
 }
 
 # Port groups
-set core_inputs [get_ports {rst_n scan_en scan_in[*] bc_* trk_*}]
-set core_outputs [get_ports {scan_out[*] rank_* set_free set_ready cfg_copied}]
+set core_inputs [get_ports {rst_n bc_* trk_*}]
+set core_outputs [get_ports {rank_* set_free set_ready cfg_copied}]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
@@ -59,6 +59,9 @@ set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 600 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
+# Scan ports
+source constraints/road_tile/scan.sdc
+
 # Ring interface
 set ring_side [at_mean_arrival ring_clk]
 set ring_budget [expr {0.4 * $ring_period}]
@@ -75,8 +78,25 @@ if {$tile_mode ne "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     # Core to ring crossings (handshake acknowledge) get the same bound.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-    # A hold check between asynchronous clocks has no meaning.
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-    # Same for the crossings into the ring domain.
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # A hold check between asynchronous clocks has no meaning. The flow
+    # keeps it, because in shift the two clocks are one and these paths
+    # need hold repair there.
+    if {$tile_mode ne "flow"} {
+        set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+        # Same for the crossings into the ring domain.
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    }
+}
+
+# The flow's own mode times scan_en against the core clock, but scan_en only
+# changes between shift and capture, and the shift mode times it at the
+# 10 ns shift period. The flow gives it that period for setup and keeps the
+# hold check at the launching edge, so shift paths still get hold repair.
+# Into the ring flops, whose own period is the shift period, the crossing
+# bound above would win over a multicycle, so those paths get the shift
+# period as a bound of their own and keep their plain hold check.
+if {$tile_mode eq "flow"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks clk]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 # Ties for SI, one TIELO for every 32 flops taken in name order, so that
-# each tie serves one register bank and stays near it.
+# each tie serves one register bank and stays near it. The net's name differs
+# from the cell's, which a Verilog netlist cannot share.
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set tie_fanout 32
@@ -54,7 +55,7 @@ foreach flop [lsort -index 0 $flops] {
 
     if {$swapped % $tie_fanout == 0} {
         set tie_index [expr {$swapped / $tie_fanout}]
-        set tie_net [odb::dbNet_create $block "scan_tie_$tie_index"]
+        set tie_net [odb::dbNet_create $block "scan_tie_low_$tie_index"]
         set tie [odb::dbInst_create $block $tie_master "scan_tie_$tie_index"]
         [$tie findITerm $tie_pin] connect $tie_net
     }

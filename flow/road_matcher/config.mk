@@ -63,4 +63,26 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Clock tree. The stock step repairs before the port budgets know the
+# tree, so repair runs in the post-CTS hook after the SDC is read again.
+# Hold repair keeps 10 ps in hand, because flat timing reads hold a few ps
+# worse at the tile boundary than the tile's Liberty view does.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# The stock metrics reports are left out. Each mode is timed by
+# mode_timing.tcl instead, since the flow's SDC is not any one mode.
+export SKIP_REPORT_METRICS = 1
+
+# Final report and GDS. The fakeram has no layout, and the tile's joins
+# once it is routed (TILE_GDS, from road_matcher.mk).
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+TILE_GDS ?=
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|road_tile)

@@ -21,22 +21,34 @@ export TOP_RTL
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) PYTHON_EXE=$(PYTHON_EXE) DONT_USE_CELLS='$(TILE_DONT_USE)' \
-	TILE_VIEWS=$(TOP_VIEWS)
+	TILE_VIEWS=$(TOP_VIEWS) TILE_GDS=$(TILE_GDS)
 
 TOP_STAMP = $(PYTHON_EXE) scripts/stamp.py --config $(TOP_CONFIG)
 
-# Tile views from the tile's placed database, each corner in a session of
-# its own. The typical session also writes the tile's power estimate.
+# Tile views from the tile's furthest database, each corner in a session of
+# its own: routed with its SPEF, else with its clock tree, else placed. A
+# placed tile has no tree, so its views carry no real clock latency for the
+# top's tree to balance against. The typical session also writes the
+# tile's power estimate.
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(TILE_RESULTS)/4_cts.odb),4_cts,3_place))
+TILE_VIEW_ODB := $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_SPEF := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_RESULTS)/6_final.spef)
 TILE_VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TOP_VIEWS)/work FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) PYTHON_EXE=$(PYTHON_EXE) run RUN_SCRIPT=flow/road_matcher/tile_views.tcl \
-	TILE_VIEW_ODB=$(TILE_RESULTS)/3_place.odb TILE_VIEW_SDC=constraints/road_tile/tile.sdc \
-	TILE_VIEW_DIR=$(TOP_VIEWS)
+	TILE_VIEW_ODB=$(TILE_VIEW_ODB) TILE_VIEW_SPEF=$(TILE_VIEW_SPEF) \
+	TILE_VIEW_TREE=$(if $(filter 3_place,$(TILE_VIEW_STAGE)),0,1) \
+	TILE_VIEW_SDC=constraints/road_tile/tile.sdc TILE_VIEW_DIR=$(TOP_VIEWS)
 TOP_VIEW_FILES := $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib \
 	$(TOP_VIEWS)/road_tile_fast.lib $(TOP_VIEWS)/road_tile_typical.lib $(TOP_VIEWS)/road_tile_power.txt
 
-$(TOP_STAMPS)/views: $(TILE_RESULTS)/3_place.odb FORCE
-	@$(TOP_STAMP) $@ --files $< flow/road_matcher/tile_views.tcl constraints/road_tile/tile.sdc
+# The tile's layout joins the top's GDS once the tile is routed.
+TILE_GDS := $(wildcard $(TILE_RESULTS)/6_final.gds)
+
+# The tile's database is read as it stands and not remade from here, so a
+# top build never restarts the tile's flow. The stamp fails if it is missing.
+$(TOP_STAMPS)/views: FORCE
+	@$(TOP_STAMP) $@ --files $(TILE_VIEW_ODB) $(TILE_VIEW_SPEF) flow/road_matcher/tile_views.tcl constraints/road_tile/tile.sdc
 
 $(TOP_VIEWS)/road_tile.lef: $(TOP_STAMPS)/views
 	$(TILE_VIEW_FLOW) CORNERS=slow RUN_LOG_NAME_STEM=view_slow
@@ -51,7 +63,16 @@ TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_P
 	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS
 TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl) \
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
-TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_DETAIL_PLACE_TCL
+TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
+	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl)
+TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl) $(wildcard constraints/road_matcher/*.sdc)
+TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_CLK_ROUTING_LAYER \
+	GLOBAL_ROUTE_ARGS
+TOP_ROUTE_VARS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS FILL_CELLS
+TOP_FINAL_VARS := PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 $(TOP_STAMPS)/synth: $(TOP_VIEWS)/road_tile.lef FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_SYNTH_VARS) --files $(TOP_SYNTH_FILES) --text "$(TILE_DONT_USE)" "$(call overrides,$(TOP_SYNTH_VARS))"
@@ -60,7 +81,20 @@ $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_FLOORPLAN_VARS) --files $(TOP_FLOORPLAN_FILES) $< --text "$(call overrides,$(TOP_FLOORPLAN_VARS))"
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
-	@$(TOP_STAMP) $@ --vars $(TOP_PLACE_VARS) --files $< flow/road_matcher/detail_place.tcl --text "$(call overrides,$(TOP_PLACE_VARS))"
+	@$(TOP_STAMP) $@ --vars $(TOP_PLACE_VARS) --files $< $(TOP_PLACE_FILES) --text "$(call overrides,$(TOP_PLACE_VARS))"
+
+$(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_CTS_VARS) --files $< $(TOP_CTS_FILES) --text "$(call overrides,$(TOP_CTS_VARS))"
+
+$(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_GRT_VARS) --files $< --text "$(call overrides,$(TOP_GRT_VARS))"
+
+$(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_ROUTE_VARS) --files $< --text "$(call overrides,$(TOP_ROUTE_VARS))"
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_FINAL_VARS) --files $< flow/road_matcher/final_report.tcl $(TILE_GDS) \
+		--text "$(TILE_GDS)" "$(call overrides,$(TOP_FINAL_VARS))"
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
@@ -74,24 +108,82 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 
-.PHONY: top-views top-synth top-floorplan top-place top-check top-timing top-ir top-sources top-picture top-ci-flow
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts | $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
+
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing \
+	top-clock top-flat top-ir top-sources top-picture top-ci-flow
 top-views: $(TOP_VIEWS)/road_tile.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Checks on the placed top, in every mode
 top-check: top-place
 	$(foreach mode,$(TOP_MODES),$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/check_placed.tcl \
 		RUN_LOG_NAME_STEM=check_$(mode) CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_MODE=$(mode) &&) true
 
-# Placed timing of every mode at the slow corner
-top-timing: top-place
-	mkdir -p $(TOP_WORK)/timing
-	$(foreach mode,$(TOP_MODES),$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/mode_timing.tcl CORNERS=slow \
-		RUN_LOG_NAME_STEM=timing_$(mode) TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_MODE=$(mode) \
-		TIMING_REPORT=$(TOP_WORK)/timing/$(mode).txt &&) true
-	cat $(addprefix $(TOP_WORK)/timing/,$(addsuffix .txt,$(TOP_MODES)))
+# Timing of every mode at each corner, one session each, at a stage of the
+# layout (TOP_TIMING_STAGE: place, cts, grt or final)
+TOP_TIMING_STAGE ?= place
+TOP_TIMING_CORNERS ?= slow fast
+TOP_STAGE_place := 3_place
+TOP_STAGE_cts := 4_cts
+TOP_STAGE_grt := 5_1_grt
+TOP_STAGE_final := 6_final
+TOP_TIMING_DIR = $(TOP_WORK)/timing/$(TOP_TIMING_STAGE)
+
+top-timing: top-$(TOP_TIMING_STAGE)
+	mkdir -p $(TOP_TIMING_DIR)
+	$(foreach corner,$(TOP_TIMING_CORNERS),$(foreach mode,$(TOP_MODES),$(TOP_FLOW) run \
+		RUN_SCRIPT=flow/road_matcher/mode_timing.tcl CORNERS=$(corner) \
+		RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE)_$(mode)_$(corner) \
+		TIMING_ODB=$(TOP_RESULTS)/$(TOP_STAGE_$(TOP_TIMING_STAGE)).odb \
+		TIMING_STAGE=$(TOP_TIMING_STAGE) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_MODE=$(mode) \
+		TIMING_REPORT=$(TOP_TIMING_DIR)/$(mode)_$(corner).txt &&)) true
+	cat $(foreach corner,$(TOP_TIMING_CORNERS),$(addprefix $(TOP_TIMING_DIR)/,$(addsuffix _$(corner).txt,$(TOP_MODES))))
+
+# Insertion delay and skew of the routed top's trees, one corner a session.
+# A tile's or bank's clock may land at most 50 ps from the mean of the top's
+# registers, the spread that sign-off allows around the mean arrival at
+# the ports (5% of the core period).
+TOP_CLOCK_OFFSET_PS ?= 50
+top-clock: top-final
+	mkdir -p $(TOP_WORK)/clock
+	$(foreach corner,slow fast,$(TOP_FLOW) run RUN_SCRIPT=scripts/top/clock_tree.tcl CORNERS=$(corner) \
+		RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_ODB=$(TOP_RESULTS)/6_final.odb \
+		CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_OFFSET_PS=$(TOP_CLOCK_OFFSET_PS) \
+		CLOCK_REPORT=$(TOP_WORK)/clock/$(corner).txt &&) true
+
+# Flat timing of the routed top with the routed tile in every copy, each
+# corner and mode a session
+top-flat: top-final
+	rm -rf $(TOP_WORK)/flat
+	mkdir -p $(TOP_WORK)/flat
+	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_MODE=$(mode) \
+		FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		FLAT_REPORT=$(TOP_WORK)/flat/$(mode)_$(corner).txt \
+		sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/top/flat_timing.tcl \
+		> $(TOP_WORK)/flat/$(mode)_$(corner).log 2>&1; echo "$(mode) $(corner) exit $$?" >> $(TOP_WORK)/flat/status.txt;))
+	cat $(TOP_WORK)/flat/*_slow.txt $(TOP_WORK)/flat/*_fast.txt
+	! grep -v 'exit 0$$' $(TOP_WORK)/flat/status.txt
 
 # Early static IR drop at the typical corner, fed at the bumps
 top-ir: top-place
@@ -100,10 +192,10 @@ top-ir: top-place
 		RUN_LOG_NAME_STEM=ir_estimate IR_ODB=$(TOP_RESULTS)/3_place.odb \
 		IR_TILE_POWER=$(TOP_VIEWS)/road_tile_power.txt IR_DIR=$(TOP_WORK)/ir
 
-# Bump feed points for sign-off's [power] sources
-top-sources: top-place
+# Bump feed points for sign-off's [power] sources, on the final layout's grid
+top-sources: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
-		SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
+		SOURCES_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
 
 # Layout picture of the placed top
 top-picture: top-place

@@ -1,8 +1,9 @@
-# Tile views for the top, from the tile's own placed database, one corner a session
+# Tile views for the top, from one of the tile's own databases, one corner a session
 #
 # Run through ORFS with the tile's configuration and CORNERS set to the one
-# corner, with TILE_VIEW_ODB, TILE_VIEW_SDC and TILE_VIEW_DIR. The slow
-# session also writes the LEF.
+# corner, with TILE_VIEW_ODB, TILE_VIEW_SDC and TILE_VIEW_DIR, and
+# TILE_VIEW_TREE set to 1 once the tile has a clock tree. A routed tile
+# also gives TILE_VIEW_SPEF. The slow session also writes the LEF.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,7 +17,9 @@ file mkdir $::env(TILE_VIEW_DIR)
 read_db $::env(TILE_VIEW_ODB)
 
 # write_timing_model counts a port's driving cell into every arc, so the
-# tile's SDC is read with set_driving_cell turned off.
+# tile's SDC is read in its views mode, which sets no drivers, and with
+# set_driving_cell turned off in case it does.
+set ::tile_mode views
 rename set_driving_cell tile_views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(TILE_VIEW_SDC)
@@ -24,10 +27,21 @@ rename set_driving_cell {}
 rename tile_views_set_driving_cell set_driving_cell
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TILE_VIEW_SPEF)] && $::env(TILE_VIEW_SPEF) ne ""} {
+  read_spef $::env(TILE_VIEW_SPEF)
+} else {
+  # As the tile's own flow estimates its tree, on M5
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-# The model takes the clock from the port, without a source latency.
+# The model takes the clock from the port, without a source latency. With
+# a tree, the latency to the tile's registers goes into the clock pin's
+# max_clock_tree_path, which the top's tree builder balances against.
 set_clock_latency -source 0 [all_clocks]
+if {$::env(TILE_VIEW_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name road_tile_$corner -cell_name road_tile \
   $::env(TILE_VIEW_DIR)/road_tile_$corner.lib
 
@@ -45,10 +59,10 @@ if {$corner eq "typical"} {
   if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $listing -> power]} {
     utl::error FLW 42 "No total in the power report."
   }
-  # The tree is not built yet, so its wires and buffers are added as 2 fF
-  # for each register clock pin, switched at 1 GHz.
+  # Before the tree is built, its wires and buffers are added as 2 fF for
+  # each register clock pin, switched at 1 GHz.
   set sinks [llength [all_registers -clock_pins]]
-  set tree [expr {$sinks * 2e-15 * $::env(TC_VOLTAGE) ** 2 * 1e9}]
+  set tree [expr {$::env(TILE_VIEW_TREE) ? 0.0 : $sinks * 2e-15 * $::env(TC_VOLTAGE) ** 2 * 1e9}]
   puts [format "Tile power %.2f mW with %.2f mW for the tree of %d sinks" \
     [expr {1e3 * ($power + $tree)}] [expr {1e3 * $tree}] $sinks]
   set power [expr {$power + $tree}]
@@ -57,8 +71,9 @@ if {$corner eq "typical"} {
   close $file
 }
 
-# The database holds no signal wiring yet, so the abstract claims every
-# layer that the tile routes (M1 to M6) over its whole outline. M7 carries
+# The abstract claims every layer that the tile routes (M1 to M6) over its
+# whole outline, as the placed database holds no signal wiring yet and the
+# routed one leaves little room between its wires. M7 carries
 # only the tile's supply straps, which are its pins, and stays open between
 # them for the top's north-south wiring.
 if {$corner eq "slow"} {

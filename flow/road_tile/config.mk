@@ -41,13 +41,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 #
 # The outline is a 2:1 rectangle, 2:1 in the core too: the margins are
 # 1.08 um east and west and 0.54 um north and south (two rows). The core is
-# sized for 52% of cells, taps and macros when routed. Synthesis
-# gave 3752 um2 in 27,765 cells. Scan flops (0.073 um2 more for each of 5267
-# flops), SI ties, taps and port and repair buffers made it 4158 um2 placed
-# (+10.8%), and the tree, hold buffers and post-CTS repair are taken as 2%
-# more, about 4240 um2. 4240 / 0.52 = 8150 um2, so the core is 236 rows of
-# 0.27 um by 2360 sites of 0.054 um, 127.44 x 63.72 um (8120 um2), and the
-# die 129.6 x 64.8 um.
+# sized for 52% of cells, taps and macros when routed. At TRACK_SLOTS = 7,
+# synthesis gave 3548 um2 in 26,259 cells, and scan flops, SI ties, taps and
+# port and repair buffers made it 3915 um2 placed (+10.3%). A first route in
+# a core of 7713 um2 ended at 4278 um2 (55%): the tree, about 2,000 hold
+# buffers (mostly on the input registers, whose ports have a hold budget of
+# zero) and repair at global route added 9%. The stitched chains took a
+# third of those hold buffers away again, so we take 4230 um2 routed.
+# 4230 / 0.52 = 8135 um2, so the core is 236 rows of 0.27 um by 2360 sites
+# of 0.054 um, 127.44 x 63.72 um (8120 um2), and the die 129.6 x 64.8 um.
 export DIE_AREA = 0 0 129.6 64.8
 export CORE_AREA = 1.08 0.54 128.52 64.26
 export FOOTPRINT_TCL = flow/road_tile/pins.tcl
@@ -70,4 +72,22 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = flow/common/global_connect.tcl
+
+# Scan chains are stitched by placement once the cells are legal, so that
+# the placed database already holds them. The stitch ends with global_connect.
+export SCAN_CHAINS = 4
+export POST_DETAIL_PLACE_TCL = flow/common/scan_stitch.tcl
+
+# Clock tree
+#
+# The stock step repairs before the port budgets know the tree, so repair
+# runs in the post-CTS hook after the SDC is read again. Hold repair keeps
+# 10 ps in hand because the flat top reads hold inside a tile a few ps worse.
+export PRE_CTS_TCL = flow/road_tile/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/road_tile/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
+export SKIP_REPORT_METRICS = 1

@@ -3,7 +3,7 @@ package road_pkg;
 
   // Array sizes
   localparam int TILES = 8;
-  localparam int TRACK_SLOTS = 8;
+  localparam int TRACK_SLOTS = 7;
   localparam int SECTORS = 12;
   localparam int LANES = 4;
   localparam int STATIONS = 4;

@@ -396,7 +396,19 @@ module road_tile
     .rank_count  (rank_count)
   );
 
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The event spacing keeps a list from being replaced while it is sent.
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(lane_last && (sending || list_ready)));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) !(lane_last && (sending || list_ready)));
 
 endmodule

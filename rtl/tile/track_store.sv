@@ -319,13 +319,25 @@ module track_store
     assign active_phi_wrap[j] = phi_wrap_q;
   end
 
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Track bus protocol
-  assert property (@(posedge clk) disable iff (!rst_n) !(trk_open && state != SET_FREE));
-  assert property (@(posedge clk) disable iff (!rst_n) !(trk_open && !trk_switch && !configured));
-  assert property (@(posedge clk) disable iff (!rst_n) !(trk_valid && state != SET_LOADING));
-  assert property (@(posedge clk) disable iff (!rst_n) !(trk_valid && slot_count >= (SLOT_BITS + 1)'(SLOTS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(trk_close && state != SET_LOADING));
-  assert property (@(posedge clk) disable iff (!rst_n) !(event_start && state != SET_READY));
-  assert property (@(posedge clk) disable iff (!rst_n) !(event_start && !time_copied));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trk_open && state != SET_FREE));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trk_open && !trk_switch && !configured));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trk_valid && state != SET_LOADING));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trk_valid && slot_count >= (SLOT_BITS + 1)'(SLOTS)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trk_close && state != SET_LOADING));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(event_start && state != SET_READY));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(event_start && !time_copied));
 
 endmodule

@@ -294,7 +294,18 @@ module window_calc
 
   assign busy = issue_active | operand_valid | partial_valid | product_valid | scaled_valid | write_valid;
 
-  // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(track_load && issue_active && step != 3'd7));
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(track_load && issue_active && step != 3'd7));
 
 endmodule

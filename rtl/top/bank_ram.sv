@@ -10,7 +10,7 @@ module bank_ram (
   input  logic b_ce,
   input  logic b_we,
   input  logic [7:0] b_addr,
-  input  logic [63:0] b_wd,
+  input  logic [1:0] b_pattern,
   output logic [63:0] rd
 );
 
@@ -19,7 +19,7 @@ module bank_ram (
     .ce_in(bist_mode ? b_ce : ce),
     .we_in(bist_mode ? b_we : we),
     .addr_in(bist_mode ? b_addr : addr),
-    .wd_in(bist_mode ? b_wd : wd),
+    .wd_in(bist_mode ? {32{b_pattern}} : wd),
     .rd_out(rd)
   );
 

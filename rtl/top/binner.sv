@@ -1,8 +1,9 @@
 // Binning of hit beats into the twelve sector banks, two hits a word.
-// Lane k carries sectors k, k+4 and k+8, so each beat writes at most one word to
-// each bank. A sector's even hit waits in a hold register for its partner, and an
-// odd last hit is written alone when the event ends. Words pass through a
-// two-entry buffer a bank, which drains whenever the reader leaves the bank idle.
+// Lane k carries sectors k, k+4 and k+8, so each beat brings at most one hit to
+// each bank. Each bank has a two-entry word buffer that is filled in place: a
+// sector's even hit goes into the low half of the entry being filled, its odd
+// hit into the high half, and an odd last hit completes its word alone when the
+// event ends. Complete words drain whenever the reader leaves the bank idle.
 
 module binner
   import road_pkg::*;
@@ -38,14 +39,6 @@ module binner
 );
 
   localparam int HALF_W = 29;
-
-  typedef struct packed {
-    logic [2:0] slot;
-    logic [4:0] word;
-    logic upper;
-    logic [HALF_W-1:0] high;
-    logic [HALF_W-1:0] low;
-  } write_t;
 
   // Beat decode
   logic accept;
@@ -119,8 +112,11 @@ module binner
 
   // Sectors
   logic [SECTORS-1:0] sector_drop;
+  logic [SECTORS-1:0] low_load;
+  logic [SECTORS-1:0] high_load;
   logic [SECTORS-1:0] write;
-  write_t new_write [SECTORS];
+  logic [4:0] sector_word [SECTORS];
+  logic [HALF_W-1:0] sector_half [SECTORS];
 
   for (genvar s = 0; s < SECTORS; s++) begin : g_sector
     localparam int K = s % LANES;
@@ -130,21 +126,17 @@ module binner
     logic [6:0] after;
     logic arrive;
     logic take;
-    logic pair;
-    logic hold_load;
-    logic hold_clk;
-    logic [HALF_W-1:0] hold;
 
     assign arrive = lane_hit[K] & (lane_group[K] == 2'(G));
     assign take = arrive & ~count[6];
     assign sector_drop[s] = arrive & count[6];
     assign after = count + 7'(take);
-    assign pair = take & count[0];
-    assign write[s] = pair | (ending & after[0]);
-    assign hold_load = take & ~count[0];
+    assign low_load[s] = take & ~count[0];
+    assign high_load[s] = take & count[0];
+    assign write[s] = high_load[s] | (ending & after[0]);
+    assign sector_word[s] = count[5:1];
+    assign sector_half[s] = lane_fields[K];
     assign commit_words[6*s +: 6] = 6'((count + 1'b1) >> 1);
-
-    assign new_write[s] = {slot, count[5:1], pair, lane_fields[K], hold_load ? lane_fields[K] : hold};
 
     always_ff @(posedge clk) begin
       if (!rst_n || opening) begin
@@ -152,17 +144,6 @@ module binner
       end else begin
         count <= after;
       end
-    end
-
-    clock_gate u_hold_gate (
-      .clk(clk),
-      .enable(hold_load),
-      .test_enable(scan_en),
-      .gclk(hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold <= lane_fields[K];
     end
   end
 
@@ -175,8 +156,10 @@ module binner
 
   assign hits_dropped = 3'(lane_drop[0]) + 3'(lane_drop[1]) + 3'(lane_drop[2]) + 3'(lane_drop[3]);
 
-  // Write buffers and bank ports
+  // Word buffers and bank ports. The entry being filled never holds a word that
+  // waits to drain, because no beat is taken while a bank's buffer is full.
   logic [SECTORS-1:0] full;
+  logic [SECTORS-1:0] overwrite;
   logic [SECTORS*2-1:0] entry_valid;
   logic [2:0] entry_slot [SECTORS*2];
 
@@ -185,13 +168,16 @@ module binner
     logic write_pointer;
     logic read_pointer;
     logic drain;
-    write_t entry [2];
-    write_t head;
+    logic [2:0] word_slot [2];
+    logic [4:0] word_index [2];
+    logic [HALF_W-1:0] low [2];
+    logic [HALF_W-1:0] high [2];
+    logic [1:0] upper;
     logic [4:0] read_word;
 
-    assign head = entry[read_pointer];
     assign drain = valid[read_pointer] & ~read_enable[s];
     assign full[s] = &valid;
+    assign overwrite[s] = (low_load[s] | write[s]) & valid[write_pointer];
     assign entry_valid[2*s +: 2] = valid;
 
     always_ff @(posedge clk) begin
@@ -217,34 +203,62 @@ module binner
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic load;
-      logic entry_clk;
+      logic filling;
+      logic low_clk;
+      logic high_clk;
+      logic [2:0] slot_q;
+      logic [4:0] index_q;
+      logic [HALF_W-1:0] low_q;
+      logic [HALF_W-1:0] high_q;
+      logic upper_q;
 
-      assign load = write[s] & (write_pointer == 1'(e));
+      assign filling = write_pointer == 1'(e);
 
-      clock_gate u_gate (
+      // The even hit brings the word's address with it.
+      clock_gate u_low_gate (
         .clk(clk),
-        .enable(load),
+        .enable(low_load[s] & filling),
         .test_enable(scan_en),
-        .gclk(entry_clk)
+        .gclk(low_clk)
       );
 
-      write_t stored;
-
-      always_ff @(posedge entry_clk) begin
-        stored <= new_write[s];
+      always_ff @(posedge low_clk) begin
+        slot_q <= slot;
+        index_q <= sector_word[s];
+        low_q <= sector_half[s];
       end
 
-      assign entry[e] = stored;
-      assign entry_slot[2*s + e] = stored.slot;
+      clock_gate u_high_gate (
+        .clk(clk),
+        .enable(high_load[s] & filling),
+        .test_enable(scan_en),
+        .gclk(high_clk)
+      );
+
+      always_ff @(posedge high_clk) begin
+        high_q <= sector_half[s];
+      end
+
+      always_ff @(posedge clk) begin
+        if (write[s] && filling) begin
+          upper_q <= high_load[s];
+        end
+      end
+
+      assign word_slot[e] = slot_q;
+      assign word_index[e] = index_q;
+      assign low[e] = low_q;
+      assign high[e] = high_q;
+      assign upper[e] = upper_q;
+      assign entry_slot[2*s + e] = slot_q;
     end
 
     // Reads first, buffered writes in idle cycles
     assign read_word = (s < SECTORS / 2) ? read_word_low : read_word_high;
     assign bank_ce[s] = read_enable[s] | valid[read_pointer];
     assign bank_we[s] = drain;
-    assign bank_addr[8*s +: 8] = read_enable[s] ? {read_slot, read_word} : {head.slot, head.word};
-    assign bank_wd[64*s +: 64] = {2'b00, head.upper, head.high, 2'b00, 1'b1, head.low};
+    assign bank_addr[8*s +: 8] = read_enable[s] ? {read_slot, read_word} : {word_slot[read_pointer], word_index[read_pointer]};
+    assign bank_wd[64*s +: 64] = {2'b00, upper[read_pointer], high[read_pointer], 2'b00, 1'b1, low[read_pointer]};
   end
 
   assign any_full = |full;
@@ -259,6 +273,19 @@ module binner
     end
   end
 
-  no_lost_write: assert property (@(posedge clk) disable iff (!rst_n) !(|(write & full)));
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // No hit lands in a word that waits to drain.
+  no_lost_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|overwrite));
 
 endmodule

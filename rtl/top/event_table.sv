@@ -219,7 +219,19 @@ module event_table
   assign pair_stored = stored[pair_slot];
   assign read_words = words[read_slot];
 
-  one_pending_pair: assert property (@(posedge clk) disable iff (!rst_n) !(pair && pair_waiting));
-  no_open_on_held: assert property (@(posedge clk) disable iff (!rst_n) !(event_open && held[open_slot]));
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_pending_pair: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pair && pair_waiting));
+  no_open_on_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(event_open && held[open_slot]));
 
 endmodule

@@ -12,7 +12,7 @@ module march_bist
   output logic                    b_ce,
   output logic                    b_we,
   output logic [7:0]              b_addr,
-  output logic [63:0]             b_wd,
+  output logic [1:0]              b_pattern,
   input  logic [SECTORS*64-1:0]   b_rd,
   output logic                    done,
   output logic                    fail,
@@ -114,7 +114,7 @@ module march_bist
     command_odd <= (checkerboard & address[0]) ^ inverse;
   end
 
-  assign b_wd = {32{command_odd, command_even}};
+  assign b_pattern = {command_odd, command_even};
 
   // Read data stage, aligned with the banks' read data
   logic       data_read;
@@ -155,10 +155,24 @@ module march_bist
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A word matches when all its even bits equal the even pattern bit and all
+  // its odd bits the odd one, so each half reduces to one AND and one OR tree.
+  logic [SECTORS-1:0] differs;
+
+  always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
-      mismatch[s] <= |(b_rd[64*s+:64] ^ {32{data_odd, data_even}});
+      logic [31:0] even_bits;
+      logic [31:0] odd_bits;
+      for (int i = 0; i < 32; i++) begin
+        even_bits[i] = b_rd[64*s + 2*i];
+        odd_bits[i] = b_rd[64*s + 2*i + 1];
+      end
+      differs[s] = (data_even ? ~&even_bits : |even_bits) | (data_odd ? ~&odd_bits : |odd_bits);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mismatch <= differs;
     compare_address <= data_address;
   end
 

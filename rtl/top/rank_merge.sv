@@ -1,8 +1,10 @@
 // Merge of the eight tiles' ranked lists into the event's 16 candidates.
-// Every tile sends entry i of its list in the same cycle, so each tile keeps its
-// list in a head register and seven storage entries addressed by list position.
-// Each cycle the best head (layer count, then lower tile) is popped, and a tile
-// whose head is empty has no entries left. After 16 beats the rest is discarded.
+// Every tile sends entry i of its list in the same cycle. The entries land in
+// registers addressed by list position as they come off the spine, one or two
+// cycles before the list's control arrives here, and each tile's head is the
+// entry at its read position. Each cycle the best head (layer count, then lower
+// tile) is popped, and a tile whose head is empty has no entries left. After 16
+// beats the rest is discarded.
 
 module rank_merge
   import road_pkg::*;
@@ -12,11 +14,12 @@ module rank_merge
   input  logic scan_en,
   input  logic [TILES-1:0] rank_valid,
   input  logic [TILES-1:0] rank_empty,
-  input  logic [TILES*3-1:0] rank_slot,
-  input  logic [TILES*8-1:0] rank_id,
   input  logic [7:0] rank_event,
-  input  logic [TILES*32-1:0] rank_mask,
-  input  logic [TILES*6-1:0] rank_count,
+  input  logic [TILES-1:0] entry_valid,
+  input  logic [TILES*3-1:0] entry_slot,
+  input  logic [TILES*8-1:0] entry_id,
+  input  logic [TILES*32-1:0] entry_mask,
+  input  logic [TILES*6-1:0] entry_count,
   output logic sel_valid,
   output logic sel_last,
   output logic [3:0] sel_rank,
@@ -78,36 +81,34 @@ module rank_merge
     end
   end
 
-  // Incoming entries
+  // Landing registers, a whole list a tile. A list cannot be cut short, since
+  // one tile may supply beats 7 to 13 after seven tiles with one strong entry
+  // each have supplied beats 0 to 6. The storage is last read on beat 15, 16
+  // cycles after the list's control arrives. The next list's control comes at
+  // least 20 cycles after this one's and its entries land at most two cycles
+  // ahead of it, so they land two cycles after that last read at the soonest.
   entry_t incoming [TILES];
-  logic [TILES-1:0] push;
+  entry_t storage [TILES][DEPTH];
 
-  for (genvar t = 0; t < TILES; t++) begin : g_incoming
-    assign incoming[t] = {rank_count[6*t +: 6], rank_mask[32*t +: 32], rank_id[8*t +: 8], rank_slot[3*t +: 3]};
-    assign push[t] = rank_valid[t] & ~rank_empty[t];
-  end
+  for (genvar t = 0; t < TILES; t++) begin : g_land
+    logic [INDEX_W-1:0] landed;
 
-  // Heads and storage
-  logic [TILES-1:0] head_valid;
-  entry_t head [TILES];
-  logic [5:0] head_count [TILES];
-  logic [DEPTH-1:0] position [TILES];
-  logic [DEPTH-1:1] present [TILES];
-  entry_t storage [TILES][DEPTH-1:1];
-  entry_t next_entry [TILES];
-  logic [TILES-1:0] next_valid;
-  logic [TILES-1:0] idle_valid;
-  logic [TILES-1:0] pop;
+    assign incoming[t] = {entry_count[6*t +: 6], entry_mask[32*t +: 32], entry_id[8*t +: 8], entry_slot[3*t +: 3]};
 
-  for (genvar t = 0; t < TILES; t++) begin : g_tile
-    logic stored;
+    always_ff @(posedge clk) begin
+      if (!rst_n || !entry_valid[t]) begin
+        landed <= '0;
+      end else begin
+        landed <= landed + 1'b1;
+      end
+    end
 
-    // Storage by list position
-    for (genvar k = 1; k < DEPTH; k++) begin : g_entry
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
       logic store;
       logic store_clk;
+      entry_t stored_entry;
 
-      assign store = push[t] & arrival_position[k];
+      assign store = entry_valid[t] & (landed == INDEX_W'(k));
 
       clock_gate u_gate (
         .clk(clk),
@@ -116,69 +117,61 @@ module rank_merge
         .gclk(store_clk)
       );
 
-      entry_t stored_entry;
-
       always_ff @(posedge store_clk) begin
         stored_entry <= incoming[t];
       end
 
       assign storage[t][k] = stored_entry;
+    end
+  end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n || flush) begin
-          present[t][k] <= 1'b0;
-        end else if (store) begin
-          present[t][k] <= 1'b1;
-        end
+  // Heads, as the lists' control arrives
+  logic [TILES-1:0] push;
+  logic [TILES-1:0] head_valid;
+  entry_t head [TILES];
+  logic [DEPTH-1:0] position [TILES];
+  logic [TILES-1:0] pop;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_head
+    logic [DEPTH-1:1] arrived;
+    logic [DEPTH-1:0] behind;
+    logic next_valid;
+    logic idle_valid;
+
+    assign push[t] = rank_valid[t] & ~rank_empty[t];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        arrived <= '0;
+      end else if (push[t]) begin
+        arrived <= arrived | arrival_position[DEPTH-1:1];
       end
     end
-
-    // Entry behind the head, by one-hot list position
-    logic [DEPTH-1:0] behind;
-    logic [DEPTH-1:1] stored_select;
-    entry_t stored_next;
 
     assign behind = {position[t][DEPTH-2:0], 1'b0};
-    assign stored_select = behind[DEPTH-1:1] & present[t];
-    assign stored = |stored_select;
-
-    always_comb begin
-      stored_next = '0;
-      for (int k = 1; k < DEPTH; k++) begin
-        stored_next = stored_next | (storage[t][k] & {$bits(entry_t){stored_select[k]}});
-      end
-    end
-
-    assign next_entry[t] = stored ? stored_next : incoming[t];
-    assign next_valid[t] = stored | (push[t] & (|(behind & arrival_position)));
-    assign idle_valid[t] = push[t] & (|(position[t] & arrival_position));
+    assign next_valid = (|(behind[DEPTH-1:1] & arrived)) | (push[t] & (|(behind & arrival_position)));
+    assign idle_valid = push[t] & (|(position[t] & arrival_position));
 
     // A tile with an empty head takes only the entry at its own position, which
-    // can only be arriving now, because every stored entry has already passed the head.
+    // can only be arriving now, because every earlier entry has passed the head.
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         head_valid[t] <= 1'b0;
         position[t] <= DEPTH'(1);
       end else if (pop[t]) begin
-        head_valid[t] <= next_valid[t];
+        head_valid[t] <= next_valid;
         position[t] <= behind;
       end else if (!head_valid[t]) begin
-        head_valid[t] <= idle_valid[t];
+        head_valid[t] <= idle_valid;
       end
     end
 
-    entry_t head_q;
-
-    always_ff @(posedge clk) begin
-      if (pop[t]) begin
-        head_q <= next_entry[t];
-      end else if (!head_valid[t] && idle_valid[t]) begin
-        head_q <= incoming[t];
+    always_comb begin
+      head[t] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        head[t] = head[t] | (storage[t][k] & {$bits(entry_t){position[t][k]}});
       end
     end
-
-    assign head[t] = head_q;
-    assign head_count[t] = head_q.count;
   end
 
   // Best head, ties to the lower tile
@@ -186,7 +179,7 @@ module rank_merge
   logic [TILES-1:0] win;
 
   for (genvar t = 0; t < TILES; t++) begin : g_key
-    assign key[t] = {head_valid[t], head_count[t] & {6{head_valid[t]}}};
+    assign key[t] = {head_valid[t], head[t].count & {6{head_valid[t]}}};
   end
 
   always_comb begin
@@ -236,9 +229,21 @@ module rank_merge
     sel_count <= (|pop) ? winner.count : EMPTY_COUNT;
   end
 
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Every tile sends its first entry in the same cycle, and no list is longer
   // than the slots.
-  lists_aligned: assert property (@(posedge clk) disable iff (!rst_n) !(start && !(&rank_valid)));
-  lists_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(busy && (|rank_valid) && arrival >= INDEX_W'(DEPTH)));
+  lists_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && !(&rank_valid)));
+  lists_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(busy && (|rank_valid) && arrival >= INDEX_W'(DEPTH)));
 
 endmodule

@@ -272,7 +272,19 @@ module reader
     bc_hit <= lane_hit;
   end
 
-  event_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(issue_last && !gap_ok));
-  one_read_a_bank: assert property (@(posedge clk) disable iff (!rst_n) !(|(issue_read & read_enable)));
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  event_spacing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(issue_last && !gap_ok));
+  one_read_a_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(issue_read & read_enable)));
 
 endmodule

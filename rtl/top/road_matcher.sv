@@ -47,6 +47,7 @@ module road_matcher
   logic [3:0] bist_bank;
   logic [7:0] bist_addr;
   logic core_rst_n;
+  logic core_synced_n;
   logic ring_reset_n;
 
   jtag_tap u_tap (
@@ -84,14 +85,18 @@ module road_matcher
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .synced_n(core_synced_n)
   );
 
   reset_sync u_ring_reset (
     .clk(ring_clk),
     .arst_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_n(ring_reset_n)
+    .rst_n(ring_reset_n),
+    // verilator lint_off PINCONNECTEMPTY
+    .synced_n()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // Tile resets through the spine
@@ -148,9 +153,15 @@ module road_matcher
   logic [95:0] track_beat_data;
   logic track_beat_last;
 
+  // The ready registers clear one cycle after the synchronizer output falls,
+  // so the synchronizer's own flop holds the readies low in that cycle. It is
+  // not bypassed in test_mode, so no path runs from rst_n to a ready pin. In
+  // test_mode the bypassed reset clears the ready registers at its first edge,
+  // and a core reset clears the configuration, so the readies cannot rise again
+  // before the synchronizer has followed rst_n.
   assign port_enable = configured & ~bist_mode;
-  assign hit_ready = hit_ready_q & core_rst_n;
-  assign track_ready = track_ready_q & core_rst_n;
+  assign hit_ready = hit_ready_q & core_synced_n;
+  assign track_ready = track_ready_q & core_synced_n;
 
   hit_input u_hit_input (
     .clk(clk),
@@ -285,7 +296,7 @@ module road_matcher
   logic b_ce;
   logic b_we;
   logic [7:0] b_addr;
-  logic [63:0] b_wd;
+  logic [1:0] b_pattern;
 
   bank_ram u_bank_0 (
     .clk(clk),
@@ -297,7 +308,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[63:0])
   );
 
@@ -311,7 +322,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[127:64])
   );
 
@@ -325,7 +336,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[191:128])
   );
 
@@ -339,7 +350,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[255:192])
   );
 
@@ -353,7 +364,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[319:256])
   );
 
@@ -367,7 +378,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[383:320])
   );
 
@@ -381,7 +392,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[447:384])
   );
 
@@ -395,7 +406,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[511:448])
   );
 
@@ -409,7 +420,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[575:512])
   );
 
@@ -423,7 +434,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[639:576])
   );
 
@@ -437,7 +448,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[703:640])
   );
 
@@ -451,7 +462,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .rd(bank_rd[767:704])
   );
 
@@ -463,7 +474,7 @@ module road_matcher
     .b_ce(b_ce),
     .b_we(b_we),
     .b_addr(b_addr),
-    .b_wd(b_wd),
+    .b_pattern(b_pattern),
     .b_rd(bank_rd),
     .done(bist_done),
     .fail(bist_fail),
@@ -621,7 +632,7 @@ module road_matcher
     .q(bc_middle)
   );
 
-  spine_stage #(.WIDTH(BC_W), .CONTROL_WIDTH(BC_CONTROL_W)) u_spine_bc_1 (
+  spine_stage #(.WIDTH(BC_W), .CONTROL_WIDTH(BC_CONTROL_W), .INVERTED(1'b1)) u_spine_bc_1 (
     .clk(clk),
     .rst_n(core_rst_n),
     .d(bc_middle),
@@ -635,21 +646,27 @@ module road_matcher
     .q(trk_middle)
   );
 
-  spine_stage #(.WIDTH(TRK_W), .CONTROL_WIDTH(TRK_CONTROL_W)) u_spine_trk_1 (
+  spine_stage #(.WIDTH(TRK_W), .CONTROL_WIDTH(TRK_CONTROL_W), .INVERTED(1'b1)) u_spine_trk_1 (
     .clk(clk),
     .rst_n(core_rst_n),
     .d(trk_middle),
     .q(trk_tile)
   );
 
-  // Rank and status returns, middle then west end
+  // Rank and status returns, middle then west end. The control and the event
+  // number pass both stages, so every column sees the same delay. The entries
+  // of tiles 0 to 3, in the two west columns, go straight from the tiles to the
+  // merge, and those of tiles 4 to 7 through the middle stage only. The merge
+  // stores each entry as it lands, before its control arrives.
+  localparam int WEST_TILES = TILES / 2;
   localparam int RANK_CONTROL_W = 5 * TILES;
   localparam int RANK_DATA_W = 3 + 8 + 32 + 6;
-  localparam int RANK_W = RANK_CONTROL_W + RANK_DATA_W * TILES + 8;
+  localparam int RANK_WEST_W = RANK_CONTROL_W + 8;
+  localparam int RANK_MIDDLE_W = RANK_WEST_W + RANK_DATA_W * (TILES - WEST_TILES);
 
-  logic [RANK_W-1:0] rank_tile;
-  logic [RANK_W-1:0] rank_middle;
-  logic [RANK_W-1:0] rank_west;
+  logic [RANK_MIDDLE_W-1:0] rank_tile;
+  logic [RANK_MIDDLE_W-1:0] rank_middle;
+  logic [RANK_WEST_W-1:0] rank_west;
   logic [TILES-1:0] tile_rank_valid;
   logic [TILES-1:0] tile_rank_last;
   logic [TILES-1:0] tile_rank_empty;
@@ -673,7 +690,12 @@ module road_matcher
       tile_rank_empty[t],
       tile_rank_valid[t]
     };
-    assign rank_tile[RANK_CONTROL_W + RANK_DATA_W*t +: RANK_DATA_W] = {
+  end
+
+  assign rank_tile[RANK_CONTROL_W +: 8] = tile_rank_event[7:0];
+
+  for (genvar t = WEST_TILES; t < TILES; t++) begin : g_east
+    assign rank_tile[RANK_WEST_W + RANK_DATA_W*(t - WEST_TILES) +: RANK_DATA_W] = {
       tile_rank_count[6*t +: 6],
       tile_rank_mask[32*t +: 32],
       tile_rank_id[8*t +: 8],
@@ -681,34 +703,40 @@ module road_matcher
     };
   end
 
-  assign rank_tile[RANK_W-1 -: 8] = tile_rank_event[7:0];
+  // Rank lists seen at the tile ports. Every register starts at random in
+  // simulation, so the checks wait until the reset has been seen, from a flag
+  // that only they read and synthesis drops.
+  // verilator lint_off PROCASSINIT
+  logic tile_reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
 
-  // Rank lists seen at the tile ports
-  for (genvar t = 0; t < TILES; t++) begin : g_list_check
-    empty_list_alone: assert property (@(posedge clk) disable iff (!tile_rst_n) !(tile_rank_valid[t] && tile_rank_empty[t] && !tile_rank_last[t]));
-    rank_events_agree: assert property (@(posedge clk) disable iff (!tile_rst_n) !(tile_rank_valid[0] && tile_rank_valid[t] && tile_rank_event[8*t +: 8] != tile_rank_event[7:0]));
+  always_ff @(posedge clk) begin
+    if (!tile_rst_n) begin
+      tile_reset_seen <= 1'b1;
+    end
   end
 
-  spine_stage #(.WIDTH(RANK_W), .CONTROL_WIDTH(RANK_CONTROL_W)) u_spine_rank_1 (
+  for (genvar t = 0; t < TILES; t++) begin : g_list_check
+    empty_list_alone: assert property (@(posedge clk) disable iff (!tile_rst_n || !tile_reset_seen) !(tile_rank_valid[t] && tile_rank_empty[t] && !tile_rank_last[t]));
+    rank_events_agree: assert property (@(posedge clk) disable iff (!tile_rst_n || !tile_reset_seen) !(tile_rank_valid[0] && tile_rank_valid[t] && tile_rank_event[8*t +: 8] != tile_rank_event[7:0]));
+  end
+
+  spine_stage #(.WIDTH(RANK_MIDDLE_W), .CONTROL_WIDTH(RANK_CONTROL_W)) u_spine_rank_1 (
     .clk(clk),
     .rst_n(core_rst_n),
     .d(rank_tile),
     .q(rank_middle)
   );
 
-  spine_stage #(.WIDTH(RANK_W), .CONTROL_WIDTH(RANK_CONTROL_W)) u_spine_rank_0 (
+  spine_stage #(.WIDTH(RANK_WEST_W), .CONTROL_WIDTH(RANK_CONTROL_W)) u_spine_rank_0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .d(rank_middle),
+    .d(rank_middle[RANK_WEST_W-1:0]),
     .q(rank_west)
   );
 
   logic [TILES-1:0] merge_valid;
   logic [TILES-1:0] merge_empty;
-  logic [TILES*3-1:0] merge_slot;
-  logic [TILES*8-1:0] merge_id;
-  logic [TILES*32-1:0] merge_mask;
-  logic [TILES*6-1:0] merge_count;
   logic [7:0] merge_event;
 
   for (genvar t = 0; t < TILES; t++) begin : g_west
@@ -719,15 +747,34 @@ module road_matcher
       merge_empty[t],
       merge_valid[t]
     } = rank_west[5*t +: 5];
-    assign {
-      merge_count[6*t +: 6],
-      merge_mask[32*t +: 32],
-      merge_id[8*t +: 8],
-      merge_slot[3*t +: 3]
-    } = rank_west[RANK_CONTROL_W + RANK_DATA_W*t +: RANK_DATA_W];
   end
 
-  assign merge_event = rank_west[RANK_W-1 -: 8];
+  assign merge_event = rank_west[RANK_CONTROL_W +: 8];
+
+  // Entries as they land at the merge
+  logic [TILES-1:0] land_valid;
+  logic [TILES*3-1:0] land_slot;
+  logic [TILES*8-1:0] land_id;
+  logic [TILES*32-1:0] land_mask;
+  logic [TILES*6-1:0] land_count;
+
+  for (genvar t = 0; t < WEST_TILES; t++) begin : g_land_west
+    assign land_valid[t] = tile_rank_valid[t];
+    assign land_slot[3*t +: 3] = tile_rank_slot[3*t +: 3];
+    assign land_id[8*t +: 8] = tile_rank_id[8*t +: 8];
+    assign land_mask[32*t +: 32] = tile_rank_mask[32*t +: 32];
+    assign land_count[6*t +: 6] = tile_rank_count[6*t +: 6];
+  end
+
+  for (genvar t = WEST_TILES; t < TILES; t++) begin : g_land_east
+    assign land_valid[t] = rank_middle[5*t];
+    assign {
+      land_count[6*t +: 6],
+      land_mask[32*t +: 32],
+      land_id[8*t +: 8],
+      land_slot[3*t +: 3]
+    } = rank_middle[RANK_WEST_W + RANK_DATA_W*(t - WEST_TILES) +: RANK_DATA_W];
+  end
 
   // Tiles
   logic tile_bc_valid;
@@ -1090,11 +1137,12 @@ module road_matcher
     .scan_en(scan_en),
     .rank_valid(merge_valid),
     .rank_empty(merge_empty),
-    .rank_slot(merge_slot),
-    .rank_id(merge_id),
     .rank_event(merge_event),
-    .rank_mask(merge_mask),
-    .rank_count(merge_count),
+    .entry_valid(land_valid),
+    .entry_slot(land_slot),
+    .entry_id(land_id),
+    .entry_mask(land_mask),
+    .entry_count(land_count),
     .sel_valid(sel_valid),
     .sel_last(sel_last),
     .sel_rank(sel_rank),
@@ -1138,9 +1186,20 @@ module road_matcher
     .counters(counters)
   );
 
+  // Latency check, armed by the first core reset
+  // verilator lint_off PROCASSINIT
+  logic core_reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // The reader's age counter restarts at every last read, and the next last read
   // comes at least 20 cycles later, so at an event's first candidate it still
   // counts from that event's own last read while the latency is under 20.
-  latency_bound: assert property (@(posedge clk) disable iff (!core_rst_n) !(first_sent && last_read_age > 5'(MAX_LATENCY)));
+  latency_bound: assert property (@(posedge clk) disable iff (!core_rst_n || !core_reset_seen) !(first_sent && last_read_age > 5'(MAX_LATENCY)));
 
 endmodule

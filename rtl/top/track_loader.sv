@@ -52,6 +52,7 @@ module track_loader
   // two spine stages and the status register here, so status is seven cycles
   // old. One more cycle is kept as margin.
   localparam int ROUND_TRIP = 8;
+  localparam int COUNT_W = $clog2(MAX_TRACKS + 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -68,7 +69,8 @@ module track_loader
   logic [TILES-1:0] ready_q;
   logic [TILES-1:0] copied_q;
   logic status_valid;
-  logic [6:0] track_count;
+  logic [COUNT_W-1:0] track_count;
+  logic track_full;
   logic [11:0] event_bx;
 
   // Tile status
@@ -138,6 +140,7 @@ module track_loader
   assign empty_beat = beat_data[TRK_EMPTY_BIT];
   assign track_in = (state == LOAD) & taking & ~empty_beat;
   assign tile = track_count[2:0];
+  assign track_full = track_count == COUNT_W'(MAX_TRACKS);
 
   // Sequencing
   always_ff @(posedge clk) begin
@@ -197,7 +200,7 @@ module track_loader
       track_count <= '0;
       event_bx <= oldest_bx;
       trk_event <= track_number;
-    end else if (track_in && !track_count[6]) begin
+    end else if (track_in && !track_full) begin
       track_count <= track_count + 1'b1;
     end
   end
@@ -212,7 +215,7 @@ module track_loader
     end else begin
       trk_open <= state == OPEN;
       trk_switch <= (state == OPEN) & apply_waiting;
-      trk_valid <= (track_in & ~track_count[6]) ? TILES'(1) << tile : '0;
+      trk_valid <= (track_in & ~track_full) ? TILES'(1) << tile : '0;
       trk_close <= state == CLOSE;
     end
   end
@@ -229,8 +232,8 @@ module track_loader
   assign cfg_bind = (state == OPEN) & apply_waiting;
 
   // Counter events
-  assign tracks_dropped = track_in & track_count[6];
-  assign bx_mismatch = track_in & ~track_count[6] & (beat_data[TRK_BX_LSB +: 12] != event_bx);
+  assign tracks_dropped = track_in & track_full;
+  assign bx_mismatch = track_in & ~track_full & (beat_data[TRK_BX_LSB +: 12] != event_bx);
   assign track_events_dropped = decide & ~same_event & ~hits_behind;
   assign hit_events_dropped = drop;
 

@@ -1,0 +1,146 @@
+# Clock tree preparation: wire estimate on the tree's layer, banks off the clock net, tile trunks
+
+# The platform estimates clock wires at its 51 ohm/um average. The tree
+# runs on M5, which has 19.
+set_wire_rc -clock -layer M5
+
+# The tree builder puts every macro on one macro tree that it clocks ahead
+# of the registers. That is right for the tiles, whose Liberty views carry
+# their internal latency, and wrong for the banks, which talk only to the
+# binner, reader and BIST registers next to them. Their clock pins leave
+# the net here, and post_cts.tcl hangs them on the register tree's leaves.
+set ::bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 60 "Bank [$inst getName] has no clock net."
+  }
+  lappend ::bank_clock_pins [$inst getName] [$net getName]
+  $iterm disconnect
+}
+if {[llength $::bank_clock_pins] != 24} {
+  utl::error FLW 61 "Expected 12 bank clock pins, found [expr {[llength $::bank_clock_pins] / 2}]."
+}
+puts "Took the clock pins of [expr {[llength $::bank_clock_pins] / 2}] banks off the tree."
+
+# Tile trunks. The tiles' registers sit about 250 ps behind their clock
+# pins at the slow corner, so the tree builder clocks the pins that much
+# ahead of the top's registers. As leaves of its die-wide macro tree they
+# arrived after 600 ps, 110 ps apart, and every register of the top was
+# padded to match. Each clock gets a balanced trunk of its own along the
+# spine instead: a feed from the port to the middle of the tile array,
+# then an H over the four columns, whose taps each drive a south and a
+# north tile pin, so every pin sees the same wire from the root. The
+# trunk's buffers are marked as the timing flow's own, which the tree
+# builder leaves as they are (CTS-0105). The rest of the net moves behind
+# a buffer at the port, and the builder's tree below it is balanced
+# against the tiles' registers.
+set ::trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set ::trunk_step 90.0
+
+proc trunk_buffer {name x y input {source TIMING}} {
+  global trunk_master
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType $source
+  # A buffer standing in a fenced region joins its group, or the
+  # legalizer pushes it out of the fence.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[ord::microns_to_dbu $x] >= [$box xMin] && [ord::microns_to_dbu $x] < [$box xMax]
+          && [ord::microns_to_dbu $y] >= [$box yMin] && [ord::microns_to_dbu $y] < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc tile_trunk {clock} {
+  global trunk_step
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+
+  # Tile pins by column, and everything else on the port's net
+  set columns {}
+  set others {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "road_tile"} {
+      lassign [pin_centre $iterm] x y
+      dict lappend columns [format %.3f $x] [list $y $iterm]
+    } else {
+      lappend others $iterm
+    }
+  }
+  set xs [lsort -real [dict keys $columns]]
+  if {[llength $xs] != 4} {
+    utl::error FLW 63 "The tiles' $clock pins stand in [llength $xs] columns, not 4."
+  }
+  set south_y [tcl::mathfunc::min {*}[lmap entry [concat {*}[dict values $columns]] {lindex $entry 0}]]
+  set north_y [tcl::mathfunc::max {*}[lmap entry [concat {*}[dict values $columns]] {lindex $entry 0}]]
+  set axis [expr {0.5 * ($south_y + $north_y)}]
+
+  # Port: one buffer for the trunk and one for the rest of the net
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [$box xMin]]
+  set port_y [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]
+  set core_net [trunk_buffer ${clock}_core_root [expr {$port_x + 2.0}] $port_y $port_net NETLIST]
+  foreach iterm $others {
+    $iterm connect $core_net
+  }
+  set feed [trunk_buffer ${clock}_trunk_feed0 $port_x $port_y $port_net]
+
+  # Feed north to the spine's axis, then east to the root, a buffer every
+  # trunk_step at most
+  set root_x [expr {0.5 * ([lindex $xs 0] + [lindex $xs 3])}]
+  set rise [expr {$axis - $port_y}]
+  set length [expr {$rise + abs($root_x - $port_x)}]
+  set steps [expr {int(ceil($length / $trunk_step))}]
+  for {set i 1} {$i < $steps} {incr i} {
+    set along [expr {$i * $length / $steps}]
+    if {$along <= $rise} {
+      set x $port_x
+      set y [expr {$port_y + $along}]
+    } else {
+      set x [expr {$port_x + ($root_x > $port_x ? 1 : -1) * ($along - $rise)}]
+      set y $axis
+    }
+    set feed [trunk_buffer ${clock}_trunk_feed$i $x $y $feed]
+  }
+  set root [trunk_buffer ${clock}_trunk_root $root_x $axis $feed]
+
+  # H over the columns: a repeater halfway along each long leg, a branch
+  # between each pair of columns, a tap at each column
+  foreach {side first second} {west 0 1 east 2 3} {
+    set branch_x [expr {0.5 * ([lindex $xs $first] + [lindex $xs $second])}]
+    set leg [trunk_buffer ${clock}_trunk_${side}_leg [expr {0.5 * ($root_x + $branch_x)}] $axis $root]
+    set branch [trunk_buffer ${clock}_trunk_${side} $branch_x $axis $leg]
+    foreach column [list $first $second] {
+      set x [lindex $xs $column]
+      set tap [trunk_buffer ${clock}_trunk_tap$column $x $axis $branch]
+      foreach entry [dict get $columns [lindex $xs $column]] {
+        [lindex $entry 1] connect $tap
+      }
+    }
+  }
+  puts [format "Trunk of %s: feed of %.0f um in %d steps, root at %.1f %.1f, taps at %s" \
+    $clock $length $steps $root_x $axis [join [lmap x $xs {format %.1f $x}] ", "]]
+}
+
+tile_trunk clk
+tile_trunk ring_clk
