@@ -1,11 +1,12 @@
 # Placed road_tile and its flow settings against the floorplan and scan targets, run by make check-floorplan
 
-# The outline is sized for 52% on the routed tile. The clock tree, hold
-# buffers and timing repair still add about 3 points after placement, so a
-# placed tile may lie between 48% and 54%.
+# The outline is sized for 52% on the routed tile. On the first routed tile
+# the clock tree, hold buffers and timing repair added 9% to the placed area,
+# so 52% routed is about 47.7% placed, and a placed tile may lie between 45%
+# and 50%.
 set utilization_target 52.0
-set utilization_low 48.0
-set utilization_high 54.0
+set utilization_low 45.0
+set utilization_high 50.0
 set signal_layers {M1 M2 M3 M4 M5 M6}
 set macro_orientations {R0 MX}
 
