@@ -88,6 +88,10 @@ proc behind_held_gate {pin} {
     if {$inst eq "NULL"} {
         return 0
     }
+    return [inst_behind_held_gate $inst]
+}
+
+proc inst_behind_held_gate {inst} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
         return 0
@@ -104,7 +108,39 @@ proc behind_held_gate {pin} {
 # no clocked path left either.
 proc launched_behind_held_gates {pin} {
     set escaped [string map {"\[" "\\\[" "\]" "\\\]"} $pin]
-    set starts [get_fanin -to [get_pins $escaped] -startpoints_only -flat]
+    # get_fanin crashes on a port, so a port is traced back through its
+    # buffers in odb to the register that drives it.
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return 0
+            }
+            if {[$driver findITerm CLK] ne "NULL"} {
+                return [inst_behind_held_gate $driver]
+            }
+            set net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        return 0
+    }
+    set ends [get_pins -quiet $escaped]
+    if {![llength $ends]} {
+        return 0
+    }
+    set starts [get_fanin -to $ends -startpoints_only -flat]
     if {![llength $starts]} {
         return 0
     }
