@@ -4,3 +4,4 @@ tile_no_adder_map,road_tile,place,97b283d,8,27604,3752,124,0,2.9,0,,ADDER_MAP_FI
 tile_slots_7,road_tile,place,97b283d,7,25872,3548,0,0,,,,TRACK_SLOTS 7 trial for the size rule
 top_first_placement,road_matcher,place,cddc7c8,8,32044,5846,-18.1,-18.1,48.9,,,capture worst; func +5.9 ps; bist +5.9 ps
 tile_first_route,road_tile,final,,7,28573,4251,110,0,5.9,0,0,unstitched trial; shift hold -43 ps; util 55.5%; signoff_trial
+tile_stitched_route,road_tile,final,,7,29374,4355,84.9,0,4.8,0,0,stitched chains; signoff logic/timing/layout/decks all pass; util 54.0%

@@ -11,32 +11,34 @@ stream. The design is SystemVerilog, built in ASAP7 at the slow corner (SS,
 
 ![Placed top: twelve banks west, eight tiles in two rows about the spine](doc/images/road_matcher_placed.png)
 
-The design is **not signed off**. In this revision the tile is taken to GDS and
-judged by `signoff` in every group but function and project; the top is placed,
-and its clock tree, routing and whole sign-off are open.
+The design is **not signed off**. In this revision the tile, with its scan chains
+stitched, is taken to GDS and passes every `signoff` check of the logic, timing,
+layout and deck groups; its function and project groups were not run. The top is
+placed, and its clock tree, routing and whole sign-off are open.
 
 ## Targets and results
 
 Figures are from the run named beside them; the run records are in
-[runs/](runs/). "trial" is the first routed tile, built before its chains were
-stitched ([runs/tile_first_route.rst](runs/tile_first_route.rst)).
+[runs/](runs/). "tile run" is the routed tile with stitched chains
+([runs/tile_stitched_route.rst](runs/tile_stitched_route.rst)), judged by
+`signoff --only logic,timing,layout,decks`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, full occupancy | at most 200 cycles | 194 cycles | bench `test=workload` (RTL), commit 9d842dc |
 | latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | bench, `latency_bound` assertion |
-| tile setup at 1.0 GHz, slow corner | no negative slack | +110 ps func and capture, routed and extracted | trial, `signoff` slack |
-| tile hold, fast corner | no negative slack | +5.9 ps func and capture; -43 ps shift on the ring-to-core copy | trial; the flow now repairs shift hold (below) |
+| tile setup at 1.0 GHz, slow corner | no negative slack | +84.9 ps, routed and extracted | tile run, `signoff` slack |
+| tile hold, every mode and corner | no negative slack | +4.8 ps (FF) | tile run, `signoff` slack |
 | top setup at 1.0 GHz, slow corner, placed | WNS no worse than -50 ps | +9.7 ps func and bist, -21.5 ps capture | top placement, commit 2558230 |
-| tile cells | plan 26,000, ceiling 52,000 | 26,259 synthesized, 28,573 placed and routed | trial |
+| tile cells | plan 26,000, ceiling 52,000 | 26,259 synthesized, 29,374 routed | tile run |
 | top's own cells | plan 15,000, ceiling 30,000 | 28,817 synthesized and 32,044 placed at 8 slots; the trimmed RTL is not yet placed | top placement |
-| tile outline | 2:1 at 52% | trial 55.5% in a 124.2 x 62.1 um core; now 127.44 x 63.72 um core, 129.6 x 64.8 um die | trial, `signoff` placement |
+| tile outline | 2:1 at 52% | 129.6 x 64.8 um die, 54.0% routed (over the target: hold buffers) | tile run, `signoff` placement |
 | top outline | rectangle at 53%, channels at most 10 um | 815.3 x 194.1 um die, 52.9% placed | top placement |
 | SLVT share | at most 25% a level | tile 0%, top 20.9% at synthesis | CI |
-| static IR drop | 0.8% tile, 1.6% top | tile 0.23% (`signoff` ir, 6.49 mW); top 1.14% early estimate | trial; top placement |
-| tile clock | port registers near the mean | 316 ps insertion, 78 ps skew, 17 ps port skew, 48 ps slew (SS) | trial, `signoff` clocks |
+| static IR drop | 0.8% tile, 1.6% top | tile 0.27% (`signoff` ir, 6.56 mW); top 1.14% early estimate | tile run; top placement |
+| tile clock | port registers near the mean | 312 ps insertion, 102 ps skew, 19 ps port skew, 41 ps slew (SS) | tile run, `signoff` clocks and `scripts/clock_report.tcl` |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1228 to 1229 flops with 78 DLLx1 lockups; top 32 chains of 1597 to 1599 on a trial stitch at 8 slots | tile placement; scan trial |
-| DRC and routing | clean | 0 router markers, 0 DRC violations in 36 of 91 windows | trial |
+| tile DRC, LVS and routing | clean | 0 router markers, 0 DRC violations, LVS trace clean | tile run |
 | RTL testbench | every run passes | 10 of 10 runs at both levels | `signoff --only bench`, commit 9d842dc |
 
 ## What is closed and what is open
@@ -48,10 +50,9 @@ tile's flow through clock tree, routing and GDS.
 
 Open:
 
-- A routed tile with stitched chains and the shift-hold fix, and its whole
-  `signoff` run. The trial's shift hold miss (-43 ps, 312 paths from the ring
-  registers into the core's configuration copy) came from the flow's SDC, which made
-  hold between `clk` and `ring_clk` false; the flow now keeps that check.
+- The tile's function and project groups (coverage, mutants, gate simulation,
+  levels) have not been run, and its utilization is 54.0% against 52%.
+- Hold inside the tile is +4.8 ps at FF, less than flat timing has cost before.
 - The top's clock tree, routing and GDS, the tile abstract from the routed tile,
   flat timing, the top's whole `signoff` run, and the netlist simulations (scan
   shift through all 32 chains, BIST, four-state) on the final netlists.
