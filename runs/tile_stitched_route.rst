@@ -51,3 +51,10 @@ Open from this run:
   shift. Either the core grows to about 8,380 um2 or the hold work shrinks.
 * Hold inside the tile is +4.8 ps at FF. Flat timing at the top has read hold inside
   a block 4 to 6 ps worse than alone, so this margin may not survive there.
+
+The routed picture (``doc/images/road_tile_routed.png``, from the flow's final
+report) shows the cells packed towards the north edge, where the ports are, with
+the south-west and south-east corners of the core left nearly empty. The placement
+density of 0.62 lets the placer crowd them there, which is also where detailed
+routing spent its iterations (end-of-line keep-outs on M2). The next run should
+spread them with a density nearer the utilization.

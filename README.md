@@ -11,6 +11,10 @@ stream. The design is SystemVerilog, built in ASAP7 at the slow corner (SS,
 
 ![Placed top: twelve banks west, eight tiles in two rows about the spine](doc/images/road_matcher_placed.png)
 
+![Routed tile, ports on the north edge](doc/images/road_tile_routed.png)
+
+![Routed tile, ports on the north edge](doc/images/road_tile_routed.png)
+
 The design is **not signed off**. In this revision the tile, with its scan chains
 stitched, is taken to GDS and passes every `signoff` check of the logic, timing,
 layout and deck groups; its function and project groups were not run. The top is
