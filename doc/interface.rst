@@ -261,7 +261,8 @@ cycles. An event with no hits is sent as a single end marker.
 The reads of two consecutive events' last words (or end markers) are at least 20
 cycles apart. The reader delays a short event's last read to keep this spacing.
 This keeps each event's rank lists and its 16 candidate beats apart from the next
-event's, with an eight-entry merge FIFO a tile and no credit.
+event's, with one landing register for each list position of each tile
+(``TRACK_SLOTS`` entries) and no credit.
 
 Latency: an event's first candidate beat leaves at most 24 cycles after the read of
 its last hit word. The design's figure is 18.

@@ -115,7 +115,9 @@ Latency
 
 An event's first candidate must leave at most 24 cycles after the read of its last
 hit word. The spine has a register stage every two tile columns (about 240 um a
-hop), and every column sees the same number of stages.
+hop). The control of every list passes the same number of stages. The entries
+themselves skip the return stages that their timing does not need, and land in the
+merge one or two cycles before their control.
 
 =======================================  ======  =====
 step                                     cycles  total
@@ -124,15 +126,17 @@ SRAM read, reader register               2       2
 spine to the tile input register         3       5
 decode, compare, layer accumulate        4       9
 popcount, sort, rank output register     4       13
-spine return to the merge FIFO           3       16
+spine return to the merge                3       16
 merge select and candidate register      2       18
 slack                                    6       24
 =======================================  ======  =====
 
 The reader spaces the reads of two events' last words by at least 20 cycles.
 Each event then owns the merge for its 16 beats, because the next event's first
-ranked entries reach the merge FIFOs 20 cycles later than this event's did, while
-its 16 beats take 16 cycles. The merge FIFO of a tile has eight entries. The tiles
+ranked entries reach the merge 20 cycles later than this event's did, while its 16
+beats take 16 cycles. The merge holds a whole list for each tile in landing
+registers addressed by list position (seven entries, one a track slot), since one
+tile may supply beats 7 to 13 after seven others have supplied one each. The tiles
 send entry ``i`` of their lists in the same cycle, so a merge that pops one entry a
 cycle never finds the head it needs missing.
 
