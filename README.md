@@ -35,10 +35,10 @@ Figures are from the run named beside them; the run records are in
 | tile hold, every mode and corner | no negative slack | +4.8 ps (FF) | tile run, `signoff` slack |
 | top setup at 1.0 GHz, slow corner, placed | WNS no worse than -50 ps | +9.7 ps func and bist, -21.5 ps capture | top placement, commit 2558230 |
 | tile cells | plan 26,000, ceiling 52,000 | 26,259 synthesized, 29,374 routed | tile run |
-| top's own cells | plan 15,000, ceiling 30,000 | 28,817 synthesized and 32,044 placed at 8 slots; the trimmed RTL is not yet placed | top placement |
+| top's own cells | plan 15,000, ceiling 30,000 | 23,413 synthesized (was 28,817 and 32,044 placed at 8 slots); not yet placed here | CI on b70edb6 |
 | tile outline | 2:1 at 52% | 129.6 x 64.8 um die, 54.0% routed (over the target: hold buffers) | tile run, `signoff` placement |
 | top outline | rectangle at 53%, channels at most 10 um | 815.3 x 194.1 um die, 52.9% placed | top placement |
-| SLVT share | at most 25% a level | tile 0%, top 20.9% at synthesis | CI |
+| SLVT share | at most 25% a level | tile 0%, top 21.0% at synthesis | CI on b70edb6 |
 | static IR drop | 0.8% tile, 1.6% top | tile 0.27% (`signoff` ir, 6.56 mW); top 1.14% early estimate | tile run; top placement |
 | tile clock | port registers near the mean | 312 ps insertion, 102 ps skew, 19 ps port skew, 41 ps slew (SS) | tile run, `signoff` clocks and `scripts/clock_report.tcl` |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1228 to 1229 flops with 78 DLLx1 lockups; top 32 chains of 1597 to 1599 on a trial stitch at 8 slots | tile placement; scan trial |
@@ -61,7 +61,7 @@ Open:
   flat timing, the top's whole `signoff` run, and the netlist simulations (scan
   shift through all 32 chains, BIST, four-state) on the final netlists.
 - Mutants and coverage are not yet in CI.
-- The top's own cell count against its 30,000 ceiling.
+- The top's own cells placed and routed against the 30,000 ceiling.
 
 ## Tools
 
