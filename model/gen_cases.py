@@ -442,11 +442,15 @@ def varied_event(case, event, config, size=None):
 
 
 def early_orbit_event(case, event, config):
-    """Early bunch crossing, with hits written with a count above 3563."""
+    """Early bunch crossing, with hits and some tracks written with a count
+    above 3563. Such a track counts as a bx mismatch, because the counter
+    compares the fields as they are."""
     rng = case.rng
     bx = rng.randrange(400)
     tracks = case.new_tracks(rng.randint(8, 30), bx)
     hits = make_hits(rng, tracks, config, [4, 8], 10, wide_cells=4)
+    for track in tracks[:3]:
+        track.bx += 3564
     case.hit_event(event, bx, late_orbit(rng, hits, 0.5))
     case.track_event(event, tracks)
 
@@ -510,6 +514,38 @@ def leading_tile_event(case, event, config, leader):
     case.track_event(event, tracks)
 
 
+def bank_conflict_events(case, event, config, sector, pairs):
+    """Two banks full in one event, so that the reader takes bank `sector`
+    every other cycle, then an event whose hits are all in that sector and
+    arrive while the first is read. Its odd last hit is flushed right after a
+    pair, so that the bank takes three writes in four cycles. The number of
+    pairs sets which buffer entry holds the pair."""
+    rng = case.rng
+    companion = (sector + 1) % rm.SECTORS
+    bx = event_bx(rng)
+    tracks = case.new_tracks(rm.CANDIDATES, bx)
+    hits = [(number_sector, rng.randrange(4), rng.randrange(8), rng.randrange(96), rng.randrange(rm.ORBIT_BINS))
+            for number_sector in (sector, companion) for _ in range(rm.SECTOR_HITS)]
+    case.hit_event(event, bx, hits)
+    case.track_event(event, tracks)
+
+    bx = event_bx(rng)
+    tracks = case.new_tracks(rm.CANDIDATES, bx)
+    for track in tracks:
+        track.phi = ((rm.CELLS_PER_SECTOR * sector + rng.randrange(rm.CELLS_PER_SECTOR)) << 16) // rm.WHEEL_CELLS
+        track.curv = rng.randint(-100, 100)
+    hits = []
+    while len(hits) < 2 * pairs + 1:
+        number = rng.randrange(len(tracks))
+        station = rng.randrange(rm.STATIONS)
+        window = rm.track_windows(tracks[number], config, number % rm.TILES)[station]
+        cell_index, time = window_hit(rng, window)
+        if cell_index // rm.CELLS_PER_SECTOR == sector:
+            hits.append((sector, station, rng.randrange(8), cell_index % rm.CELLS_PER_SECTOR, time))
+    case.hit_event(event + 1, bx, hits)
+    case.track_event(event + 1, tracks)
+
+
 def case_mixed(seed):
     case = CaseBuilder("mixed", seed)
     rng = case.rng
@@ -557,6 +593,13 @@ def case_mixed(seed):
         leading_tile_event(case, event, case.configs[0], leader)
         event += 1
     case.end_phase(0, hit_gap=100, track_gap=100, lag=1)
+
+    # Writes into a bank that the reader takes every other cycle
+    for pairs in [rng.randint(9, 12) * 2, rng.randint(9, 12) * 2 + 1]:
+        for sector in range(rm.SECTORS):
+            bank_conflict_events(case, event, case.configs[0], sector, pairs)
+            event += 2
+    case.end_phase(0, hit_gap=150)
     return case
 
 

@@ -1087,6 +1087,28 @@ module road_matcher_tb;
     tap_step(1'b0, 1'b0);
   endtask
 
+  // IDCODE scan that pauses in Pause-DR before its first bit and after its last
+  task automatic tap_paused_idcode();
+    logic [31:0] value;
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      tap_step(bit_index == 31, 1'b0);
+      value[bit_index] = tdo_sample;
+    end
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("paused IDCODE scan reads %08h", value));
+  endtask
+
   task automatic tap_reset(real length_ns);
     #0.3;
     trst_n = 1'b0;
@@ -1789,6 +1811,7 @@ module road_matcher_tb;
     tap_instruction(IR_IDCODE);
     tap_check_idcode();
     tap_chained_idcode();
+    tap_paused_idcode();
 
     // BYPASS and an unused code: one-bit register that captures 0
     tap_instruction_paused(IR_BYPASS);

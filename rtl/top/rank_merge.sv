@@ -125,9 +125,11 @@ module rank_merge
     end
   end
 
-  // Heads, as the lists' control arrives
+  // Heads, as the lists' control arrives. Each head's layer count is kept in
+  // a register of its own, so that the comparison starts from flops.
   logic [TILES-1:0] push;
   logic [TILES-1:0] head_valid;
+  logic [5:0] head_count [TILES];
   entry_t head [TILES];
   logic [DEPTH-1:0] position [TILES];
   logic [TILES-1:0] pop;
@@ -137,6 +139,7 @@ module rank_merge
     logic [DEPTH-1:0] behind;
     logic next_valid;
     logic idle_valid;
+    logic [5:0] behind_count;
 
     assign push[t] = rank_valid[t] & ~rank_empty[t];
 
@@ -172,6 +175,21 @@ module rank_merge
         head[t] = head[t] | (storage[t][k] & {$bits(entry_t){position[t][k]}});
       end
     end
+
+    always_comb begin
+      behind_count = '0;
+      for (int k = 1; k < DEPTH; k++) begin
+        behind_count = behind_count | (storage[t][k].count & {6{behind[k]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[t]) begin
+        head_count[t] <= behind_count;
+      end else if (!head_valid[t]) begin
+        head_count[t] <= head[t].count;
+      end
+    end
   end
 
   // Best head, ties to the lower tile
@@ -179,7 +197,7 @@ module rank_merge
   logic [TILES-1:0] win;
 
   for (genvar t = 0; t < TILES; t++) begin : g_key
-    assign key[t] = {head_valid[t], head[t].count & {6{head_valid[t]}}};
+    assign key[t] = {head_valid[t], head_count[t] & {6{head_valid[t]}}};
   end
 
   always_comb begin
@@ -199,13 +217,16 @@ module rank_merge
 
   // Selected candidate
   entry_t winner;
+  logic [5:0] winner_count;
   logic [2:0] winner_tile;
 
   always_comb begin
     winner = '0;
+    winner_count = '0;
     winner_tile = '0;
     for (int t = 0; t < TILES; t++) begin
       winner = winner | (head[t] & {$bits(entry_t){pop[t]}});
+      winner_count = winner_count | (head_count[t] & {6{pop[t]}});
       winner_tile = winner_tile | (3'(t) & {3{pop[t]}});
     end
   end
@@ -226,7 +247,7 @@ module rank_merge
     sel_slot <= winner.slot;
     sel_id <= winner.id;
     sel_mask <= winner.mask;
-    sel_count <= (|pop) ? winner.count : EMPTY_COUNT;
+    sel_count <= (|pop) ? winner_count : EMPTY_COUNT;
   end
 
   // Checks start once the reset has been seen, because every register

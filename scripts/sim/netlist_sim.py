@@ -48,11 +48,11 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     sources = [os.path.join(ROOT, "tb", "netlist_tb.sv"), os.path.join(ROOT, "tb", "fakeram_256x64_model.sv")]
-    sources += [rvt_copy(netlist, work) for netlist in netlists]
-    sources += [os.path.join(cells, model) for model in CELL_MODELS]
-    for path in sources:
+    models = [os.path.join(cells, model) for model in CELL_MODELS]
+    for path in sources + netlists + models:
         if not os.path.isfile(path):
             sys.exit(f"netlist_sim: {path} is missing")
+    sources += [rvt_copy(netlist, work) for netlist in netlists] + models
 
     # Compile
     image = os.path.join(work, "netlist_tb.vvp")
