@@ -43,7 +43,10 @@ Figures are from the run named beside them; the run records are in
 | tile clock | port registers near the mean | 312 ps insertion, 102 ps skew, 19 ps port skew, 41 ps slew (SS) | tile run, `signoff` clocks and `scripts/clock_report.tcl` |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1228 to 1229 flops with 78 DLLx1 lockups; top 32 chains of 1597 to 1599 on a trial stitch at 8 slots | tile placement; scan trial |
 | tile DRC, LVS and routing | clean | 0 router markers, 0 DRC violations, LVS trace clean | tile run |
-| RTL testbench | every run passes | 10 of 10 runs at both levels | `signoff --only bench`, commit 9d842dc |
+| RTL testbench | every run passes | 11 of 11 runs at both levels, 28.2 s of simulation | `signoff --only bench`, CI on eeda688 |
+| mutants | 85% of 30, 70% of 20 in control | tile 28/30 and 18/20, top 28/30 and 19/20 | `signoff --only mutants` on eeda688's RTL and bench, not in CI |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, same |
+| netlist BIST and four-state runs | pass, and fail with bank and address | BIST pass; fault at bank 5 address 77 reported; no control output unknown after reset | `scripts/sim/netlist_sim.py` on synthesized netlists, not yet on final ones |
 
 ## What is closed and what is open
 
@@ -60,7 +63,8 @@ Open:
 - The top's clock tree, routing and GDS, the tile abstract from the routed tile,
   flat timing, the top's whole `signoff` run, and the netlist simulations (scan
   shift through all 32 chains, BIST, four-state) on the final netlists.
-- Mutants and coverage are not yet in CI.
+- Mutants and coverage pass but are not in CI: the top's mutants take 29 minutes on
+  two cores, which CI's time aim has to absorb.
 - The top's own cells placed and routed against the 30,000 ceiling.
 
 ## Tools
