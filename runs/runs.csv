@@ -5,3 +5,6 @@ tile_slots_7,road_tile,place,97b283d,7,25872,3548,0,0,,,,TRACK_SLOTS 7 trial for
 top_first_placement,road_matcher,place,cddc7c8,8,32044,5846,-18.1,-18.1,48.9,,,capture worst; func +5.9 ps; bist +5.9 ps
 tile_first_route,road_tile,final,,7,28573,4251,110,0,5.9,0,0,unstitched trial; shift hold -43 ps; util 55.5%; signoff_trial
 tile_stitched_route,road_tile,final,,7,29374,4355,84.9,0,4.8,0,0,stitched chains; signoff logic/timing/layout/decks all pass; util 54.0%
+top_place_scan_enable,road_matcher,place,,7,27077,,,,,,,scan_en held out of the placer's rebuffer; RSZ-2008 before
+top_global_route,road_matcher,grt,,7,39488,,-240.4,-13397,5.0,0,,unstitched; func slow; 6245 hold buffers after the tree
+top_shakedown_route,road_matcher,final,,7,38609,,-204.9,-7592,-22.0,0,,unstitched shake-down; 2 h 39 min detailed route on 4 threads

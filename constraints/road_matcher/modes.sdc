@@ -49,4 +49,10 @@ if {$top_mode eq "func"} {
   set_case_analysis 0 $test_mode_pin
   # test_mode is the register ANDed with trst_n.
   set_case_analysis 1 [get_ports trst_n]
+  # scan_en changes only between shift and capture, and shift times it at
+  # the 10 ns shift period, as the tile's flow does. Its setup gets that
+  # period here, which the enable trees inside the tiles need, and its hold
+  # stays at the launching edge, so shift paths still get hold repair.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 }

@@ -47,6 +47,9 @@ export ADDER_MAP_FILE =
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+# The TAP runs on tck and stays out of the chains, as does the BIST done
+# flag's synchronizer, whose first stage no chain may end on.
+export SCAN_KEEP_INSTANCES = u_tap.* u_test_control.u_done_sync.*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -66,6 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Scan: 32 chains, each a top segment stitched by placement ahead of one
+# tile chain (detail_place.tcl sources flow/common/scan_stitch.tcl).
+export SCAN_CHAINS = 32
 
 # Clock tree. The stock step repairs before the port budgets know the
 # tree, so repair runs in the post-CTS hook after the SDC is read again.

@@ -1,16 +1,33 @@
-# Clock tree preparation: wire estimate on the tree's layer, banks off the clock net, tile trunks
+# Clock tree preparation: fences off, banks off the clock net, tile trunks
 
 # The platform estimates clock wires at its 51 ohm/um average. The tree
 # runs on M5, which has 19.
 set_wire_rc -clock -layer M5
 
+# Fences off. The placement regions of macro_place.tcl keep the stream
+# registers at the pins and the spine stages in the spine until placement
+# is legal. After that they only push every new cell out, since tree and
+# repair buffers join no group: a leaf moved out of the 20 um pin strip
+# clocked its registers 300 ps late. The regions and groups are removed,
+# and their members keep their places.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The tree builder puts every macro on one macro tree that it clocks ahead
 # of the registers. That is right for the tiles, whose Liberty views carry
 # their internal latency, and wrong for the banks, which talk only to the
 # binner, reader and BIST registers next to them. Their clock pins leave
-# the net here, and post_cts.tcl hangs them on the register tree's leaves.
+# the net here, and post_cts.tcl hangs them on the register tree.
 set ::bank_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
@@ -25,7 +42,7 @@ if {[llength $::bank_clock_pins] != 24} {
 }
 puts "Took the clock pins of [expr {[llength $::bank_clock_pins] / 2}] banks off the tree."
 
-# Tile trunks. The tiles' registers sit about 250 ps behind their clock
+# Tile trunks. The tiles' registers sit 230 to 320 ps behind their clock
 # pins at the slow corner, so the tree builder clocks the pins that much
 # ahead of the top's registers. As leaves of its die-wide macro tree they
 # arrived after 600 ps, 110 ps apart, and every register of the top was
@@ -47,16 +64,6 @@ proc trunk_buffer {name x y input {source TIMING}} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   $inst setSourceType $source
-  # A buffer standing in a fenced region joins its group, or the
-  # legalizer pushes it out of the fence.
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {[ord::microns_to_dbu $x] >= [$box xMin] && [ord::microns_to_dbu $x] < [$box xMax]
-          && [ord::microns_to_dbu $y] >= [$box yMin] && [ord::microns_to_dbu $y] < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-      }
-    }
-  }
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input

@@ -1,4 +1,4 @@
-# After the tree: banks onto the register tree, then timing repair against the built tree
+# After the tree: wide branches split, banks onto the register tree, repair against the built tree
 
 set block [ord::get_db_block]
 
@@ -37,6 +37,77 @@ proc register_leaves {root_name} {
   return $leaves
 }
 
+# Branch nets of the tree that fan out wide. The tree builder lets the
+# last branch buffer of each region drive every leaf of it directly, and
+# one such net in the west region drove 28 leaves over 200 um, so the pin
+# strip's registers were clocked 500 ps after the mean. Each branch net
+# with more than split_size leaves over more than split_span of wire is
+# split into groups of at most split_size by halving along its longer side,
+# and each group gets a buffer at its middle.
+set split_size 6
+set split_span 80.0
+
+proc split_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+set splits 0
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  set buffers 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffers 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {!$buffers || [llength $loads] <= $split_size} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $split_span} {
+    lappend branches [$output getNet] $loads
+  }
+}
+foreach {net loads} $branches {
+  set part 0
+  foreach group [split_groups $loads $split_size] {
+    set pins [lmap load $group {get_pins [[lindex $load 0] getName]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx24_ASAP7_75t_R \
+      -buffer_name clksplit_${part}_[$net getName] -net_name clksplit_${part}_[$net getName] \
+      -location [list $x $y]
+    incr part
+    incr splits
+  }
+}
+puts "Split [expr {[llength $branches] / 2}] wide branch nets with $splits buffers."
+
+# Long clock wires get repeaters. A BUFx24 stage over more than 60 um of M5
+# passes a slew at the slow corner that doubles the next stage's delay.
+repair_clock_nets -max_wire_length 60
+detailed_placement
+estimate_parasitics -placement
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -50,17 +121,45 @@ proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName]] arrival_max_rise]
 }
 
-# The fakeram holds its inputs 50 ps after its clock, which a register next
-# to it cannot give without several hold buffers on every input. Each bank
-# therefore joins the register tree a level or two above the leaf nearest
-# its clock pin, at least bank_lead ps ahead of that leaf: the bank's hold
-# time and the hold uncertainty. Its read data leaves 218 ps after its
-# clock, so the registers it feeds keep their hold, and its inputs have the
-# period less the lead for setup. The tree builder hangs the registers on a
-# net of their own (NET_regs, below the port's core buffer of cts.tcl), so
-# the search starts there.
-set bank_lead 60.0
+# The fakeram holds its inputs 50 ps after its clock at every corner, which
+# a register next to it cannot give without several hold buffers on each of
+# its 138 inputs. Each bank therefore joins the register tree some levels
+# above the leaf nearest its clock pin, so that its clock leads that leaf's
+# registers by bank_lead. The lead is counted at the slow corner, where the
+# tree takes about twice as long as at the fast one, so 120 ps there leaves
+# the 50 ps hold and the 8 ps hold uncertainty at the fast corner. The read
+# data leaves 218 ps after the bank's clock, so the registers that it feeds
+# keep their hold, and its inputs keep the period less the lead for setup.
+# The climb stops at buffers more than bank_reach away: measured against
+# the gated registers that launch into the banks, it reached the root and
+# slowed the whole tree. The tree builder hangs the registers on a net of
+# their own (NET_regs, below the port's core buffer of cts.tcl), so the
+# search starts there.
+set bank_lead 120.0
+set bank_reach 80.0
 set_propagated_clock [all_clocks]
+
+proc input_net {net} {
+  foreach iterm [[[net_driver $net] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set upper [$iterm getNet]
+      if {$upper ne "NULL" && [net_driver $upper] ne ""} {
+        return $upper
+      }
+    }
+  }
+  return ""
+}
+
+proc register_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return [arrival $iterm]
+    }
+  }
+  return [arrival [net_driver $net]]
+}
+
 foreach {inst_name net_name} $::bank_clock_pins {
   foreach registers [list ${net_name}_core_root_net_regs ${net_name}_regs] {
     if {[$block findNet $registers] ne "NULL"} {
@@ -89,26 +188,24 @@ foreach {inst_name net_name} $::bank_clock_pins {
     utl::error FLW 62 "No register leaf of $net_name for $inst_name."
   }
 
-  # Up the tree from the leaf until the lead is reached
-  set leaf_arrival [arrival [net_driver $leaf]]
+  # Up the tree from the leaf, one level at a time, until the bank's own
+  # clock pin leads the leaf's registers by bank_lead
   set chosen $leaf
-  while {[arrival [net_driver $chosen]] > $leaf_arrival - $bank_lead} {
-    set input ""
-    foreach candidate [[[net_driver $chosen] getInst] getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getSigType] ni {POWER GROUND}} {
-        set input $candidate
-      }
-    }
-    if {$input eq "" || [$input getNet] eq "NULL" || [net_driver [$input getNet]] eq ""} break
-    set chosen [$input getNet]
+  while 1 {
+    $iterm connect $chosen
+    estimate_parasitics -placement
+    set lead [expr {[register_arrival $leaf] - [arrival $iterm]}]
+    set upper [input_net $chosen]
+    if {$lead >= $bank_lead || $upper eq ""} break
+    lassign [[[net_driver $upper] getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $bank_reach]} break
+    set chosen $upper
   }
-  $iterm connect $chosen
   lassign [[[net_driver $chosen] getInst] getLocation] x y
-  puts [format "Bank %s on %s, %.1f ps ahead of leaf %s, %.1f um from its buffer" $inst_name \
-    [$chosen getName] [expr {$leaf_arrival - [arrival [net_driver $chosen]]}] [$leaf getName] \
+  puts [format "Bank %s on %s, %.1f ps ahead of the registers of %s, %.1f um from its buffer" \
+    $inst_name [$chosen getName] $lead [$leaf getName] \
     [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }
-estimate_parasitics -placement
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before repair.
@@ -117,7 +214,11 @@ set_wire_rc -clock -layer M5
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair stops at its buffer ceiling (RSZ-0060) with the misses left
+# in place. The run goes on to global route, whose repair sees them again.
+if {[catch {repair_timing_helper} message]} {
+  utl::warn FLW 65 "Repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -11,7 +11,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/road_matcher/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_VIEWS := $(TOP_WORK)/tile_views
 TOP_MODES := func shift capture bist
-TOP_CORES := 4
+TOP_CORES := 8
 
 TOP_RTL ?= rtl/common/road_pkg.sv \
            $(filter-out rtl/common/road_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -60,12 +60,14 @@ TOP_SYNTH_VARS := VERILOG_FILES SDC_FILE ADDITIONAL_LIBS CORNER CORNERS SLOW_LIB
 	ASAP7_USE_VT SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE
 TOP_SYNTH_FILES := $(TOP_RTL) $(wildcard constraints/road_matcher/*.sdc) $(TOP_VIEWS)/road_tile_slow.lib
 TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL PDN_TCL \
-	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS
+	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS \
+	SCAN_KEEP_INSTANCES
 TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl) \
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
-	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL
-TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl)
+	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl) \
+	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
 TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl) $(wildcard constraints/road_matcher/*.sdc)

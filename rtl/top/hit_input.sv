@@ -78,20 +78,21 @@ module hit_input
   end
 
   // Beats
-  logic skid_load;
   logic skid_clk;
 
-  assign skid_load = ~skid_valid & take & ~main_free;
-
+  // The beat registers load whenever they are free, whatever the port's
+  // valid says, so that no enable waits for the pins: the port budget leaves
+  // no room for the valid to reach a clock gate, which the tree clocks ahead
+  // of the registers. A beat loaded without a transfer is never marked valid.
   always_ff @(posedge clk) begin
-    if (main_free && (skid_valid || take)) begin
+    if (main_free) begin
       main_beat <= skid_valid ? skid_beat : pin_beat;
     end
   end
 
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(~skid_valid),
     .test_enable(scan_en),
     .gclk(skid_clk)
   );
