@@ -19,12 +19,15 @@ if {$top_mode ne "shift"} {
   # Ring to core crossings pass through synchronizers or hold their data
   # behind a synchronized handshake, so they are bounded to a core period.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-  # A hold check between asynchronous clocks means nothing.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   # Core to ring crossings (acknowledges, counter snapshots) are bounded alike.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-  # No hold check into the ring domain either.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  # A hold check between asynchronous clocks means nothing. The flow keeps
+  # it, because in shift the two clocks are in phase and their crossings
+  # need hold repair.
+  if {$top_mode ne "flow"} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  }
 }
 
 # TAP and core, asynchronous in every mode

@@ -211,6 +211,12 @@ foreach {inst_name net_name} $::bank_clock_pins {
 # read again before repair.
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
+
+# Reading the SDC again adds to what the stage loaded and removes nothing.
+# A database from before the flow kept the hold checks between clk and
+# ring_clk carries their false paths, so they are taken off first.
+sta::unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks {ring_clk tck}]
+sta::unset_path_exceptions -hold -from [get_clocks {ring_clk tck}] -to [get_clocks clk]
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
