@@ -1,4 +1,16 @@
 // Bench model of fakeram_256x64 with one optional stuck-at bit
+
+// Reads taken at the SRAM pins, by event slot (address bits 7:5). The testbench
+// reads these counts to time each event's last hit word without reaching into
+// the design, so the same figure comes from RTL and from netlists.
+package sram_reads;
+  int by_slot [8];
+
+  task automatic count_read(input logic [7:0] address);
+    by_slot[address[7:5]] = by_slot[address[7:5]] + 1;
+  endtask
+endpackage
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -11,6 +23,8 @@ module fakeram_256x64 (
   parameter WORD_DEPTH = 256;
   parameter ADDR_WIDTH = 8;
   parameter corrupt_mem_on_X_p = 1;
+
+  import sram_reads::count_read;
 
   output reg [BITS-1:0] rd_out;
   input [ADDR_WIDTH-1:0] addr_in;
@@ -82,6 +96,8 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      else
+        count_read(addr_in);
       rd_out <= mem[addr_in];
       if (fault_here && addr_in == fault_address[ADDR_WIDTH-1:0])
         rd_out[fault_bit] <= fault_value[0];

@@ -13,6 +13,9 @@ module road_matcher_tb;
   localparam int CONFIG_WORDS = 288;
   localparam int PACKETS = 4096;
 
+  // Cycles from the read of an event's last hit word to its first candidate
+  localparam int LATENCY_LIMIT = 24;
+
   // Record kinds and phase flags
   localparam int PAIRED = 1;
   localparam int HIT_DROPPED = 2;
@@ -180,6 +183,7 @@ module road_matcher_tb;
   bit hit_is_header [MAX_HIT_BEATS];
   bit track_is_first [MAX_TRACK_BEATS];
   int track_event_ordinal [MAX_TRACK_BEATS];
+  int record_words [MAX_RECORDS];
 
   function automatic int phase_word(int phase, int field);
     return int'(case_mem[8 + 8 * phase + field]);
@@ -192,6 +196,8 @@ module road_matcher_tb;
   task automatic load_case();
     bit expect_header;
     int ordinal;
+    int sector_hits [12];
+    int group;
     $readmemh({case_dir, "/case.mem"}, case_mem);
     $readmemh({case_dir, "/hits.mem"}, hit_mem);
     $readmemh({case_dir, "/tracks.mem"}, track_mem);
@@ -225,6 +231,25 @@ module road_matcher_tb;
       track_event_ordinal[index] = ordinal;
       if (track_mem[index][96])
         ordinal++;
+    end
+
+    // Bank words of each paired event: two hits of a sector a word, at most
+    // 64 hits a sector, none for group 3
+    for (int record = 0; record < record_count; record++) begin
+      record_words[record] = 0;
+      if (record_word(record, 0) != PAIRED)
+        continue;
+      for (int sector = 0; sector < 12; sector++)
+        sector_hits[sector] = 0;
+      for (int index = record_word(record, 2); index <= record_word(record, 3); index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          group = int'(hit_mem[index][32 * lane + 30 +: 2]);
+          if (hit_mem[index][128 + lane] && group != 3 && sector_hits[4 * group + lane] < 64)
+            sector_hits[4 * group + lane]++;
+        end
+      end
+      for (int sector = 0; sector < 12; sector++)
+        record_words[record] += (sector_hits[sector] + 1) / 2;
     end
   endtask
 
@@ -271,7 +296,6 @@ module road_matcher_tb;
   int hit_gap;
   bit hit_enable;
   int hit_headers_taken;
-  longint hit_accept_cycle [MAX_HIT_BEATS];
   int track_pointer;
   int track_end;
   int track_gap;
@@ -284,7 +308,6 @@ module road_matcher_tb;
     int next;
     next = hit_pointer;
     if (hit_valid && hit_ready) begin
-      hit_accept_cycle[hit_pointer] = clk_cycle;
       if (hit_is_header[hit_pointer])
         hit_headers_taken = hit_headers_taken + 1;
       next = hit_pointer + 1;
@@ -498,6 +521,61 @@ module road_matcher_tb;
         if (cand_beat_count != 0)
           fail($sformatf("cand_valid fell after %0d beats", cand_beat_count));
         cand_gap_due = 1'b0;
+      end
+    end
+  end
+
+  // Last hit word read of each paired event, from the SRAM model's read counts.
+  // Paired events are read in record order, each from its own slot. The counts
+  // are sampled at the falling edge, and a read belongs to the cycle before it.
+  bit read_check_on;
+  int read_record;
+  int read_slot;
+  int read_words_left;
+  int slot_reads [8];
+  longint last_read_cycle [MAX_RECORDS];
+
+  task automatic next_read_record();
+    read_slot = -1;
+    read_record++;
+    while (read_record < record_count && record_words[read_record] == 0)
+      read_record++;
+    read_words_left = read_record < record_count ? record_words[read_record] : 0;
+  endtask
+
+  task automatic read_check_start();
+    for (int slot = 0; slot < 8; slot++)
+      slot_reads[slot] = sram_reads::by_slot[slot];
+    for (int record = 0; record < record_count; record++)
+      last_read_cycle[record] = -1;
+    read_record = record_position - 1;
+    next_read_record();
+    read_check_on = 1'b1;
+  endtask
+
+  always @(negedge clk) begin
+    int reads;
+    if (read_check_on) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        reads = sram_reads::by_slot[slot] - slot_reads[slot];
+        slot_reads[slot] = sram_reads::by_slot[slot];
+        if (reads == 0)
+          continue;
+        if (read_record >= record_count)
+          fail($sformatf("%0d words of slot %0d read with no event left to read", reads, slot));
+        if (read_slot < 0)
+          read_slot = slot;
+        if (slot != read_slot)
+          fail($sformatf("slot %0d read while event %0d (record %0d) has %0d words left in slot %0d",
+                         slot, record_word(read_record, 1), read_record, read_words_left, read_slot));
+        if (reads > read_words_left)
+          fail($sformatf("event %0d (record %0d): %0d words read, it stored %0d", record_word(read_record, 1),
+                         read_record, record_words[read_record] - read_words_left + reads, record_words[read_record]));
+        read_words_left -= reads;
+        if (read_words_left == 0) begin
+          last_read_cycle[read_record] = clk_cycle - 1;
+          next_read_record();
+        end
       end
     end
   end
@@ -1267,20 +1345,30 @@ module road_matcher_tb;
     apply_config(phase_word(0, 3));
     config_strict(phase_word(0, 3));
     wait_ready(4000);
+    read_check_start();
     run_phase(0, 1'b1);
     if (events_seen < 21)
       fail("the workload needs at least 21 events");
     interval_sum = first_beat_cycle[events_seen - 1] - first_beat_cycle[4];
+
+    // Every event is held to the bound, and the figure leaves out the first four
     worst = 0;
-    for (int index = 4; index < events_seen; index++) begin
+    for (int index = 0; index < events_seen; index++) begin
       record = first_beat_record[index];
-      latency = first_beat_cycle[index] - hit_accept_cycle[record_word(record, 3)];
-      if (latency > worst)
+      if (record_words[record] == 0)
+        continue;
+      latency = first_beat_cycle[index] - last_read_cycle[record];
+      if (last_read_cycle[record] < 0 || latency <= 0)
+        fail($sformatf("event %0d sent its candidates before its last hit word was read", record_word(record, 1)));
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("event %0d: first candidate %0d cycles after its last hit word was read, limit %0d",
+                       record_word(record, 1), latency, LATENCY_LIMIT));
+      if (index >= 4 && latency > worst)
         worst = latency;
     end
     $display("FIGURE event_interval_cycles %0d",
              (interval_sum + events_seen - 6) / (events_seen - 5));
-    $display("FIGURE last_hit_to_candidate_cycles %0d", worst);
+    $display("FIGURE last_read_to_candidate_cycles %0d", worst);
   endtask
 
   task automatic test_mixed();
@@ -2006,6 +2094,7 @@ module road_matcher_tb;
     core_reset_active = 1'b0;
     monitors_on = 1'b0;
     cand_check_on = 1'b0;
+    read_check_on = 1'b0;
     ring_check_on = 1'b0;
     hit_pointer = 0;
     hit_end = 0;
