@@ -49,10 +49,16 @@ if {$top_mode eq "func"} {
   set_case_analysis 0 $test_mode_pin
   # test_mode is the register ANDed with trst_n.
   set_case_analysis 1 [get_ports trst_n]
-  # scan_en changes only between shift and capture, and shift times it at
-  # the 10 ns shift period, as the tile's flow does. Its setup gets that
-  # period here, which the enable trees inside the tiles need, and its hold
-  # stays at the launching edge, so shift paths still get hold repair.
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # The scan ports change only in shift, which times them at the 10 ns
+  # shift period, as the tile's flow does. Their setup gets that period here,
+  # which the enable trees inside the tiles need, and their hold stays at
+  # the launching edge, so shift paths still get hold repair. Into the ring
+  # flops the crossing bound of clocks.sdc would win over a multicycle, so
+  # those paths get the shift period as a bound of their own.
+  set scan_inputs [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path 10 -setup -from $scan_inputs -to [get_clocks clk]
+  set_multicycle_path 9 -hold -from $scan_inputs -to [get_clocks clk]
+  set_max_delay $ring_period -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
+  set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
+  set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
 }

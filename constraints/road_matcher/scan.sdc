@@ -14,3 +14,11 @@ set_input_delay {*}$scan_side -min 0 [get_ports scan_en]
 
 set_output_delay {*}$scan_side -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_side -min 0 [get_ports {scan_out[*]}]
+
+# Outside shift, scan_en holds every scan flop on its functional input, so
+# scan_in reaches nothing that a functional or capture cycle takes, and the
+# tester reads scan_out only while shifting. Shift times both at its period.
+if {$top_mode in {func capture bist}} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -124,40 +124,58 @@ proc arrival {iterm} {
 # The fakeram holds its inputs 50 ps after its clock at every corner, which
 # a register next to it cannot give without several hold buffers on each of
 # its 138 inputs. Each bank therefore joins the register tree some levels
-# above the leaf nearest its clock pin, so that its clock leads that leaf's
-# registers by bank_lead. The lead is counted at the slow corner, where the
-# tree takes about twice as long as at the fast one, so 120 ps there leaves
-# the 50 ps hold and the 8 ps hold uncertainty at the fast corner. The read
-# data leaves 218 ps after the bank's clock, so the registers that it feeds
-# keep their hold, and its inputs keep the period less the lead for setup.
-# The climb stops at buffers more than bank_reach away: measured against
-# the gated registers that launch into the banks, it reached the root and
-# slowed the whole tree. The tree builder hangs the registers on a net of
-# their own (NET_regs, below the port's core buffer of cts.tcl), so the
-# search starts there.
-set bank_lead 120.0
+# above the leaf nearest its clock pin, so that its clock leads the earliest
+# register that launches into it (binner, reader or BIST) by bank_lead at the
+# slow corner. The first version measured the lead against the nearest
+# leaf's own registers, and the routed top then clocked bank 6 229 ps after
+# the binner flops that write it, 130 ps short of hold at the fast corner.
+# The read data leaves 218 ps after the bank's clock, so the registers that
+# it feeds keep their hold, and its inputs keep the period less the lead for
+# setup. The climb passes only buffers and the clock pins of gates, and stops
+# at buffers more than bank_reach away. The tree builder hangs the registers
+# on a net of their own (NET_regs, below the port's core buffer of cts.tcl),
+# so the search starts there.
+set bank_lead 60.0
 set bank_reach 80.0
 set_propagated_clock [all_clocks]
 
-proc input_net {net} {
-  foreach iterm [[[net_driver $net] getInst] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set upper [$iterm getNet]
-      if {$upper ne "NULL" && [net_driver $upper] ne ""} {
-        return $upper
-      }
-    }
+proc clock_input_net {net} {
+  set inst [[net_driver $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set input [$inst findITerm CLK]
+  } elseif {[regexp {^(BUF|HB)} $master]} {
+    set input [$inst findITerm A]
+  } else {
+    return ""
   }
-  return ""
+  set upper [$input getNet]
+  if {$upper eq "NULL" || [net_driver $upper] eq ""} {
+    return ""
+  }
+  return $upper
 }
 
-proc register_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      return [arrival $iterm]
+# Earliest clock arrival of the registers behind a bank's inputs
+proc launch_arrival {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"
+        && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins [$iterm getName]]
     }
   }
-  return [arrival [net_driver $net]]
+  set earliest ""
+  foreach start [get_fanin -to $pins -startpoints_only -only_cells] {
+    set start_inst [sta::sta_to_db_inst $start]
+    set clock_pin [$start_inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set time [arrival $clock_pin]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  return $earliest
 }
 
 foreach {inst_name net_name} $::bank_clock_pins {
@@ -189,21 +207,27 @@ foreach {inst_name net_name} $::bank_clock_pins {
   }
 
   # Up the tree from the leaf, one level at a time, until the bank's own
-  # clock pin leads the leaf's registers by bank_lead
+  # clock pin leads its earliest launching register by bank_lead
+  $iterm connect $leaf
+  estimate_parasitics -placement
+  set launch [launch_arrival $inst]
+  if {$launch eq ""} {
+    utl::error FLW 64 "No register launches into $inst_name."
+  }
   set chosen $leaf
   while 1 {
     $iterm connect $chosen
     estimate_parasitics -placement
-    set lead [expr {[register_arrival $leaf] - [arrival $iterm]}]
-    set upper [input_net $chosen]
+    set lead [expr {$launch - [arrival $iterm]}]
+    set upper [clock_input_net $chosen]
     if {$lead >= $bank_lead || $upper eq ""} break
     lassign [[[net_driver $upper] getInst] getLocation] x y
     if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $bank_reach]} break
     set chosen $upper
   }
   lassign [[[net_driver $chosen] getInst] getLocation] x y
-  puts [format "Bank %s on %s, %.1f ps ahead of the registers of %s, %.1f um from its buffer" \
-    $inst_name [$chosen getName] $lead [$leaf getName] \
+  puts [format "Bank %s on %s, %.1f ps ahead of its earliest launching register, %.1f um from its buffer" \
+    $inst_name [$chosen getName] $lead \
     [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }
 
