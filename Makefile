@@ -10,7 +10,7 @@ export OMP_NUM_THREADS := $(NUM_CORES)
 .NOTPARALLEL:
 
 .PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place cts grt route final tile-clock tile-chains check-floorplan check-flow check-flow-flow \
-	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile FORCE
+	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff FORCE
 all: place
 
 # road_tile
@@ -176,10 +176,54 @@ ci-flow: check-floorplan check-flow tile-chains
 # road_matcher
 -include flow/road_matcher/road_matcher.mk
 
-# Sign-off checks that CI runs at every landing
+# Final-netlist simulations and the README's own figures
+-include scripts/sim/sims.mk
+-include scripts/figures.mk
+
+# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF,
+# the functional SDC as read, and the scan chain descriptions
+HANDOFF := build/handoff
+TOP_HANDOFF_VIEW = $(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/top_views.tcl \
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF)/road_matcher
+
+handoff: final top-final top-views top-chains tile-chains
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/road_tile $(HANDOFF)/road_matcher
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/road_tile/road_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/road_tile/road_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/road_tile/road_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/road_tile/road_tile.sdc
+	cp $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib $(TOP_VIEWS)/road_tile_fast.lib \
+		$(TOP_VIEWS)/road_tile_typical.lib $(TILE_WORK)/road_tile.chains $(HANDOFF)/road_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/road_matcher/road_matcher.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/road_matcher/road_matcher.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/road_matcher/road_matcher.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/road_matcher/road_matcher.sdc
+	cp $(TOP_CHAINS) $(HANDOFF)/road_matcher/road_matcher.chains
+	$(TOP_HANDOFF_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(TOP_HANDOFF_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(TOP_HANDOFF_VIEW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/road_tile_typical.lib $$(BANK_LIB)' \
+		RUN_LOG_NAME_STEM=handoff_typical
+	ls -l $(HANDOFF)/road_tile $(HANDOFF)/road_matcher
+
+# Every level from a clean checkout to GDS, then sign-off at each level and
+# the project's own scripts. Each step runs whatever failed before it, and
+# the target fails at the end if any step did.
+SIGNOFF_STEPS := final tile-chains tile-clock top-final top-sources top-clock top-flat final-sims figures handoff
+SIGNOFF_STATUS := build/signoff_status.txt
+signoff:
+	mkdir -p build
+	: > $(SIGNOFF_STATUS)
+	$(foreach step,$(SIGNOFF_STEPS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);)
+	signoff run signoff/road_tile.toml -j $(NUM_CORES); echo "signoff road_tile exit $$?" >> $(SIGNOFF_STATUS)
+	signoff run signoff/road_matcher.toml -j $(NUM_CORES); echo "signoff road_matcher exit $$?" >> $(SIGNOFF_STATUS)
+	cat $(SIGNOFF_STATUS)
+	! grep -v 'exit 0$$' $(SIGNOFF_STATUS)
+
+# Sign-off checks that CI runs at every landing, mutants and coverage included
 ci-signoff:
-	signoff run signoff/road_matcher.toml --only lock,design,bench
-	signoff run signoff/road_tile.toml --only lock,design,bench
+	signoff run signoff/road_matcher.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
+	signoff run signoff/road_tile.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing: the tile on its placed database, the top on its netlist
 ci-early: place top-synth

@@ -6,7 +6,7 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Rows R13 to R16 come from a second reading of
-the plan.
+the plan, and R17 from the crossings check on the first routed top.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,19 @@ the plan.
        Beats beyond the real candidates are empty candidates with layer count 63.
      - bench runs ``test=mixed`` and ``test=overflow``: sparse and empty events,
        every padding beat checked
+   * - R17
+     - The ring side of node 0 learns that an apply is waiting from
+       ``top_copied`` ANDed with the eight tiles' ``copied_q`` flags, nine core
+       flops combined ahead of one synchronizer's first stage. If one flag rose on
+       the edge where another fell, the gate could glitch into the ring domain.
+       No such sequence was found under the apply rules, so no functional
+       failure is expected.
+     - low
+     - Open. The combined flag is to be registered in the core domain in
+       ``ring_node`` and synchronized from that flop, which adds one core cycle
+       against the 32 ring cycles that an apply is held off. The bench passes with
+       that change, and the crossings check then passes on its netlist. The
+       layout now built still has the old logic.
+     - sign-off ``crossings`` on the routed top (fails on these nine crossings
+       until the fix lands); bench runs ``test=config``, ``test=resets`` and
+       ``test=applies`` fail when the registered flag is tied low

@@ -1,8 +1,14 @@
-include = ["signoff/road_matcher.limits.toml", "signoff/road_matcher.ports.toml"]
+include = ["signoff/road_matcher.limits.toml", "signoff/road_matcher.ports.toml", "signoff/road_matcher.sources.toml", "signoff/road_matcher.crossings.toml"]
 design = "design.json"
+
+# The tile's whole run, which levels reads (signoff run ... -D tile_run=FOLDER)
+[vars]
+tile_run = "build/signoff/road_tile"
 
 [files]
 synth = "build/road_matcher/synth.v"
+odb = "build/road_matcher/final.odb"
+gds = "build/road_matcher/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +34,8 @@ model = ["tb/fakeram_256x64_model.sv"]
 [[macro]]
 name = "road_tile"
 lef = "build/road_matcher/tile_views/road_tile.lef"
+gds = "build/road_tile/final.gds"
+report = "$tile_run/report.json"
 lib = { slow = "build/road_matcher/tile_views/road_tile_slow.lib", typical = "build/road_matcher/tile_views/road_tile_typical.lib", fast = "build/road_matcher/tile_views/road_tile_fast.lib" }
 
 # Lockup latches between clock branches of a scan chain, added by the stitch

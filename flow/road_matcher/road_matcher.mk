@@ -194,10 +194,12 @@ top-ir: top-place
 		RUN_LOG_NAME_STEM=ir_estimate IR_ODB=$(TOP_RESULTS)/3_place.odb \
 		IR_TILE_POWER=$(TOP_VIEWS)/road_tile_power.txt IR_DIR=$(TOP_WORK)/ir
 
-# Bump feed points for sign-off's [power] sources, on the final layout's grid
+# Bump feed points for sign-off's [power] sources, on the final layout's grid.
+# The committed copy that the top's configuration includes must equal it.
 top-sources: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
 		SOURCES_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
+	diff -q $(TOP_WORK)/power_sources.toml signoff/road_matcher.sources.toml
 
 # Layout picture of the placed top
 top-picture: top-place

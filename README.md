@@ -48,6 +48,12 @@ Figures are from the run named beside them; the run records are in
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 99.8% | `signoff --only coverage`, same |
 | netlist BIST and four-state runs | pass, and fail with bank and address | BIST pass; fault at bank 5 address 77 reported; no control output unknown after reset | `scripts/sim/netlist_sim.py` on synthesized netlists, not yet on final ones |
 
+The rows below are written by `make figures` from the project's own scripts
+(`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
+
+<!-- figures: begin -->
+<!-- figures: end -->
+
 ## What is closed and what is open
 
 Closed in this revision: `TRACK_SLOTS = 7` ([runs/tile_track_slots.rst](runs/tile_track_slots.rst)),
