@@ -138,14 +138,14 @@ module netlist_tb;
 
   // Unknown control outputs, a quarter period after each clk edge. Each domain
   // is checked from the third edge of its clock after its reset fell, and the
-  // TAP once trst_n has been low.
+  // TAP once trst_n has been low. scan_out is not a control output: with the
+  // chains stitched it shows the last flop of a tile chain, a data register
+  // without reset, so it stays unknown until that register is written.
   always @(posedge clk or negedge clk) begin
     #(clk_period / 4.0);
     if (core_checked) begin
       if (^{hit_ready, track_ready, cand_valid, cand_last} === 1'bx)
         fail("a core control output is unknown");
-      if (scan_en == 1'b0 && ^scan_out === 1'bx)
-        fail("scan_out is unknown with scan off");
       if (core_low_edges >= 2 && (hit_ready !== 1'b0 || track_ready !== 1'b0))
         fail("a stream ready is not low while rst_n is low");
     end

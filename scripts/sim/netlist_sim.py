@@ -22,11 +22,12 @@ CELL_MODELS = [
 QUIET = re.compile(r"ifnone with an edge-sensitive path|Timing checks are not supported")
 
 
-def rvt_copy(netlist, work):
+def rvt_copy(netlist, work, index):
     """The kit ships Verilog only for its RVT cells. LVT and SLVT cells have the
     same function, so a copy of the netlist names the RVT cell instead."""
-    name = os.path.basename(os.path.dirname(os.path.abspath(netlist))) or "netlist"
-    target = os.path.join(work, f"{name}_{os.path.basename(netlist)}")
+    # Routed netlists of both levels are all named 6_final.v in folders named
+    # base, so the copy is named by its place in the argument list.
+    target = os.path.join(work, f"netlist{index}_{os.path.basename(netlist)}")
     with open(netlist) as source, open(target, "w") as copy:
         for line in source:
             copy.write(re.sub(r"(_ASAP7_75t_)S?L\b", r"\1R", line))
@@ -52,7 +53,7 @@ def main():
     for path in sources + netlists + models:
         if not os.path.isfile(path):
             sys.exit(f"netlist_sim: {path} is missing")
-    sources += [rvt_copy(netlist, work) for netlist in netlists] + models
+    sources += [rvt_copy(netlist, work, index) for index, netlist in enumerate(netlists)] + models
 
     # Compile
     image = os.path.join(work, "netlist_tb.vvp")

@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain description of the level")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
+    parser.add_argument("--plusarg", action="append", default=[], help="bench plusarg, such as +enable_lead=7")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -151,7 +152,7 @@ def main():
     built = time.time()
 
     # Run from a random start state
-    command = [os.path.join(build, "Vscan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"]
+    command = [os.path.join(build, "Vscan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"] + args.plusarg
     result = subprocess.run(command, capture_output=True, text=True, cwd=work)
     output = result.stdout + result.stderr
     with open(os.path.join(work, "run.log"), "w") as log:

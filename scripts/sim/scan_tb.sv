@@ -162,9 +162,33 @@ module scan_tb;
 
   int failures = 0;
 
+  // The flow's constraints give scan_en ten clk cycles of setup into the clk
+  // flops, which holds only while no clk edge comes within one shift period
+  // of a change of scan_en. +enable_lead=NS moves the first shift edge after
+  // scan_en rises (15 ns by default, 5 ns at least).
+  localparam realtime ENABLE_SETUP = 10.0;
+  realtime enable_changed = 0.0;
+  realtime enable_lead = 15.0;
+
+  always @(scan_en) begin
+    enable_changed = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if ($realtime - enable_changed < ENABLE_SETUP) begin
+      $display("scan_tb: FAIL  clk rose %0.1f ns after scan_en changed, inside the %0.1f ns multicycle",
+               $realtime - enable_changed, ENABLE_SETUP);
+      failures++;
+    end
+  end
+
   initial begin
     logic [31:0] captured;
     logic [CHAINS-1:0] data;
+
+    if ($value$plusargs("enable_lead=%f", enable_lead) && enable_lead < 5.0) begin
+      enable_lead = 5.0;
+    end
 
 `ifdef SCAN_TOP
     // TAP reset with tck stopped, then IDCODE (the reset instruction) and
@@ -199,8 +223,9 @@ module scan_tb;
     end
 `endif
 
+    // Each shift cycle raises clk 5 ns after it starts.
     scan_en = 1'b1;
-    #10;
+    #(enable_lead - 5.0);
 
     // Flush: 0011 repeated, offset by one bit on odd chains
     for (int n = 0; n < FLUSH_CYCLES; n++) begin
