@@ -87,6 +87,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Global route without its repair. After the tree the register tree still
+# spreads by some 270 ps at the fast corner, and the banks sit up to 260 ps
+# after the binner flops that write them. Hold repair at global route then
+# crawled (1,381 endpoints, 567 buffers in 17 minutes, WNS unchanged at
+# -126 ps), so the run goes on to routing with the misses left for sign-off
+# to list, and hold waits for a better tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The stock metrics reports are left out. Each mode is timed by
 # mode_timing.tcl instead, since the flow's SDC is not any one mode.
 export SKIP_REPORT_METRICS = 1
