@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Rows R13 to R16 come from a second reading of
-the plan, and R17 from the crossings check on the first routed top.
+the plan, R17 from the crossings check on the first routed top, and R18 from
+the work on the mutants that survived.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,19 @@ the plan, and R17 from the crossings check on the first routed top.
      - sign-off ``crossings`` on the routed top (fails on these nine crossings
        until the fix lands); bench runs ``test=config``, ``test=resets`` and
        ``test=applies`` fail when the registered flag is tied low
+   * - R18
+     - The host holds back the last byte of an apply across a core reset, as the
+       ring allows idle cycles between bytes. If it arrives about 226 to 241
+       cycles after ``rst_n`` rises, node 0's copy is stale but the tiles' copies
+       count and their flags stay set, so the next apply raises
+       ``apply_waiting`` as soon as node 0 has copied, before tile 7 has. An
+       event offered at once is then bound with tile 7's old registers. From
+       about 238 cycles the held-back apply binds by itself, which the
+       interface's rule for an apply that overlaps a core reset forbids.
+     - high
+     - Open. A core reset must clear the tiles' copy flags as well as node 0's,
+       or an apply must count only copies made after the reset's settling
+       window. The bench does not yet offer this case, because it fails on the
+       present RTL.
+     - found by a scratch reproduction outside the bench (candidates of the
+       first event differ from the model); no bench run yet

@@ -1384,6 +1384,7 @@ module road_matcher_tb;
     ring_read(0, REG_COUNTERS + 5, value);
     if (value != held)
       fail($sformatf("EVENTS_DONE changed to %0d without a SNAPSHOT (was %0d)", value, held));
+    check_status_in_snapshot();
     check_counters();
     for (int phase = 2; phase < phase_count; phase++) begin
       if (phase_word(phase, 3) != ring_config) begin
@@ -1392,6 +1393,24 @@ module road_matcher_tb;
       end
       run_phase(phase, 1'b1);
     end
+  endtask
+
+  // A STATUS read straight behind a SNAPSHOT write meets the snapshot's copy.
+  // No apply waits for its event here, so STATUS[2] must read 0.
+  task automatic check_status_in_snapshot();
+    int write_id;
+    int read_id;
+    logic [15:0] value;
+    ring_idle = 0;
+    write_id = ring_post(0, 1'b1, 1'b0, REG_SNAPSHOT, 0);
+    read_id = ring_post(0, 1'b0, 1'b0, REG_STATUS, 0);
+    ring_wait(read_id);
+    ring_idle = 30;
+    if (packet_answer[write_id][0][6])
+      fail("SNAPSHOT refused with no copy running");
+    value = {packet_answer[read_id][3], packet_answer[read_id][2]};
+    if (value[2])
+      fail($sformatf("node 0 STATUS reads %04h during a SNAPSHOT with no apply waiting", value));
   endtask
 
   // Every register of every node holds its own value and reads it back
@@ -1657,6 +1676,9 @@ module road_matcher_tb;
     // Phase 0: traffic after the start from a random state
     run_phase(0, 1'b1);
 
+    // Ring reset inside a long core reset
+    ring_reset_in_core_reset(configuration);
+
     // Phase 1: core reset alone, tracks behind their hits. The sources keep
     // offering from the first cycle after the reset. An apply sent during the
     // reset must not raise the readies, the one sent 1 us later must.
@@ -1748,6 +1770,55 @@ module road_matcher_tb;
     apply_after_core_reset(2);
     phase_drain(6, 20000);
     check_counters();
+  endtask
+
+  // rst_n falls between an apply's header and its last byte, so every node
+  // raises its copy request and the core cannot acknowledge it. A ring reset
+  // in that core reset withdraws the requests, so every node must take writes
+  // again as soon as the ring is out of reset, with the core still held.
+  task automatic ring_reset_in_core_reset(int configuration);
+    int sent;
+    int id;
+    logic [15:0] value;
+    ring_idle = 0;
+    sent = apply_headers_sent;
+    id = ring_post(0, 1'b1, 1'b1, REG_APPLY, 0);
+    while (apply_headers_sent == sent)
+      @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_unconfigured = 1'b1;
+    ring_wait(id);
+    if (packet_answer[id][0][6])
+      fail("apply refused with no apply waiting and the core running at its header");
+    ring_read(1, REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("node 1 STATUS reads %04h with its copy held by the core reset", value));
+
+    pulse_ring_reset(RING_RESET_CYCLES);
+    id = ring_post(1, 1'b1, 1'b0, 8'h00, 16'hA5C3);
+    ring_wait(id);
+    if (packet_answer[id][0][6])
+      fail("write to node 1 refused after a ring reset withdrew its copy");
+    ring_read(1, REG_STATUS, value);
+    if (value != 16'd0)
+      fail($sformatf("node 1 STATUS reads %04h after a ring reset in a core reset", value));
+    ring_read(0, REG_STATUS, value);
+    if (value[1:0] != 2'd0)
+      fail($sformatf("node 0 STATUS reads %04h after a ring reset in a core reset", value));
+    ring_idle = 30;
+    ring_drain();
+    config_write(configuration);
+
+    rst_n = 1'b1;
+    core_rise_cycle = clk_cycle;
+    refuse_until_cycle = ring_cycle + 80;
+    mark_open_records();
+    counters_cleared();
+    repeat (3) @(posedge clk);
+    core_reset_active = 1'b0;
+    apply_after_core_reset(configuration);
   endtask
 
   task automatic apply_until_taken();
