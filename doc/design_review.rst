@@ -168,14 +168,14 @@ the work on the mutants that survived.
        No such sequence was found under the apply rules, so no functional
        failure is expected.
      - low
-     - Open. The combined flag is to be registered in the core domain in
-       ``ring_node`` and synchronized from that flop, which adds one core cycle
-       against the 32 ring cycles that an apply is held off. The bench passes with
-       that change, and the crossings check then passes on its netlist. The
-       layout now built still has the old logic.
-     - sign-off ``crossings`` on the routed top (fails on these nine crossings
-       until the fix lands); bench runs ``test=config``, ``test=resets`` and
-       ``test=applies`` fail when the registered flag is tied low
+     - Fixed in the RTL. ``ring_node`` registers the combined flag in one
+       ``clk`` flop (``waiting_core``), and the synchronizer samples that flop,
+       which adds one core cycle against the 32 ring cycles that an apply is
+       held off. The crossing is listed with its scheme in the top's sign-off
+       configuration. The bench passes with the change.
+     - sign-off ``crossings`` on the top built from this RTL; bench runs
+       ``test=config``, ``test=resets`` and ``test=applies`` fail when the
+       registered flag is tied low
    * - R18
      - The host holds back the last byte of an apply across a core reset, as the
        ring allows idle cycles between bytes. If it arrives about 226 to 241

@@ -34,6 +34,12 @@ reason = "request and acknowledge of node 0's configuration copy, each a single 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring_node.waiting_core"]
+to = ["u_ring_node.u_waiting_sync.meta"]
+reason = "The apply-waiting flag, the nine core copy flags combined and registered in one clk flop, into ring_clk through its own two-flop sync_cell. Node 0 refuses an apply while it sees it."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring_node.stale_request"]
 to = ["u_ring_node.u_settling_sync.meta"]
 reason = "The core's settling window after a core reset, a level from one flop. The ring side refuses an apply while it sees it."
@@ -81,6 +87,15 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["rst_n", "ring_rst_n"]
 reason = "In scan modes test_mode bypasses the reset synchronizers, so rst_n and ring_rst_n are scan inputs that the tester holds through shift and through the capture pulse. Their paths are bounded to one period of their clock."
+
+# A chain whose top segment ends on a ring flop enters its tile through a
+# lockup latch on ring_clk
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture", "bist"]
+from = ["scan_lockup_*"]
+to = ["u_tile_*.scan_in*"]
+reason = "Scan link from a ring-clock lockup latch into a tile chain. Outside shift scan_en keeps every tile flop on its functional input, and in shift clk and ring_clk come from one source and are timed together."
 
 # Reserved bits of the stream words
 [[allow]]

@@ -400,10 +400,18 @@ module road_tile
   // starts at random. Only the checks read this flag, so synthesis drops it.
   // verilator lint_off PROCASSINIT
   logic reset_seen = 1'b0;
+  logic [3:0] reset_seen_cycles = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    // A reset counts once it has held for eight cycles: a synchronizer that
+    // starts at random can pull it low for a cycle or two before the first one.
+    if (core_rst_n) begin
+      reset_seen_cycles <= '0;
+    end else if (!reset_seen_cycles[3]) begin
+      reset_seen_cycles <= reset_seen_cycles + 4'd1;
+    end
+    if (!core_rst_n && reset_seen_cycles[3]) begin
       reset_seen <= 1'b1;
     end
   end

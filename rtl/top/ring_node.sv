@@ -67,16 +67,28 @@ module ring_node
   // We refuse an apply for APPLY_HOLDOFF cycles after taking one, since apply_waiting rises only once all nine copies
   // are in, and an apply taken before that could reach some nodes and not others. The same holds while the core side
   // still ignores requests after a core reset.
+  logic       waiting_core;
   logic       waiting_seen;
   logic       settling_seen;
   logic [4:0] holdoff_count;
   logic       apply_hold;
 
+  // apply_waiting combines the nine copy flags of the core side. It is
+  // registered once in clk, so the synchronizer samples a single flop and no
+  // glitch of the combination can reach the ring domain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_core <= 1'b0;
+    end else begin
+      waiting_core <= apply_waiting;
+    end
+  end
+
   sync_cell #(
     .WIDTH(1)
   ) u_waiting_sync (
     .clk(ring_clk),
-    .d  (apply_waiting),
+    .d  (waiting_core),
     .q  (waiting_seen)
   );
 

@@ -708,10 +708,18 @@ module road_matcher
   // that only they read and synthesis drops.
   // verilator lint_off PROCASSINIT
   logic tile_reset_seen = 1'b0;
+  logic [3:0] tile_reset_seen_cycles = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (!tile_rst_n) begin
+    // A reset counts once it has held for eight cycles: a synchronizer that
+    // starts at random can pull it low for a cycle or two before the first one.
+    if (tile_rst_n) begin
+      tile_reset_seen_cycles <= '0;
+    end else if (!tile_reset_seen_cycles[3]) begin
+      tile_reset_seen_cycles <= tile_reset_seen_cycles + 4'd1;
+    end
+    if (!tile_rst_n && tile_reset_seen_cycles[3]) begin
       tile_reset_seen <= 1'b1;
     end
   end
@@ -1189,10 +1197,18 @@ module road_matcher
   // Latency check, armed by the first core reset
   // verilator lint_off PROCASSINIT
   logic core_reset_seen = 1'b0;
+  logic [3:0] core_reset_seen_cycles = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    // A reset counts once it has held for eight cycles: a synchronizer that
+    // starts at random can pull it low for a cycle or two before the first one.
+    if (core_rst_n) begin
+      core_reset_seen_cycles <= '0;
+    end else if (!core_reset_seen_cycles[3]) begin
+      core_reset_seen_cycles <= core_reset_seen_cycles + 4'd1;
+    end
+    if (!core_rst_n && core_reset_seen_cycles[3]) begin
       core_reset_seen <= 1'b1;
     end
   end
