@@ -185,11 +185,11 @@ Synthesis and layout have since replaced those estimates. At ``TRACK_SLOTS = 7``
 the tile synthesizes to 3,548 um2 (about 26,000 cells). Scan flops, ties, taps
 and port and repair buffers bring it to 3,915 um2 placed, and the tree, hold
 buffers and repair at global route to 4,355 um2 routed. At 52% that needs a core
-of 4,355 / 0.52 = 8,375 um2, or 129.4 x 64.7 um at 2:1. The tile now has a core
-of 127.44 x 63.72 um (8,120 um2) in a die of 129.6 x 64.8 um, sized for the
-4,230 um2 we expected, so it routes at 54.0%. The next outline is 131.76 x
-65.88 um, whose core of 129.6 x 64.8 um (8,398 um2) gives 51.9% at the routed
-area. The top's outline follows from the tile's, the banks and its own cells:
+of 4,355 / 0.52 = 8,375 um2, or 129.4 x 64.7 um at 2:1. The first routed tile had a
+core of 127.44 x 63.72 um (8,120 um2) in a die of 129.6 x 64.8 um, sized for the
+4,230 um2 we expected, so it routed at 54.0%. The tile's outline is now 131.76 x
+65.88 um, whose core of 129.6 x 64.8 um (8,398 um2, 240 rows of 2,400 sites)
+gives 51.9% at the routed area. The top's outline follows from the tile's, the banks and its own cells:
 the floorplan script takes the synthesized 3,901 um2 of own cells, adds the
 scan flops (4,465 um2) and 15% for placement, and divides by 0.53, so
 (75,612 + 5,135) / 0.53 = 152,352 um2 of core, 802.66 x 189.81 um, in a die of
