@@ -86,6 +86,7 @@
    "+test=resets +seed=5 +verilator+rand+reset+2",
    "+test=crossing +seed=6",
    "+test=applies +seed=10",
+   "+test=held +seed=11",
    "+test=tap +seed=7",
    "+test=bist +seed=8",
    "+test=bist +seed=9 +fault=5,77,13"

@@ -186,9 +186,15 @@ the work on the mutants that survived.
        about 238 cycles the held-back apply binds by itself, which the
        interface's rule for an apply that overlaps a core reset forbids.
      - high
-     - Open. A core reset must clear the tiles' copy flags as well as node 0's,
-       or an apply must count only copies made after the reset's settling
-       window. The bench does not yet offer this case, because it fails on the
-       present RTL.
-     - found by a scratch reproduction outside the bench (candidates of the
-       first event differ from the model); no bench run yet
+     - Fixed in the top's RTL. The settling window no longer runs from the end
+       of the reset. ``ring_node`` keeps it shut (``reset_hold``) until the
+       ring side has seen the core settling with no packet open at node 0,
+       reported through one flop and a ``sync_cell``, and the tiles stay in
+       reset until then. Every node therefore sees the held-back byte inside
+       its own window and counts no copy. The tile is unchanged.
+     - bench run ``test=held``: the last byte held back until 170 to 260
+       cycles after ``rst_n`` rises in steps of 10, and 600 cycles, then another
+       apply with new registers in every tile and an event offered meanwhile,
+       checked against the model. On the earlier RTL the event differs from
+       the model from 175 to 240 cycles, and a ready rises before any apply
+       from 245 cycles on.

@@ -422,11 +422,15 @@ after an apply, in two steps:
 After a core reset the core holds no configuration: ``hit_ready`` and
 ``track_ready`` stay low until the host has sent an apply and all nine copies are
 in. Ring writes that were never applied therefore never take effect, also across a
-core reset. A copy request that is raised before a core reset ends, or seen within
-256 ``clk`` cycles after it ends, is acknowledged but not counted, so an apply that
-overlaps a core reset is either refused or taken without completing, and it never
-binds a configuration. The host sends the apply after a core reset once 1 us has
-passed since ``rst_n`` rose, and applies again whenever an apply was refused.
+core reset. After the reset the core waits until node 0 has no packet in progress,
+and at least 32 ``clk`` cycles, before it opens a settling window of 256 ``clk``
+cycles. The tiles' core side stays in reset until the window opens. A copy request
+that is raised before the window closes is acknowledged but not counted, and node 0
+refuses every apply meanwhile. An apply that overlaps a core reset is therefore
+either refused or taken without completing, however long the host holds back its
+last byte, and it never binds a configuration. The host sends the apply after a
+core reset once 1 us has passed since ``rst_n`` rose and every packet it had
+started has been sent whole, and applies again whenever an apply was refused.
 
 Resets
 ------
@@ -445,7 +449,10 @@ reset           minimum length   what it does
                                  edge after ``rst_n`` falls until a configuration
                                  is applied. The ring keeps its registers. A copy
                                  that was in progress completes its handshake
-                                 but is not counted.
+                                 but is not counted. An apply that was in
+                                 progress does not complete, even when its last
+                                 byte arrives after the reset; the host applies
+                                 again.
 ``ring_rst_n``  16 ``ring_clk``  withdraws any copy request first, then returns
                                  every node's registers to their reset values and
                                  empties the ring. ``ring_in_ready`` is low from

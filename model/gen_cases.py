@@ -829,6 +829,26 @@ def case_applies(seed):
     return case
 
 
+def case_held(seed):
+    """A first event, then one event a phase, each phase with its own BEND
+    values in every tile. The phase parameter is the delay in clk cycles from
+    the rise of rst_n to the held-back last byte of an apply."""
+    case = CaseBuilder("held", seed)
+    rng = case.rng
+    base = bend_config(rng)
+    event = 0x40
+    for delay in [0] + list(range(170, 261, 10)) + [600]:
+        config = base.copy()
+        for tile in range(rm.TILES):
+            for station in range(rm.STATIONS):
+                config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
+        index = case.add_config(config)
+        spread_event(case, event, config)
+        event += 1
+        case.end_phase(index, param=delay)
+    return case
+
+
 def case_tap(seed):
     case = CaseBuilder("tap", seed)
     rng = case.rng
@@ -862,6 +882,7 @@ CASES = {
     "resets": lambda: case_resets(505),
     "crossing": lambda: case_crossing(606),
     "applies": lambda: case_applies(909),
+    "held": lambda: case_held(1010),
     "tap": lambda: case_tap(707),
     "bist": lambda: case_bist(808),
 }

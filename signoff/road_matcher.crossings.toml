@@ -45,6 +45,12 @@ to = ["u_ring_node.u_settling_sync.meta"]
 reason = "The core's settling window after a core reset, a level from one flop. The ring side refuses an apply while it sees it."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_quiet"]
+to = ["u_ring_node.u_quiet_sync.meta"]
+reason = "The ring side's report that it sees the core settling with no packet open at node 0, a level from one ring_clk flop. The core opens its settling window and releases the tiles' reset only once it sees it."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.copy_snapshot"]
 to = ["u_ring_node.cfg_copied", "u_ring_node.u_staged_gate.u_icg.ENA", "u_ring_node.u_capture_gate.u_icg.ENA"]

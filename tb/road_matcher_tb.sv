@@ -756,6 +756,7 @@ module road_matcher_tb;
 
   int apply_headers_sent;
   int last_taken_index;
+  bit apply_last_held;
   int trace_ring;
   int trace_core;
 
@@ -835,9 +836,11 @@ module road_matcher_tb;
       id = entry / 4;
 
       // An apply seen within 256 clk cycles of the end of a core reset never
-      // binds, so only a later one may raise the stream readies
+      // binds, nor does one whose header came before that reset, so only a
+      // later one may raise the stream readies
       if (entry % 4 == 3 && packet_byte[id][0][5] && packet_byte[id][0][4] && packet_byte[id][1] == REG_APPLY
-          && rst_n && clk_cycle >= core_rise_cycle + APPLY_SETTLE_CYCLES)
+          && rst_n && clk_cycle >= core_rise_cycle + APPLY_SETTLE_CYCLES
+          && packet_header_time[id] > core_rise_cycle)
         core_unconfigured = 1'b0;
       if (entry % 4 == 0) begin
         packet_header_time[id] = clk_cycle;
@@ -850,7 +853,8 @@ module road_matcher_tb;
       end
     end
     if (!(ring_in_valid && !ring_in_ready) || !ring_rst_n) begin
-      if (ring_queue.size() > 0 && ring_rst_n && ring_high_edges >= 3 && $urandom_range(99) >= ring_idle) begin
+      if (ring_queue.size() > 0 && ring_rst_n && ring_high_edges >= 3 && !(apply_last_held && ring_queue[0] % 4 == 3)
+          && $urandom_range(99) >= ring_idle) begin
         ring_in_valid <= #(RING_INPUT_DELAY) 1'b1;
         ring_in_data <= #(RING_INPUT_DELAY) packet_byte[ring_queue[0] / 4][ring_queue[0] % 4];
       end else begin
@@ -1844,6 +1848,54 @@ module road_matcher_tb;
     wait_ready(4000);
   endtask
 
+  // The host holds back an apply's last byte across a core reset and sends it
+  // a swept delay after rst_n rises. That apply must never bind, and the next
+  // one, with other registers in every tile, must bind only once every node
+  // has copied it. The sources offer the next event from before that apply.
+  task automatic test_held();
+    int delay;
+    int id;
+    int configuration;
+    start_up();
+    apply_config(phase_word(0, 3));
+    config_strict(phase_word(0, 3));
+    wait_ready(4000);
+    run_phase(0, 1'b0);
+    for (int phase = 1; phase < phase_count; phase++) begin
+      delay = phase_word(phase, 7) >> 8;
+      configuration = phase_word(phase, 3);
+      $display("phase %0d at %0t, last apply byte %0d cycles after rst_n rises", phase, $realtime, delay);
+
+      // Apply header and two bytes, then the core reset. Node 0 refuses an
+      // apply for 32 ring cycles after taking one, so we wait that out first.
+      ring_drain();
+      repeat (40) @(posedge ring_clk);
+      ring_idle = 0;
+      apply_last_held = 1'b1;
+      id = ring_post(0, 1'b1, 1'b1, REG_APPLY, 0);
+      while (ring_queue.size() > 1)
+        @(posedge ring_clk);
+      pulse_core_reset(CORE_RESET_CYCLES);
+
+      // Last byte after the swept delay
+      while (clk_cycle < core_rise_cycle + longint'(delay))
+        @(posedge clk);
+      apply_last_held = 1'b0;
+      ring_wait(id);
+      ring_idle = 30;
+      refuse_until_cycle = ring_cycle + 80;
+      if (packet_answer[id][0][6])
+        fail("held apply refused at its header");
+
+      // New registers, applied again, with the event offered meanwhile
+      config_write(configuration);
+      start_stream(phase);
+      apply_after_core_reset(configuration);
+      phase_drain(phase, 20000);
+    end
+    check_counters();
+  endtask
+
   // Resets at each offset from the apply header, so that they land in every
   // cycle of the copies' crossing into the core
   task automatic test_crossing();
@@ -2188,6 +2240,7 @@ module road_matcher_tb;
     packet_next = 0;
     apply_headers_sent = 0;
     last_taken_index = 0;
+    apply_last_held = 1'b0;
     ring_idle = 30;
     refuse_until_cycle = 0;
     ambiguous_events = 0;
@@ -2240,6 +2293,7 @@ module road_matcher_tb;
       "resets": test_resets();
       "crossing": test_crossing();
       "applies": test_applies();
+      "held": test_held();
       "tap": test_tap();
       "bist": test_bist();
       default: fail({"unknown test ", test_name});

@@ -112,5 +112,6 @@ package road_pkg;
 
   // Copies ignored after a core reset, in clk cycles
   localparam int RESET_SETTLE = 255;
+  localparam int RESET_NOTICE = 32;
 
 endpackage

@@ -17,6 +17,7 @@ module ring_node
   output logic [7:0]            ring_out_data,
   output logic [SECTORS-1:0]    cfg_sector_enable,
   output logic                  cfg_copied,
+  output logic                  reset_hold,
   input  logic                  cfg_bind,
   input  logic                  apply_waiting,
   input  logic [COUNTERS*16-1:0] counters
@@ -60,6 +61,8 @@ module ring_node
   logic copy_now;
   logic stale_request;
   logic apply_copy;
+  logic ring_quiet;
+  logic quiet_seen;
 
   assign copy_busy = copy_request | ack_seen;
 
@@ -200,6 +203,19 @@ module ring_node
     end
   end
 
+  // Ring quiet after a core reset
+  // The ring side reports that it has seen the core settling and that no packet is open at node 0. From then on it
+  // refuses every apply until the settling ends, so every apply taken before the reset has already passed node 0.
+  logic [1:0] position_next;
+
+  assign position_next = ring_in_valid ? position + 2'd1 : position;
+
+  // A ring reset empties the ring, so no packet is open while it lasts.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_quiet <= settling_seen;
+    else ring_quiet <= settling_seen & (position_next == 2'd0);
+  end
+
   // Ring reset hold
   // The request is withdrawn in the first reset cycle, but the registers that the core copies keep their values for
   // RING_CLEAR_DELAY more cycles, because the core may have seen the request just before it fell.
@@ -282,13 +298,32 @@ module ring_node
   end
 
   // Stale requests after a core reset
-  // Requests seen in the first RESET_SETTLE cycles after a core reset are acknowledged but not copied. An apply that
+  // Requests seen in the first RESET_SETTLE cycles of the settling window are acknowledged but not copied. An apply that
   // straddles the reset has lost its copies in the nodes ahead, and its later nodes would otherwise hold copies that
   // a following apply could be bound with. Node 0 refuses an apply until this window has closed.
+  sync_cell #(
+    .WIDTH(1)
+  ) u_quiet_sync (
+    .clk(clk),
+    .d  (ring_quiet),
+    .q  (quiet_seen)
+  );
+
+  // The window opens only once the ring side reports quiet, and reset_hold keeps the tiles in reset until then. The
+  // host may hold back an apply's last byte for any time, so a fixed window from the reset could close before that byte
+  // reaches the nodes. The report counts only after RESET_NOTICE cycles, when it must reflect this reset's settling.
   logic [7:0] settle_count;
+  logic       hold_done;
+
+  assign hold_done = reset_hold & quiet_seen & (settle_count >= 8'(RESET_NOTICE));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n) reset_hold <= 1'b1;
+    else if (hold_done) reset_hold <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold_done) begin
       settle_count <= 8'd0;
     end else if (settle_count != 8'(RESET_SETTLE)) begin
       settle_count <= settle_count + 8'd1;
@@ -297,7 +332,7 @@ module ring_node
 
   always_ff @(posedge clk) begin
     if (!rst_n) stale_request <= 1'b1;
-    else if (settle_count == 8'(RESET_SETTLE) && !request_seen) stale_request <= 1'b0;
+    else if (!reset_hold && settle_count == 8'(RESET_SETTLE) && !request_seen) stale_request <= 1'b0;
   end
 
   // Staged sector enables, without a reset as in the tiles

@@ -100,14 +100,16 @@ module road_matcher
   );
 
   // Tile resets through the spine
+  // The tiles stay in reset while node 0 holds the core's settling window shut, so that their own windows open with it.
   logic core_hop;
   logic tile_rst_n;
   logic tile_ring_rst_n;
+  logic reset_hold;
 
   spine_stage u_spine_rst_0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .d(1'b1),
+    .d(~reset_hold),
     .q(core_hop)
   );
 
@@ -504,6 +506,7 @@ module road_matcher
     .ring_out_data(node_out_data),
     .cfg_sector_enable(cfg_sector_enable),
     .cfg_copied(top_copied),
+    .reset_hold(reset_hold),
     .cfg_bind(cfg_bind),
     .apply_waiting(apply_waiting),
     .counters(counters)
