@@ -27,20 +27,14 @@ name = ["cand_valid", "cand_data*", "cand_last"]
 modes = ["shift"]
 output_ns = [0.0, 0.50]
 
-# Scan ports, 40% of the core period. scan_en is held in every mode. Outside
-# shift the SDC cuts scan_in and scan_out, which only shifting uses.
+# Scan ports, 40% of the core period. Outside shift the SDC cuts scan_in and
+# scan_out, which only shifting uses.
 [[timing.port]]
-name = ["scan_en"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
+name = ["scan_en", "scan_in*"]
 input_pct = [0, 40]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
 output_pct = [0, 40]
 
 # Test access port, 40% of the tck period

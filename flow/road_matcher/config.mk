@@ -86,6 +86,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The database before the post-tree hook is kept (4_1_pre_repair_hold_setup),
+# so the hook can be tried again without building the tree.
+export CTS_SNAPSHOTS = 1
 
 # Global route without its repair. After the tree the register tree still
 # spreads by some 270 ps at the fast corner, and the banks sit up to 260 ps
@@ -94,6 +97,7 @@ export HOLD_SLACK_MARGIN = 10
 # -126 ps), so the run goes on to routing with the misses left for sign-off
 # to list, and hold waits for a better tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # The stock metrics reports are left out. Each mode is timed by
 # mode_timing.tcl instead, since the flow's SDC is not any one mode.

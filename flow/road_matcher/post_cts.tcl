@@ -1,41 +1,7 @@
-# After the tree: wide branches split, banks onto the register tree, repair against the built tree
+# After the tree: wide branches split, early gates trimmed, the pin strip's
+# leaves and the banks onto the register tree, repair against the built tree
 
 set block [ord::get_db_block]
-
-# Leaf nets below a clock net: nets that the tree's buffers drive and that
-# reach at least one register or clock gate, but no macro.
-proc register_leaves {root_name} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set queue [list [$block findNet $root_name]]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set registers 0
-    set macros 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        incr macros
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      } else {
-        incr registers
-      }
-    }
-    if {$registers && !$macros && $net ne [$block findNet $root_name]} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
 
 # Branch nets of the tree that fan out wide. The tree builder lets the
 # last branch buffer of each region drive every leaf of it directly, and
@@ -47,19 +13,7 @@ proc register_leaves {root_name} {
 set split_size 6
 set split_span 80.0
 
-proc split_groups {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $sorted $half end] $size]]
-}
+source flow/road_matcher/split_groups.tcl
 
 set splits 0
 set branches {}
@@ -103,10 +57,41 @@ foreach {net loads} $branches {
 puts "Split [expr {[llength $branches] / 2}] wide branch nets with $splits buffers."
 
 # Long clock wires get repeaters. A BUFx24 stage over more than 60 um of M5
-# passes a slew at the slow corner that doubles the next stage's delay.
+# passes a slew at the slow corner that doubles the next stage's delay. The
+# tile trunks are left as cts.tcl placed them: in the last run this repair
+# put a repeater on the west leg and two taps only, so the tiles' clock
+# pins spread over 45 ps. The repair refuses dont_touch nets with an error
+# (RSZ-3006) instead of skipping them, so each trunk's feed is taken off its
+# port for the repair, which then sees no clock on the trunk.
+set trunk_feeds {}
+foreach clock {clk ring_clk} {
+  set input [[$block findInst ${clock}_trunk_feed0] findITerm A]
+  lappend trunk_feeds $input [$input getNet]
+  $input disconnect
+}
 repair_clock_nets -max_wire_length 60
+foreach {input net} $trunk_feeds {
+  $input connect $net
+}
+set trunk_nets [lmap net [$block getNets] {
+  if {[string match *_trunk_* [$net getName]]} {set net} else continue
+}]
+set trunk_repeaters 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_trunk_* [[$iterm getInst] getName]]
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr trunk_repeaters
+    }
+  }
+}
+if {$trunk_repeaters} {
+  utl::error FLW 67 "The long-wire repair put $trunk_repeaters cells on the tile trunks."
+}
+puts "Kept [llength $trunk_nets] trunk nets out of the long-wire repair."
 detailed_placement
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -121,115 +106,270 @@ proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName]] arrival_max_rise]
 }
 
-# The fakeram holds its inputs 50 ps after its clock at every corner, which
-# a register next to it cannot give without several hold buffers on each of
-# its 138 inputs. Each bank therefore joins the register tree some levels
-# above the leaf nearest its clock pin, so that its clock leads the earliest
-# register that launches into it (binner, reader or BIST) by bank_lead at the
-# slow corner. The first version measured the lead against the nearest
-# leaf's own registers, and the routed top then clocked bank 6 229 ps after
-# the binner flops that write it, 130 ps short of hold at the fast corner.
-# The read data leaves 218 ps after the bank's clock, so the registers that
-# it feeds keep their hold, and its inputs keep the period less the lead for
-# setup. The climb passes only buffers and the clock pins of gates, and stops
-# at buffers more than bank_reach away. The tree builder hangs the registers
-# on a net of their own (NET_regs, below the port's core buffer of cts.tcl),
-# so the search starts there.
-set bank_lead 60.0
-set bank_reach 80.0
-set_propagated_clock [all_clocks]
-
-proc clock_input_net {net} {
-  set inst [[net_driver $net] getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set input [$inst findITerm CLK]
-  } elseif {[regexp {^(BUF|HB)} $master]} {
-    set input [$inst findITerm A]
-  } else {
-    return ""
-  }
-  set upper [$input getNet]
-  if {$upper eq "NULL" || [net_driver $upper] eq ""} {
-    return ""
-  }
-  return $upper
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# Earliest clock arrival of the registers behind a bank's inputs
-proc launch_arrival {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"
-        && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-      lappend pins [get_pins [$iterm getName]]
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The clock tree below a net: the nets that its buffers, and with
+# through_gates its clock gates, drive, and the register clock pins on them.
+proc clock_subtree {root through_gates} {
+  set nets {}
+  set registers {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_buffer $inst] || ([is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+        if {[is_gate $inst] && !$through_gates} continue
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {![is_gate $inst]} {
+        lappend registers $iterm
+      }
     }
   }
-  set earliest ""
-  foreach start [get_fanin -to $pins -startpoints_only -only_cells] {
-    set start_inst [sta::sta_to_db_inst $start]
-    set clock_pin [$start_inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set time [arrival $clock_pin]
-    if {$earliest eq "" || $time < $earliest} {
-      set earliest $time
+  return [list $nets $registers]
+}
+
+proc mean_arrival {registers} {
+  return [mean [lmap iterm $registers {arrival $iterm}]]
+}
+
+proc distance {iterm_a x y} {
+  lassign [[$iterm_a getInst] getLocation] ax ay
+  return [ord::dbu_to_microns [expr {abs($ax - $x) + abs($ay - $y)}]]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Free-running nets of the register tree whose driver lies within reach of
+# a point, nearest first, leaving out the nets in skip
+proc free_nets_near {x y reach count skip} {
+  set near {}
+  foreach net $::free_nets {
+    if {[dict exists $skip [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set d [distance $driver $x $y]
+    if {$d <= $reach} {
+      lappend near [list $d $net]
     }
   }
-  return $earliest
+  return [lmap entry [lrange [lsort -real -index 0 $near] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+# The tree builder hangs the top's registers on the net below the port's
+# core buffer of cts.tcl.
+set ::core_root [$block findNet clk_core_root_net]
+if {$::core_root eq "NULL"} {
+  utl::error FLW 66 "No clk_core_root_net below the clock port."
+}
+proc refresh_tree {} {
+  estimate_parasitics -placement
+  set ::all_registers [lindex [clock_subtree $::core_root 1] 1]
+  set ::free_nets [lindex [clock_subtree $::core_root 0] 0]
+  set ::free_set {}
+  foreach net $::free_nets {
+    dict set ::free_set [$net getName] 1
+  }
+  set ::top_mean [mean_arrival $::all_registers]
+}
+refresh_tree
+puts [format "Register tree: %d registers, mean late arrival %.1f ps, %d free-running nets" \
+  [llength $::all_registers] $::top_mean [llength $::free_nets]]
+
+# Gate trim. The tree builder balances a gated branch only coarsely, and
+# in the last run it tapped gates whose registers lie far apart early, so
+# that the binner's and the merge's gated registers landed up to 220 ps
+# before the top's mean while they write the banks and the registers of
+# the free-running tree. Every gate whose registers arrive more than
+# gate_window before the mean gets a BUFx4 in front of its clock pin, one
+# a round, until it lands within the window.
+set gate_window 20.0
+set gate_rounds 10
+set gates {}
+foreach net [lindex [clock_subtree $::core_root 1] 0] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates [$iterm getInst]
+    }
+  }
+}
+set trimmed 0
+for {set round 0} {$round < $gate_rounds} {incr round} {
+  set moved 0
+  foreach gate $gates {
+    set registers [lindex [clock_subtree [[$gate findITerm GCLK] getNet] 1] 1]
+    if {![llength $registers]} continue
+    set gap [expr {$::top_mean - [mean_arrival $registers]}]
+    if {$gap <= $gate_window} continue
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set name gatetrim_${round}_[incr trimmed]
+    insert_buffer -net [get_nets [[$clock_pin getNet] getName]] -load_pins [get_pins [$clock_pin getName]] \
+      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr moved
+  }
+  refresh_tree
+  puts [format "Gate trim round %d: %d buffers, mean %.1f ps" $round $moved $::top_mean]
+  if {!$moved} break
+}
+puts "Gate trim: $trimmed buffers in front of [llength $gates] gates."
+
+# Pin strip. Sign-off holds the registers on port paths to 50 ps around
+# the mean arrival, and the last run clocked the candidate and track
+# registers 170 ps after it from leaves at the end of long branches. Each
+# leaf driver (buffer or gate) of the stream registers that hangs on a
+# free-running net takes its clock from the free-running net within
+# strip_reach, of the four nearest, that brings its registers closest to
+# the mean.
+set strip_reach 100.0
+set strip_modules {u_hit_input u_track_input u_cand_output}
+set leaf_drivers {}
+foreach iterm $::all_registers {
+  set inst_name [[$iterm getInst] getName]
+  if {[lsearch -exact $strip_modules [lindex [split $inst_name .] 0]] < 0} continue
+  set driver [net_driver [$iterm getNet]]
+  if {$driver ne ""} {
+    dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set reparented 0
+foreach {name leaf} $leaf_drivers {
+  set input [$leaf findITerm [expr {[is_gate $leaf] ? "CLK" : "A"}]]
+  set current [$input getNet]
+  # A buffer below a clock gate keeps its place, or its registers would lose
+  # the gate.
+  if {![dict exists $::free_set [$current getName]]} continue
+  lassign [clock_subtree [[$leaf getFirstOutput] getNet] 1] own registers
+  set skip {}
+  foreach net $own {
+    dict set skip [$net getName] 1
+  }
+  dict set skip [$current getName] 1
+  lassign [$leaf getLocation] x y
+  set best $current
+  set best_error [expr {abs([mean_arrival $registers] - $::top_mean)}]
+  set before $best_error
+  foreach candidate [free_nets_near $x $y $strip_reach 4 $skip] {
+    $input connect $candidate
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $registers] - $::top_mean)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  $input connect $best
+  if {$best ne $current} {
+    incr reparented
+  }
+  puts [format "Pin strip leaf %s: %d registers, %.1f ps from the mean on %s, %.1f ps before" \
+    $name [llength $registers] $best_error [$best getName] $before]
+}
+refresh_tree
+puts [format "Pin strip: %d of %d leaves moved, mean %.1f ps" $reparented [dict size $leaf_drivers] $::top_mean]
+
+# Banks. The fakeram holds its inputs 50 ps after its clock at every corner,
+# and its read data leaves 218 ps after it in its typical-only view, so a
+# bank's clock has a window between the binner registers that write it and
+# the reader registers that capture it. Each bank gets a BUFx4 at its clock
+# pin, since a bank pin hung on a branch through bare wire broke the 60 ps
+# clock-pin slew in every trial, and the buffer takes its clock from the
+# free-running net, of the eight nearest within bank_reach, that gives the
+# best worst slack over the bank's inputs and the endpoints of its read
+# data, setup and hold at both corners.
+set bank_reach 150.0
+set bank_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+proc bank_score {inputs reads} {
+  set worst 1e30
+  foreach pin [concat $inputs $reads] {
+    foreach property {slack_max slack_min} {
+      if {[catch {get_property $pin $property} slack]} continue
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 foreach {inst_name net_name} $::bank_clock_pins {
-  foreach registers [list ${net_name}_core_root_net_regs ${net_name}_regs] {
-    if {[$block findNet $registers] ne "NULL"} {
-      set net_name $registers
-      break
-    }
-  }
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm clk]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set leaf ""
-  set best_distance 0
-  foreach candidate [register_leaves $net_name] {
-    set driver [net_driver $candidate]
-    if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$leaf eq "" || $distance < $best_distance} {
-      set leaf $candidate
-      set best_distance $distance
+  set clock_pin [$inst findITerm clk]
+  lassign [pin_location $clock_pin] pin_x pin_y
+  # The bank's pins face west, and rows stop 2.7 um from its side.
+  set buffer [odb::dbInst_create $block $bank_master ${inst_name}_clkbuf]
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 4.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set bank_net [odb::dbNet_create $block ${inst_name}_clk]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm Y] connect $bank_net
+  $clock_pin connect $bank_net
+  set buffer_input [$buffer findITerm A]
+
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"
+        && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins [$iterm getName]]
     }
   }
-  if {$leaf eq ""} {
-    utl::error FLW 62 "No register leaf of $net_name for $inst_name."
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [get_pins [$iterm getName]]
+    }
   }
+  set reads [get_fanout -from $outputs -endpoints_only]
 
-  # Up the tree from the leaf, one level at a time, until the bank's own
-  # clock pin leads its earliest launching register by bank_lead
-  $iterm connect $leaf
-  estimate_parasitics -placement
-  set launch [launch_arrival $inst]
-  if {$launch eq ""} {
-    utl::error FLW 64 "No register launches into $inst_name."
+  set candidates [free_nets_near $pin_x $pin_y $bank_reach 8 {}]
+  if {![llength $candidates]} {
+    utl::error FLW 62 "No free-running clock net within $bank_reach um of $inst_name."
   }
-  set chosen $leaf
-  while 1 {
-    $iterm connect $chosen
+  set best ""
+  set best_score 0
+  foreach candidate $candidates {
+    $buffer_input connect $candidate
     estimate_parasitics -placement
-    set lead [expr {$launch - [arrival $iterm]}]
-    set upper [clock_input_net $chosen]
-    if {$lead >= $bank_lead || $upper eq ""} break
-    lassign [[[net_driver $upper] getInst] getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $bank_reach]} break
-    set chosen $upper
+    set score [bank_score $inputs $reads]
+    puts [format "  %s on %s: worst slack %.1f ps" $inst_name [$candidate getName] $score]
+    if {$best eq "" || $score > $best_score} {
+      set best $candidate
+      set best_score $score
+    }
   }
-  lassign [[[net_driver $chosen] getInst] getLocation] x y
-  puts [format "Bank %s on %s, %.1f ps ahead of its earliest launching register, %.1f um from its buffer" \
-    $inst_name [$chosen getName] $lead \
-    [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+  $buffer_input connect $best
+  puts [format "Bank %s on %s, worst slack %.1f ps over %d inputs and %d read endpoints, buffer %.1f um from the net's driver" \
+    $inst_name [$best getName] $best_score [llength $inputs] [llength $reads] \
+    [distance [net_driver $best] $pin_x $pin_y]]
 }
+detailed_placement
+refresh_tree
+puts [format "Register tree after the banks: %d registers, mean late arrival %.1f ps" \
+  [llength $::all_registers] $::top_mean]
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before repair.
@@ -244,9 +384,11 @@ sta::unset_path_exceptions -hold -from [get_clocks {ring_clk tck}] -to [get_cloc
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Hold repair stops at its buffer ceiling (RSZ-0060) with the misses left
-# in place. The run goes on to global route, whose repair sees them again.
-if {[catch {repair_timing_helper} message]} {
+# The last run's hold repair stopped at its default ceiling of buffers, 20%
+# of the instances (RSZ-0060 at 7,728), with 1,866 endpoints still short.
+# The ceiling is raised so that the repair finishes. If it still stops, the
+# misses stay in place for the routed database's repair.
+if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 65 "Repair after the tree stopped: $message"
 }
 detailed_placement

@@ -66,11 +66,11 @@ TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
-TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl) \
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl split_groups.tcl) \
 	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
-TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl) $(wildcard constraints/road_matcher/*.sdc)
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl) $(wildcard constraints/road_matcher/*.sdc)
 TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS
 TOP_ROUTE_VARS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS FILL_CELLS
@@ -89,7 +89,7 @@ $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_CTS_VARS) --files $< $(TOP_CTS_FILES) --text "$(call overrides,$(TOP_CTS_VARS))"
 
 $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
-	@$(TOP_STAMP) $@ --vars $(TOP_GRT_VARS) --files $< --text "$(call overrides,$(TOP_GRT_VARS))"
+	@$(TOP_STAMP) $@ --vars $(TOP_GRT_VARS) --files $< flow/road_matcher/global_route.tcl --text "$(call overrides,$(TOP_GRT_VARS))"
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_ROUTE_VARS) --files $< --text "$(call overrides,$(TOP_ROUTE_VARS))"
@@ -167,11 +167,13 @@ top-timing: top-$(TOP_TIMING_STAGE)
 # the ports (5% of the core period).
 TOP_CLOCK_OFFSET_PS ?= 50
 top-clock: top-final
+	rm -rf $(TOP_WORK)/clock
 	mkdir -p $(TOP_WORK)/clock
 	$(foreach corner,slow fast,$(TOP_FLOW) run RUN_SCRIPT=scripts/top/clock_tree.tcl CORNERS=$(corner) \
 		RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_ODB=$(TOP_RESULTS)/6_final.odb \
 		CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_OFFSET_PS=$(TOP_CLOCK_OFFSET_PS) \
-		CLOCK_REPORT=$(TOP_WORK)/clock/$(corner).txt &&) true
+		CLOCK_REPORT=$(TOP_WORK)/clock/$(corner).txt; echo "$(corner) exit $$?" >> $(TOP_WORK)/clock/status.txt;)
+	! grep -v 'exit 0$$' $(TOP_WORK)/clock/status.txt
 
 # Flat timing of the routed top with the routed tile in every copy, each
 # corner and mode a session
