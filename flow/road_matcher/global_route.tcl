@@ -1,4 +1,4 @@
-# Clock nets without their non-default rule
+# Clock nets without their non-default rule, and the horizontal layers' derating
 
 # The tree builder gives each tree's root nets double spacing. In the spine
 # the gated trees of the merge cross the horizontal buses, and the last
@@ -13,3 +13,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Took the non-default rule off $ndr_nets clock nets."
+
+# With the rules off, 164 cells at the spine's west end (x = 317 to 330 um,
+# y = 82 to 120 um) were still one or two horizontal tracks short after
+# five iterations, while the whole top uses about a tenth of its tracks.
+# The platform derates every layer by 25%. M4 and M6, the horizontal
+# layers above the pins, are derated by 15% instead, which gives those cells
+# two to three more tracks.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
