@@ -10,7 +10,7 @@ export OMP_NUM_THREADS := $(NUM_CORES)
 .NOTPARALLEL:
 
 .PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place cts grt route final tile-clock tile-chains check-floorplan check-flow check-flow-flow \
-	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff FORCE
+	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff scan-in-proof FORCE
 all: place
 
 # road_tile
@@ -164,6 +164,20 @@ tile-chains: place
 	SCAN_DB=$(TILE_CHAINS_DB) SCAN_CHAINS=4 SCAN_REPORT=$(TILE_WORK)/road_tile.chains \
 		openroad -exit -no_init -threads 1 scripts/scan_chains.tcl
 
+# The scan false paths outside shift rest on every scan input ending only on
+# SI pins. Shown on the databases that sign-off reads, and the script is
+# seen to fail on a functional port.
+SCAN_IN_LOADS = openroad -exit -no_init -threads 1 scripts/scan_in_loads.tcl
+scan-in-proof:
+	mkdir -p build/scan_in_proof
+	LOADS_DB=$(TILE_WORK)/final.odb $(SCAN_IN_LOADS) > build/scan_in_proof/road_tile.log 2>&1 || \
+		{ cat build/scan_in_proof/road_tile.log; exit 1; }
+	LOADS_DB=$(TOP_WORK)/final.odb $(SCAN_IN_LOADS) > build/scan_in_proof/road_matcher.log 2>&1 || \
+		{ cat build/scan_in_proof/road_matcher.log; exit 1; }
+	! LOADS_DB=$(TILE_WORK)/final.odb LOADS_PORTS=trk_valid $(SCAN_IN_LOADS) > build/scan_in_proof/bad_input.log 2>&1
+	grep -q "scan_in_loads: FAIL  trk_valid reaches" build/scan_in_proof/bad_input.log
+	grep -h "scan_in_loads:" build/scan_in_proof/road_tile.log build/scan_in_proof/road_matcher.log
+
 # Pictures and a global-route congestion table for judging the placement, not part of CI
 tile-images: place
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/tile_images.tcl RUN_LOG_NAME_STEM=tile_images \
@@ -209,7 +223,7 @@ handoff: final top-final top-views top-chains tile-chains
 # Every level from a clean checkout to GDS, then sign-off at each level and
 # the project's own scripts. Each step runs whatever failed before it, and
 # the target fails at the end if any step did.
-SIGNOFF_STEPS := final tile-chains tile-clock top-final top-sources top-clock top-flat final-sims figures handoff
+SIGNOFF_STEPS := final tile-chains tile-clock top-final top-sources top-clock top-flat final-sims scan-in-proof figures handoff
 SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	mkdir -p build

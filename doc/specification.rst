@@ -233,3 +233,14 @@ chain, so all 32 are within 2% of each other. Chains are ordered by placement, w
 a lockup latch (``DLLx1``) wherever a chain crosses between ``clk`` and
 ``ring_clk``, between clock-tree branches, or between the top and a tile. The March
 C- BIST covers all twelve banks in parallel at 1.0 GHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ac5904f, which holds the last changes that the first
+full pass called for: the registered apply-waiting flag (review R17) and the core's
+settling window that waits for node 0 to be idle (review R18). The bench passes in
+full on it, and coverage and mutants run in CI. The tile's spine pin order
+(``flow/road_tile/pin_order.txt``) is frozen with it, since the top's floorplan
+and the tile's abstract are built on it. A later RTL change needs a reason from a
+report, a review row or a failing test, named in its commit.

@@ -45,8 +45,11 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain crosses between clock branches or domains"
 
 # The stitch rewires the scan ports through the top's own segments
+# The stitch also rewires each tile's scan_in pins from the scan_in ports to
+# the end of a top segment. Inside a tile they reach only SI pins (make
+# scan-in-proof), which scan_en = 0 leaves unread, so they are held alike.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "each chain is a top segment stitched ahead of a tile chain in layout"
