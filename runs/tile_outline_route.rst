@@ -28,17 +28,22 @@ clocks.
 Diagnosis
 ---------
 
-The setup miss is a scan path in the functional and capture modes. Outside shift
-``scan_en`` holds every scan flop on its D input, so a path into an SI pin is
-false there, as the top's constraints already said for its own scan ports. The
-tile's constraints now cut ``scan_in`` and ``scan_out`` in func and capture, with
-``scripts/scan_in_loads.tcl`` (``make scan-in-proof``) showing on the final
-database that each of the four ``scan_in`` ports ends only on an SI pin, and the
-script failing when it is pointed at ``trk_valid``. Shift still times the scan
-ports at its 10 ns period.
+The setup miss is a scan path in the functional and capture modes, from
+``scan_in[3]`` into the first flop of a chain that starts on the ring side
+(0.6 ns of port budget after the 337 ps mean arrival, against the 1 ns bound
+of a core-to-ring crossing). Outside shift ``scan_en`` holds every scan flop on
+its D input, so a path into an SI pin is false there, as the top's constraints
+already said for its own scan ports. The tile's constraints now cut ``scan_in``
+into ``clk`` flops and ``scan_out`` in func and capture, and bound ``scan_in`` into
+``ring_clk`` flops to the ring period, since the crossing check wants every
+crossing bounded. ``scripts/scan_in_loads.tcl`` (``make scan-in-proof``) shows on
+the final database that each of the four ``scan_in`` ports ends only on an SI pin,
+and fails when it is pointed at ``trk_valid``. Shift still times the scan ports at
+its 10 ns period.
 
-``signoff run --only slack`` on the same layout with that change passed all 45
-items: setup +46.8 ps (func and capture, SS), hold +4.0 ps (FF).
+``signoff run --only slack`` on the same layout with that change (commit
+cf85857) passed all 45 items: setup +46.8 ps (func and capture, SS), hold +4.0 ps
+(FF).
 
 The three slew misses sit on the time-stamp clock gate's enable in the track
 store, 5 ps over the limit. They need an ECO on the routed database, which is
@@ -62,7 +67,7 @@ die                        129.6 x 64.8 um       131.76 x 65.88 um
 utilization (sign-off)     54.0%                 52.7%
 placed cells               29,374                29,511
 cell area                  4,355 um2             4,393 um2
-setup, SS                  +84.9 ps              -3.4 ps, +46.8 ps with the scan false paths
+setup, SS                  +84.9 ps              -3.4 ps, +46.8 ps with the scan exceptions
 hold, FF                   +4.8 ps               +4.0 ps
 clock insertion, SS        312 ps                314 ps
 port registers, SS         19 ps                 27 ps from the mean
@@ -71,4 +76,4 @@ IR drop                    0.27%                 0.32%
 =========================  ====================  =====================
 
 Not done: the ECO for the three slew misses, and a whole sign-off run with the
-scan false paths in place.
+scan exceptions in place.
