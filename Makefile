@@ -10,7 +10,7 @@ export OMP_NUM_THREADS := $(NUM_CORES)
 .NOTPARALLEL:
 
 .PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place cts grt route final tile-clock tile-chains check-floorplan check-flow check-flow-flow \
-	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff scan-in-proof FORCE
+	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff scan-in-proof tile-eco FORCE
 all: place
 
 # road_tile
@@ -119,14 +119,44 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final | $(TILE_RESULTS)/5_route.odb
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 
 # Insertion, skew and port-register spread of the routed tile, a session a corner
-TILE_CLOCK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_ODB=$(TILE_RESULTS)/6_final.odb \
-	CLOCK_SDC=constraints/road_tile/func.sdc CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef
+TILE_CLOCK = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl CLOCK_ODB=$(TILE_SIGNED)/6_final.odb \
+	CLOCK_SDC=constraints/road_tile/func.sdc CLOCK_SPEF=$(TILE_SIGNED)/6_final.spef
 
 tile-clock: final
 	mkdir -p $(TILE_WORK)/clock
 	$(foreach corner,slow fast,$(TILE_CLOCK) CORNERS=$(corner) RUN_LOG_NAME_STEM=clock_$(corner) \
 		CLOCK_OUT=$(TILE_WORK)/clock/$(corner).txt &&) true
 	cat $(TILE_WORK)/clock/slow.txt $(TILE_WORK)/clock/fast.txt
+
+# ECO on the routed tile, written as a flow variant of its own. The base
+# variant stays as the flow built it, and the ECO's final views are the ones
+# that sign-off reads.
+ECO_VARIANT := eco
+ECO_RESULTS := $(TILE_WORK)/results/asap7/road_tile/$(ECO_VARIANT)
+ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_FILES := flow/road_tile/eco.tcl $(TILE_SDC) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+	$(TILE_RESULTS)/6_final.sdc
+ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(TILE_STAMPS)/eco: $(TILE_RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ --vars $(ECO_VARS) --files $(ECO_FILES) --text "$(call overrides,$(ECO_VARS))"
+
+# The ECO keeps the base's constraints, so its SDC is copied for the final report.
+$(ECO_RESULTS)/6_final.gds: $(TILE_STAMPS)/eco
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TILE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/road_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(TILE_RESULTS)/6_final.odb ECO_SPEF=$(TILE_RESULTS)/6_final.spef ECO_SDC=$(TILE_SDC)
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(TILE_WORK)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
+
+tile-eco: $(ECO_RESULTS)/6_final.gds
+
+# The tile that sign-off reads: the ECO's once it has run, else the flow's
+TILE_SIGNED = $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(TILE_RESULTS))
 
 synth: $(TILE_RESULTS)/1_synth.odb
 floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -203,10 +233,10 @@ TOP_HANDOFF_VIEW = $(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/top_views.tcl \
 handoff: final top-final top-views top-chains tile-chains
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/road_tile $(HANDOFF)/road_matcher
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/road_tile/road_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/road_tile/road_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/road_tile/road_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/road_tile/road_tile.sdc
+	cp $(TILE_SIGNED)/6_final.gds $(HANDOFF)/road_tile/road_tile.gds
+	cp $(TILE_SIGNED)/6_final.v $(HANDOFF)/road_tile/road_tile.v
+	cp $(TILE_SIGNED)/6_final.spef $(HANDOFF)/road_tile/road_tile.spef
+	cp $(TILE_SIGNED)/6_final.sdc $(HANDOFF)/road_tile/road_tile.sdc
 	cp $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib $(TOP_VIEWS)/road_tile_fast.lib \
 		$(TOP_VIEWS)/road_tile_typical.lib $(TILE_WORK)/road_tile.chains $(HANDOFF)/road_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/road_matcher/road_matcher.gds
@@ -223,7 +253,7 @@ handoff: final top-final top-views top-chains tile-chains
 # Every level from a clean checkout to GDS, then sign-off at each level and
 # the project's own scripts. Each step runs whatever failed before it, and
 # the target fails at the end if any step did.
-SIGNOFF_STEPS := final tile-chains tile-clock top-final top-sources top-clock top-flat final-sims scan-in-proof figures handoff
+SIGNOFF_STEPS := final tile-eco tile-chains tile-clock top-final top-sources top-clock top-flat final-sims scan-in-proof figures handoff
 SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	mkdir -p build

@@ -34,13 +34,13 @@ TOP_FIGURES := $(addprefix $(FIGURES_DIR)/,top_utilization.txt top_slvt.txt top_
 define tile_figure_steps
 	mkdir -p $(FIGURES_DIR)
 	rm -f $(TILE_FIGURES) $(FIGURES_DIR)/tile_cells.txt
-	-UTILIZATION_DB=$(TILE_RESULTS)/6_final.odb $(UTILIZATION) > $(FIGURES_DIR)/tile_utilization.log 2>&1
+	-UTILIZATION_DB=$(TILE_SIGNED)/6_final.odb $(UTILIZATION) > $(FIGURES_DIR)/tile_utilization.log 2>&1
 	-$(FIGURES) --name tile_utilization --title "tile utilization" --run "make tile-figures" \
-		--source $(TILE_RESULTS)/6_final.odb --out $(FIGURES_DIR)/tile_utilization.txt \
+		--source $(TILE_SIGNED)/6_final.odb --out $(FIGURES_DIR)/tile_utilization.txt \
 		utilization $(FIGURES_DIR)/tile_utilization.log --target $(TILE_UTILIZATION_PCT)
-	-$(PYTHON_EXE) scripts/cell_report.py $(TILE_RESULTS)/6_final.v --top road_tile --out $(FIGURES_DIR)/tile_cells.txt > /dev/null
+	-$(PYTHON_EXE) scripts/cell_report.py $(TILE_SIGNED)/6_final.v --top road_tile --out $(FIGURES_DIR)/tile_cells.txt > /dev/null
 	-$(FIGURES) --name tile_slvt --title "tile SLVT share" --run "make tile-figures" \
-		--source $(TILE_RESULTS)/6_final.v --out $(FIGURES_DIR)/tile_slvt.txt \
+		--source $(TILE_SIGNED)/6_final.v --out $(FIGURES_DIR)/tile_slvt.txt \
 		slvt $(FIGURES_DIR)/tile_cells.txt --limit $(SLVT_LIMIT_PCT)
 	-$(FIGURES) --name tile_chains --title "tile scan chains" --run "make tile-figures" \
 		--out $(FIGURES_DIR)/tile_chains.txt \

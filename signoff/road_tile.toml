@@ -47,6 +47,11 @@ synth = "build/road_tile/synth.v"
 odb = "build/road_tile/final.odb"
 gds = "build/road_tile/final.gds"
 
+# The ECO of make tile-eco may only size and buffer the routed tile
+[frozen]
+start = "build/road_tile/results/asap7/road_tile/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
+
 # Scan flops replace the functional ones after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

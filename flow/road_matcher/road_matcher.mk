@@ -1,7 +1,7 @@
 # road_matcher, the top, through OpenROAD-flow-scripts and its own checks
 #
 # Included by the Makefile after the tile's rules: it uses FLOW_HOME,
-# PYTHON_EXE, TILE_CONFIG, TILE_RESULTS, TILE_DONT_USE, overrides and
+# PYTHON_EXE, TILE_CONFIG, TILE_RESULTS, TILE_SIGNED, TILE_DONT_USE, overrides and
 # scripts/stamp.py from there.
 
 TOP_CONFIG := flow/road_matcher/config.mk
@@ -30,9 +30,10 @@ TOP_STAMP = $(PYTHON_EXE) scripts/stamp.py --config $(TOP_CONFIG)
 # placed tile has no tree, so its views carry no real clock latency for the
 # top's tree to balance against. The typical session also writes the
 # tile's power estimate.
-TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(TILE_RESULTS)/4_cts.odb),4_cts,3_place))
-TILE_VIEW_ODB := $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
-TILE_VIEW_SPEF := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_RESULTS)/6_final.spef)
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_SIGNED)/6_final.odb),6_final,$(if $(wildcard $(TILE_RESULTS)/4_cts.odb),4_cts,3_place))
+TILE_VIEW_RESULTS := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_SIGNED),$(TILE_RESULTS))
+TILE_VIEW_ODB := $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_SPEF := $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_VIEW_RESULTS)/6_final.spef)
 TILE_VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TOP_VIEWS)/work FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) PYTHON_EXE=$(PYTHON_EXE) run RUN_SCRIPT=flow/road_matcher/tile_views.tcl \
@@ -43,7 +44,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib \
 	$(TOP_VIEWS)/road_tile_fast.lib $(TOP_VIEWS)/road_tile_typical.lib $(TOP_VIEWS)/road_tile_power.txt
 
 # The tile's layout joins the top's GDS once the tile is routed.
-TILE_GDS := $(wildcard $(TILE_RESULTS)/6_final.gds)
+TILE_GDS := $(wildcard $(TILE_SIGNED)/6_final.gds)
 
 # The tile's database is read as it stands and not remade from here, so a
 # top build never restarts the tile's flow. The stamp fails if it is missing.
@@ -182,7 +183,7 @@ top-flat: top-final
 	mkdir -p $(TOP_WORK)/flat
 	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_MODE=$(mode) \
 		FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-		FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		FLAT_TILE_NETLIST=$(TILE_SIGNED)/6_final.v FLAT_TILE_SPEF=$(TILE_SIGNED)/6_final.spef \
 		FLAT_REPORT=$(TOP_WORK)/flat/$(mode)_$(corner).txt \
 		sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/top/flat_timing.tcl \
 		> $(TOP_WORK)/flat/$(mode)_$(corner).log 2>&1; echo "$(mode) $(corner) exit $$?" >> $(TOP_WORK)/flat/status.txt;))

@@ -93,3 +93,14 @@ export SETUP_SLACK_MARGIN = 10
 
 # Routing
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+#
+# The ECO repairs the routed tile against the flow's own extraction, with
+# 5% of the slew limit and 10 ps of setup in hand, because sign-off extracts
+# the layout again and its figures differ slightly from the flow's. Hold is
+# repaired only where it falls under 2 ps, so that the ECO adds no hold
+# buffers to a tile whose hold already passes.
+export ECO_SLEW_MARGIN = 5
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 2

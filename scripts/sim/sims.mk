@@ -6,7 +6,7 @@
 SIMS_WORK ?= build/sims
 SIM_JOBS ?= 4
 
-TILE_SIM_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TILE_SIM_NETLIST ?= $(TILE_SIGNED)/6_final.v
 TOP_SIM_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_SIM_DB ?= $(TOP_RESULTS)/6_final.odb
 
