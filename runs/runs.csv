@@ -10,3 +10,5 @@ top_global_route,road_matcher,grt,,7,39488,,-240.4,-13397,5.0,0,,unstitched; fun
 top_shakedown_route,road_matcher,final,,7,38609,,-204.9,-7592,-22.0,0,,unstitched shake-down; 2 h 39 min detailed route on 4 threads
 top_stitched_route,road_matcher,final,dbff878,7,36488,,-74,,-176,0,,run 3; sign-off func setup and hold at SS; 7728 hold buffers at the ceiling; sign-off interrupted
 tile_outline_route,road_tile,final,0da2348,7,29511,4393,-3.4,-3.4,4.0,0,0,131.76 x 65.88 um; 52.7%; +46.8 ps with the scan exceptions of func and capture; 3 slew misses
+top_second_route,road_matcher,route,96df8c6,7,,,-178.4,-2825.5,10.1,0,24628,4106 hold buffers at the tree; timing is func at SS after the tree (before the scan exceptions); detailed route stopped in pass 5
+tile_eco,road_tile,final,96428ba,7,29514,4393,78.1,0,4.0,0,0,make tile-eco; SIGNOFF PASS road_tile (27 checks)

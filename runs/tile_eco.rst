@@ -41,3 +41,25 @@ were the real work of the ECO.
 The tile's sign-off configuration now holds the ECO to the routed database by a
 ``[frozen]`` table (logic, pins and outline). The top of run 4 was built on the
 views and GDS of the tile before the ECO, which differ only inside the tile.
+
+The whole ``signoff run signoff/road_tile.toml --record`` on the ECO's tile, with
+the scan exceptions in place (commit 96428ba, 15 minutes on 6 cores):
+
+::
+
+   PASS  frozen       3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   SIGNOFF PASS road_tile: 27 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults, record
+
+=========================  =====================  =====================
+figure                     before the ECO         after
+=========================  =====================  =====================
+setup, SS                  -3.4 ps                +78.1 ps
+hold, FF                   +4.0 ps                +4.0 ps
+slew misses                3 (0.3248 ns worst)    0
+cells                      29,511                 29,514
+=========================  =====================  =====================
+
+The setup figure before the ECO is from the sign-off modes without the scan
+exceptions; with them and without the ECO, slack passed at +46.8 ps.

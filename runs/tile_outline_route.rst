@@ -46,8 +46,7 @@ cf85857) passed all 45 items: setup +46.8 ps (func and capture, SS), hold +4.0 p
 (FF).
 
 The three slew misses sit on the time-stamp clock gate's enable in the track
-store, 5 ps over the limit. They need an ECO on the routed database, which is
-not done in this revision.
+store, 5 ps over the limit. They need an ECO on the routed database.
 
 A repeat of the flow
 --------------------
@@ -75,5 +74,5 @@ power, workload            6.56 mW               6.67 mW
 IR drop                    0.27%                 0.32%
 =========================  ====================  =====================
 
-Not done: the ECO for the three slew misses, and a whole sign-off run with the
-scan exceptions in place.
+The ECO for the three slew misses and the whole sign-off run with the scan
+exceptions in place are in ``tile_eco.rst``.

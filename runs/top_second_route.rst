@@ -70,15 +70,28 @@ Detailed route
 --------------
 
 The detailed route started at 05:24 on 8 threads, beside other runs on the
-machine, and was still running when this record was written:
+machine, and was stopped at 07:19 in its fifth pass, because it was not
+converging and could not end within the session:
 
 ::
 
    [INFO DRT-0199]   Number of violations = 47044.
    [INFO DRT-0199]   Number of violations = 33227.
    [INFO DRT-0199]   Number of violations = 31984.
+   [INFO DRT-0199]   Number of violations = 26220.
+   [INFO DRT-0199]   Number of violations = 24628.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1242      0    859      0    105      0     72      0
+   Short                0   1672    162   1697     62   2015     63    423     13    260      9     20
+   eolKeepOut           0   2220      0   2268      0   4529      0   1404      0    417      0     54
 
-Run 3 routed in 1 h 48 min in all. The route is slower here, and the likely cause
-is the lighter derating of M4 and M6, which lets global routing fill those layers
-further at the spine's west end. Sign-off, flat timing and the clock report of
-run 4 are not run yet.
+Run 3 routed in 1 h 48 min in all on the same kind of machine. M4 carries the
+most violations here, and M4 and M6 are the layers whose derating the global
+route of this run lowered from 25% to 15%, so the global route handed the
+detailed router more wires on them than it could place. The next run keeps the
+platform's derating and lowers the demand at the spine's west end instead, where
+the merge's gated trees cross the buses: a partial placement blockage over the
+congested cells, or a wider spine.
+
+Not done for run 4: detailed route, GDS, sign-off, flat timing, the clock report,
+the final-netlist simulations and the hand-off views.

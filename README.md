@@ -14,15 +14,15 @@ twelve SRAMs.
 
 ![Routed tile at the 52% outline, ports on the north edge](doc/images/road_tile_routed.png)
 
-The design is **not signed off**. The tile is routed at its 52% outline and its
-whole `signoff` run fails two checks of 26: setup by 3.4 ps on a scan path, which
-the scan exceptions of commit cf85857 clear (slack then passes every item), and
-slew at three pins by up to 4.8 ps, which waits for an ECO. The top of this
-revision (run 4) carries the clock-tree fixes of
-[runs/top_clock_diagnosis.rst](runs/top_clock_diagnosis.rst) and is being routed;
-its sign-off has not been run. The figures of the top below are those of run 3,
-the previous routed top, whose databases were lost with its machine. The routed
-top picture is of run 3.
+The design is **not signed off**. The tile, routed at its 52% outline and
+mended by a scripted ECO on the routed database, passes the whole of `signoff`
+(SIGNOFF PASS road_tile, 27 checks, run of commit 96428ba). The top of this revision
+(run 4) carries the clock-tree fixes of
+[runs/top_clock_diagnosis.rst](runs/top_clock_diagnosis.rst) and met hold after its
+tree, but its detailed route did not converge and was stopped
+([runs/top_second_route.rst](runs/top_second_route.rst)), so it has no GDS and no
+sign-off run. The top figures below are those of run 3, the previous routed top,
+whose databases were lost with its machine, unless a row names run 4.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -30,26 +30,25 @@ The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
 Figures are from the run named beside them; the run records are in
 [runs/](runs/), and every sign-off miss stands in [signoff/pending](signoff/pending)
-with its figure. "tile run" is the whole `signoff run signoff/road_tile.toml` on the
-routed tile of 131.76 x 65.88 um (report in build/signoff/road_tile, recorded in
-[runs/signoff.csv](runs/signoff.csv)); "tile slack run" is `signoff --only slack`
-on the same layout after the scan exceptions of commit cf85857.
+with its figure. "tile run" is the whole `signoff run signoff/road_tile.toml
+--record` on the routed tile after `make tile-eco`, at commit 96428ba (report in
+build/signoff/road_tile, recorded in [runs/signoff.csv](runs/signoff.csv)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, full occupancy | at most 200 cycles | 194 cycles | tile run, bench `test=workload`, commit ac5904f |
+| event interval, full occupancy | at most 200 cycles | 194 cycles | tile run, bench `test=workload` |
 | latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | tile run, bench, `latency_bound` assertion |
-| tile setup at 1.0 GHz, every mode, SS | no negative slack | -3.4 ps (scan_in into a ring flop, func and capture); +46.8 ps with the scan exceptions | tile run; tile slack run |
+| tile setup at 1.0 GHz, every mode, SS | no negative slack | +78.1 ps | tile run, `signoff` slack |
 | tile hold, every mode and corner | no negative slack | +4.0 ps (FF) | tile run |
-| tile slew | 0.32 ns | 0.3248 ns at 3 pins (miss) | tile run, `signoff` electrical |
-| tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized, 29,511 placed and routed | tile run |
+| tile slew, capacitance | Liberty and SDC limits | met at every pin after the ECO (worst slew 0.32 ns before it) | tile run, `signoff` electrical; [runs/tile_eco.rst](runs/tile_eco.rst) |
+| tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized, 29,514 routed | tile run |
 | tile outline | 2:1 at 52% | 131.76 x 65.88 um die, 52.7% routed | tile run, `signoff` placement |
 | tile clock | port registers near the mean | 314 ps insertion, 102 ps skew, 27 ps port skew, 34 ps clock-pin slew (SS) | tile run, `signoff` clocks |
 | tile IR drop, power | 0.8% | 0.32%, 6.67 mW in the workload | tile run, `signoff` ir and power |
 | tile DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | tile run |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
-| RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 36.6 s of simulation in the tile run | tile run; CI on cf85857 |
+| RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
 | top setup at 1.0 GHz, SS | no negative slack | -74 ps (func); run 4 not judged | run 3, `signoff` slack |
 | top hold, every corner | no negative slack | -176 ps (SS), -168 ps (FF); run 4 met the flow's 10 ps margin after its tree | run 3; run 4 tree step |
 | top's own cells | plan 15,000, ceiling 30,000 | 36,488 routed (12,012 repair buffers); run 4 took 4,106 hold buffers at its tree, against 7,728 | run 3; run 4 tree step |
@@ -65,10 +64,10 @@ The rows below are written by `make figures` from the project's own scripts
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 52.7% of a 8,398 um2 core (miss) | `make tile-figures`, commit 96df8c6, 2026-12-25 05:24 UTC, from 6_final.odb of 2026-12-25 04:59 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,511 cells | `make tile-figures`, commit 96df8c6, 2026-12-25 05:24 UTC, from 6_final.v of 2026-12-25 04:59 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 96df8c6, 2026-12-25 05:24 UTC, from road_tile.chains of 2026-12-25 05:00 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 314 ps insertion, 68 ps skew, port registers -27 ps (slow); 176 ps insertion, 48 ps skew, port registers +20 ps (fast) | `make tile-figures`, commit 96df8c6, 2026-12-25 05:24 UTC, from slow.txt of 2026-12-25 05:00 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 52.7% of a 8,398 um2 core (miss) | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from 6_final.odb of 2026-12-25 07:02 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from 6_final.v of 2026-12-25 07:02 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from road_tile.chains of 2026-12-25 05:00 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 314 ps insertion, 68 ps skew, port registers +25 ps (slow); 176 ps insertion, 48 ps skew, port registers +20 ps (fast) | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from slow.txt of 2026-12-25 07:19 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
@@ -78,18 +77,22 @@ Closed in this revision:
 - Review rows R17 (the apply-waiting flag is registered before its synchronizer)
   and R18 (an apply held across a core reset never completes), each with a bench
   run that fails on the earlier RTL; the RTL is frozen.
-- The tile at its 52% outline, routed and judged whole; the scan exceptions
-  outside shift at both levels, shown by `make scan-in-proof`.
+- The tile at its 52% outline, routed, mended by `make tile-eco` and signed off
+  whole (SIGNOFF PASS); the scan exceptions outside shift at both levels, shown
+  by `make scan-in-proof`.
 - The top's clock tree reworked (gate trim, banks and pin-strip leaves chosen by
   timing, a buffer at each bank, trunks left alone by the long-wire repair), with
   its hold repair finishing at 4,106 buffers.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The tile's three slew misses need an ECO on the routed database, and a whole
-  tile run with the scan exceptions in place.
-- The top of run 4: detailed routing, GDS, the whole `signoff` run, flat timing,
-  the clock report, the final-netlist simulations and the hand-off views.
+- The top of run 4: its detailed route did not converge (24,628 violations after
+  five passes, most on M4), so detailed routing, GDS, the whole `signoff` run,
+  flat timing, the clock report, the final-netlist simulations and the hand-off
+  views are open. The next run keeps the platform's layer derating and lowers the
+  demand at the spine's west end instead.
+- The top was built on the tile's views from before the ECO; the next top build
+  reads the ECO's tile.
 - The top's own cells against the 30,000 ceiling.
 - The flat timing script and the clock report count drivers without parasitics
   (3,071 and 599 in run 3), which they fail; the cause has not been found.
