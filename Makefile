@@ -43,6 +43,8 @@ YOSYS_VARS := PLATFORM DESIGN_NAME VERILOG_FILES CORNER CORNERS SLOW_LIB_FILES F
 YOSYS_FILES := $(TILE_RTL) flow/common/synth.tcl
 
 TILE_SDC := constraints/road_tile/tile.sdc
+# tile.sdc sources the others, so every file of the folder is an input.
+TILE_SDC_FILES := $(sort $(wildcard constraints/road_tile/*.sdc))
 SYNTH_VARS := SDC_FILE
 
 FLOORPLAN_VARS := DIE_AREA CORE_AREA FOOTPRINT_TCL TILE_PIN_ORDER PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL \
@@ -59,7 +61,7 @@ $(TILE_STAMPS)/yosys: FORCE
 	@$(STAMP) $@ --vars $(YOSYS_VARS) --files $(YOSYS_FILES) --text "$(TILE_DONT_USE)" "$(call overrides,$(YOSYS_VARS))"
 
 $(TILE_STAMPS)/synth: $(TILE_STAMPS)/yosys FORCE
-	@$(STAMP) $@ --vars $(SYNTH_VARS) --files $(TILE_SDC) $< --text "$(call overrides,$(SYNTH_VARS))"
+	@$(STAMP) $@ --vars $(SYNTH_VARS) --files $(TILE_SDC_FILES) $< --text "$(call overrides,$(SYNTH_VARS))"
 
 $(TILE_STAMPS)/floorplan: $(TILE_STAMPS)/synth FORCE
 	@$(STAMP) $@ --vars $(FLOORPLAN_VARS) --files $(FLOORPLAN_FILES) $< --text "$(call overrides,$(FLOORPLAN_VARS))"
@@ -86,7 +88,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place | $(TILE_RESULTS)/2_floorplan.
 
 CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ARGS
-CTS_FILES := flow/road_tile/cts.tcl flow/road_tile/post_cts.tcl $(TILE_SDC)
+CTS_FILES := flow/road_tile/cts.tcl flow/road_tile/post_cts.tcl $(TILE_SDC_FILES)
 GRT_VARS := ROUTING_LAYER_ADJUSTMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
 	SKIP_ANTENNA_REPAIR MIN_CLK_ROUTING_LAYER
 ROUTE_VARS := DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
@@ -134,7 +136,7 @@ tile-clock: final
 ECO_VARIANT := eco
 ECO_RESULTS := $(TILE_WORK)/results/asap7/road_tile/$(ECO_VARIANT)
 ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ECO_FILES := flow/road_tile/eco.tcl $(TILE_SDC) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+ECO_FILES := flow/road_tile/eco.tcl $(TILE_SDC_FILES) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
 	$(TILE_RESULTS)/6_final.sdc
 ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 

@@ -49,7 +49,7 @@ TILE_GDS := $(wildcard $(TILE_SIGNED)/6_final.gds)
 # The tile's database is read as it stands and not remade from here, so a
 # top build never restarts the tile's flow. The stamp fails if it is missing.
 $(TOP_STAMPS)/views: FORCE
-	@$(TOP_STAMP) $@ --files $(TILE_VIEW_ODB) $(TILE_VIEW_SPEF) flow/road_matcher/tile_views.tcl constraints/road_tile/tile.sdc
+	@$(TOP_STAMP) $@ --files $(TILE_VIEW_ODB) $(TILE_VIEW_SPEF) flow/road_matcher/tile_views.tcl $(TILE_SDC_FILES)
 
 $(TOP_VIEWS)/road_tile.lef: $(TOP_STAMPS)/views
 	$(TILE_VIEW_FLOW) CORNERS=slow RUN_LOG_NAME_STEM=view_slow
