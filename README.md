@@ -96,9 +96,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top's own cells against the 30,000 ceiling.
 - The flat timing script and the clock report count drivers without parasitics
   (3,071 and 599 in run 3), which they fail; the cause has not been found.
-- Any edit to a top SDC file restarts the top from synthesis, since the stamps
-  hash every file of the folder; the tile's stamps hash only `tile.sdc`, so an
-  edit of another tile SDC file does not rerun the tile's flow.
+- Any edit to a level's SDC files, a sign-off mode's alone included, restarts
+  that level's flow from synthesis, since the stamps hash every file of the
+  folder (the tile's hashed only `tile.sdc` before commit 99793f1).
 
 ## Tools
 
