@@ -189,11 +189,14 @@ of 4,355 / 0.52 = 8,375 um2, or 129.4 x 64.7 um at 2:1. The first routed tile ha
 core of 127.44 x 63.72 um (8,120 um2) in a die of 129.6 x 64.8 um, sized for the
 4,230 um2 we expected, so it routed at 54.0%. The tile's outline is now 131.76 x
 65.88 um, whose core of 129.6 x 64.8 um (8,398 um2, 240 rows of 2,400 sites)
-gives 51.9% at the routed area. The top's outline follows from the tile's, the banks and its own cells:
-the floorplan script takes the synthesized 3,901 um2 of own cells, adds the
-scan flops (4,465 um2) and 15% for placement, and divides by 0.53, so
-(75,612 + 5,135) / 0.53 = 152,352 um2 of core, 802.66 x 189.81 um, in a die of
-806.98 x 194.13 um. The figures of the routed top are in the README.
+gives 51.9% at the routed area. Routed in it, the tile came to 4,393 um2 and
+52.7%. The top's outline follows from the tile's, the banks and its own cells:
+the floorplan script takes the synthesized own cells (3,912 um2 at the RTL
+freeze), adds the scan flops (7,746 of them) and 15% for placement, which gives
+5,148 um2, and divides by 0.53 together with the macros (eight tiles of 131.76 x
+65.88 um and twelve banks, 77,870 um2), so (77,870 + 5,148) / 0.53 = 156,638 um2 of
+core. Two tile rows and the 60 um spine set the core's height at 191.97 um, so it is
+815.99 um wide, in a die of 820.31 x 196.29 um. The figures of the routed top are in the README.
 
 Power and layers
 ----------------

@@ -93,5 +93,13 @@ platform's derating and lowers the demand at the spine's west end instead, where
 the merge's gated trees cross the buses: a partial placement blockage over the
 congested cells, or a wider spine.
 
+The cells of the tree step's database in a window of 45 x 55 um around the
+overflow (x = 300 to 345 um, y = 70 to 125 um) fill 897 um2 of its 2,475 um2, 36%
+against the top's 5% overall. Of them 2,686 belong to ``u_rank_merge``, with 209
+clock buffers of its gated trees, 65 hold buffers and about 110 cells of the
+first spine stages and the track loader. The merge packs into the spine's west
+end, where the tile buses and the spine stages also pass east and west, so its
+spread, rather than the routing settings, is the thing to change.
+
 Not done for run 4: detailed route, GDS, sign-off, flat timing, the clock report,
 the final-netlist simulations and the hand-off views.
