@@ -111,6 +111,7 @@ PDK file, netlist or layout is committed.
 |---|---|
 | `make ci` | what CI runs: `signoff` lock, design, bench, coverage and mutants at both levels, the tile through placement with its floorplan and flow checks and chain description, the top's synthesis, and `signoff --early` at both levels |
 | `make place`, `make final` | the tile through placement with its scan chains, and through clock tree, routing, fill and GDS |
+| `make tile-eco` | the scripted ECO on the routed tile (slew and setup), routed again where it changed; its result is the tile that sign-off, the top and the hand-off read |
 | `make tile-clock tile-chains` | the tile's clock report at each corner and its chain description |
 | `make top-place top-timing top-ir` | the top through placement, its timing in every mode at a stage (`TOP_TIMING_STAGE`), and an early IR estimate |
 | `make top-final` | the top through clock tree, routing and GDS on the tile's views |
