@@ -116,6 +116,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route | $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final | $(TILE_RESULTS)/5_route.odb
+	rm -rf $(ECO_RESULTS)
 	$(TILE_FLOW) do-finish do-gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/final.odb
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
@@ -230,7 +231,7 @@ ci-flow: check-floorplan check-flow tile-chains
 # the functional SDC as read, and the scan chain descriptions
 HANDOFF := build/handoff
 TOP_HANDOFF_VIEW = $(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/top_views.tcl \
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(HANDOFF)/road_matcher
+	VIEW_ODB=$(TOP_SIGNED)/6_final.odb VIEW_SPEF=$(TOP_SIGNED)/6_final.spef VIEW_DIR=$(HANDOFF)/road_matcher
 
 handoff: final top-final top-views top-chains tile-chains
 	rm -rf $(HANDOFF)
@@ -241,10 +242,10 @@ handoff: final top-final top-views top-chains tile-chains
 	cp $(TILE_SIGNED)/6_final.sdc $(HANDOFF)/road_tile/road_tile.sdc
 	cp $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib $(TOP_VIEWS)/road_tile_fast.lib \
 		$(TOP_VIEWS)/road_tile_typical.lib $(TILE_WORK)/road_tile.chains $(HANDOFF)/road_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/road_matcher/road_matcher.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/road_matcher/road_matcher.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/road_matcher/road_matcher.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/road_matcher/road_matcher.sdc
+	cp $(TOP_SIGNED)/6_final.gds $(HANDOFF)/road_matcher/road_matcher.gds
+	cp $(TOP_SIGNED)/6_final.v $(HANDOFF)/road_matcher/road_matcher.v
+	cp $(TOP_SIGNED)/6_final.spef $(HANDOFF)/road_matcher/road_matcher.spef
+	cp $(TOP_SIGNED)/6_final.sdc $(HANDOFF)/road_matcher/road_matcher.sdc
 	cp $(TOP_CHAINS) $(HANDOFF)/road_matcher/road_matcher.chains
 	$(TOP_HANDOFF_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
 	$(TOP_HANDOFF_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
@@ -255,7 +256,7 @@ handoff: final top-final top-views top-chains tile-chains
 # Every level from a clean checkout to GDS, then sign-off at each level and
 # the project's own scripts. Each step runs whatever failed before it, and
 # the target fails at the end if any step did.
-SIGNOFF_STEPS := final tile-eco tile-chains tile-clock top-final top-sources top-clock top-flat final-sims scan-in-proof figures handoff
+SIGNOFF_STEPS := final tile-eco tile-chains tile-clock top-final top-eco top-sources top-clock top-flat final-sims scan-in-proof figures handoff
 SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	mkdir -p build

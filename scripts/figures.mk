@@ -53,13 +53,13 @@ endef
 define top_figure_steps
 	mkdir -p $(FIGURES_DIR)
 	rm -f $(TOP_FIGURES) $(FIGURES_DIR)/top_cells.txt
-	-UTILIZATION_DB=$(TOP_RESULTS)/6_final.odb $(UTILIZATION) > $(FIGURES_DIR)/top_utilization.log 2>&1
+	-UTILIZATION_DB=$(TOP_SIGNED)/6_final.odb $(UTILIZATION) > $(FIGURES_DIR)/top_utilization.log 2>&1
 	-$(FIGURES) --name top_utilization --title "top utilization" --run "make top-figures" \
-		--source $(TOP_RESULTS)/6_final.odb --out $(FIGURES_DIR)/top_utilization.txt \
+		--source $(TOP_SIGNED)/6_final.odb --out $(FIGURES_DIR)/top_utilization.txt \
 		utilization $(FIGURES_DIR)/top_utilization.log --target $(TOP_UTILIZATION_PCT)
-	-$(PYTHON_EXE) scripts/cell_report.py $(TOP_RESULTS)/6_final.v --top road_matcher --out $(FIGURES_DIR)/top_cells.txt > /dev/null
+	-$(PYTHON_EXE) scripts/cell_report.py $(TOP_SIGNED)/6_final.v --top road_matcher --out $(FIGURES_DIR)/top_cells.txt > /dev/null
 	-$(FIGURES) --name top_slvt --title "top SLVT share" --run "make top-figures" \
-		--source $(TOP_RESULTS)/6_final.v --out $(FIGURES_DIR)/top_slvt.txt \
+		--source $(TOP_SIGNED)/6_final.v --out $(FIGURES_DIR)/top_slvt.txt \
 		slvt $(FIGURES_DIR)/top_cells.txt --limit $(SLVT_LIMIT_PCT)
 	@test -f $(TOP_CHAINS_FILE) || echo "figures: no top chain description $(TOP_CHAINS_FILE); make top-chains writes it"
 	-$(FIGURES) --name top_chains --title "top scan chains" --run "make top-figures" \

@@ -10,6 +10,11 @@ synth = "build/road_matcher/synth.v"
 odb = "build/road_matcher/final.odb"
 gds = "build/road_matcher/final.gds"
 
+# The ECO of make top-eco may only size and buffer the routed top
+[frozen]
+start = "build/road_matcher/results/asap7/road_matcher/base/6_final.odb"
+keep = ["logic", "pins", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/road_matcher/func.sdc"]

@@ -72,6 +72,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 
 # Scan: 32 chains, each a top segment stitched by placement ahead of one
@@ -109,3 +110,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 TILE_GDS ?=
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|road_tile)
+
+# ECO on the routed top (make top-eco, flow/road_matcher/eco.tcl): the
+# margins that its slew, setup and hold repair keep, in percent of the limit
+# and in ps. Flat timing reads hold inside a tile a few ps worse than the
+# tile's view does, so hold keeps more than the tile's 2 ps.
+export ECO_SLEW_MARGIN = 5
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5

@@ -1,10 +1,16 @@
-# Clock nets without their non-default rule, and the horizontal layers' derating
-
+# Clock nets without their non-default rule
+#
 # The tree builder gives each tree's root nets double spacing. In the spine
-# the gated trees of the merge cross the horizontal buses, and the last
-# global route overflowed there by one or two tracks in 18 cells around
-# x = 322 um for 29 iterations, until the router itself began to take the
-# rule off those nets one at a time. It is taken off every clock net here.
+# the gated trees of the merge crossed the horizontal buses, and a global
+# route overflowed there by one or two tracks for 29 iterations, until the
+# router itself began to take the rule off those nets one at a time. It is
+# taken off every clock net here.
+#
+# The layers keep the platform's derating of 25%. Derating M4 and M6 by 15%
+# instead let that route end without overflow, but the detailed router then
+# found more wires on M4 than it could place and was not converging after
+# five passes (24,628 violations, most on M4). The merge now has a region of
+# its own outside the spine (macro_place.tcl).
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -13,12 +19,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Took the non-default rule off $ndr_nets clock nets."
-
-# With the rules off, 164 cells at the spine's west end (x = 317 to 330 um,
-# y = 82 to 120 um) were still one or two horizontal tracks short after
-# five iterations, while the whole top uses about a tenth of its tracks.
-# The platform derates every layer by 25%. M4 and M6, the horizontal
-# layers above the pins, are derated by 15% instead, which gives those cells
-# two to three more tracks.
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15

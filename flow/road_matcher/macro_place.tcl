@@ -33,29 +33,40 @@ foreach {index x y orient} $sites {
     [floorplan::dbu $next_x] [floorplan::dbu [expr {$y + $tile_height}]]
 }
 
-# Spine regions, fenced for their members. Stage 0 of each spine bundle and
-# rank_merge sit at the spine's west end, in 100 x 42 um (about half full),
-# and stage 1 halfway along it, between tile columns 1 and 2. Both leave
-# 9 um lanes along the tile edges for the tiles' pins and repair buffers,
-# which join no group. The middle region is as large as the west one, since
-# the global placer counts about 1,950 um2 of unusable sites into every
-# region and diverges on a smaller one (GPL-0305). Its registers gather at
-# its west end, towards stage 0, so it starts 10 um short of the middle.
+# Placement regions, fenced for their members.
+#
+# rank_merge and stage 0 of each spine bundle take the merge strip west of
+# the tile array, over the core's whole height less 5 um at each end, and
+# stop at the rows' halo of tile 0. In the second top route they were fenced
+# into 100 x 42 um at the spine's west end, where the buses to the tiles also
+# pass: 1,836 nets crossed x = 322 um inside the band, 1,045 of them the
+# merge's own, against 756 at x = 345 um east of it, and the router
+# overflowed there. In the strip the merge's nets run across 182 um of
+# height, clear of the spine. Stage 0 alone in its old region (under a tenth
+# full) made the global placer diverge (GPL-0307), so it joins the merge.
+#
+# Stage 1 sits halfway along the spine, between tile columns 1 and 2,
+# leaving 9 um lanes along the tile edges for the tiles' pins and repair
+# buffers, which join no group. Its region is 100 x 42 um, since the global
+# placer counts about 1,950 um2 of unusable sites into every region and
+# diverged on a smaller one (GPL-0305). Its registers gather at its west
+# end, towards stage 0, so it starts 10 um short of the middle.
 lassign [floorplan::spine_box] spine_lx spine_ly spine_ux spine_uy
+lassign [floorplan::core_box] core_lx core_ly core_ux core_uy
 set axis [expr {0.5 * ($spine_ly + $spine_uy)}]
 set half [expr {0.35 * ($spine_uy - $spine_ly)}]
 set ly [expr {$axis - $half}]
 set uy [expr {$axis + $half}]
 set middle [expr {0.5 * ([lindex $sites 9] + $tile_width + [lindex $sites 17])}]
 set regions [list \
-  spine_west [list [expr {$spine_lx - $floorplan::merge_strip}] $ly [expr {$spine_lx + 60.0}] $uy] \
+  merge_strip [list [expr {$spine_lx - $floorplan::merge_strip}] [expr {$core_ly + 5.0}] \
+    [expr {$spine_lx - $::env(MACRO_ROWS_HALO_X)}] [expr {$core_uy - 5.0}]] \
     {{^u_rank_merge[./]} {^u_spine_[a-z_]+_0[./]}} \
   spine_middle [list [expr {$middle - 10.0}] $ly [expr {$middle + 90.0}] $uy] \
     {{^u_spine_[a-z_]+_1[./]}}]
 
 # The stream registers at the pins: hit_input and track_input take the
 # ports' budgets, cand_output drives them, so they stay in the pin strip.
-lassign [floorplan::core_box] core_lx core_ly core_ux core_uy
 lappend regions west_pins [list $core_lx [expr {$core_ly + 10.0}] \
     [expr {$core_lx + $floorplan::pin_strip}] [expr {$core_uy - 10.0}]] \
   {{^u_hit_input[./]} {^u_track_input[./]} {^u_cand_output[./]}}

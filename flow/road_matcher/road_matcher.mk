@@ -66,8 +66,9 @@ TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_P
 TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl) \
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
-	POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
-TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place.tcl split_groups.tcl) \
+	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl region_adopt.tcl \
+	detail_place.tcl split_groups.tcl) \
 	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
@@ -121,12 +122,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
+	rm -rf $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-timing \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing \
 	top-clock top-flat top-ir top-sources top-picture top-ci-flow
 top-views: $(TOP_VIEWS)/road_tile.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -136,6 +138,35 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
+
+# ECO on the routed top, a flow variant of its own as at the tile. The base
+# variant stays as the flow built it; the ECO's results are the top that
+# sign-off, flat timing, the clock report, the simulations and the hand-off
+# read once it has run.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
+TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+TOP_ECO_FILES := flow/road_matcher/eco.tcl $(wildcard constraints/road_matcher/*.sdc) \
+	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_ECO_VARS) --files $(TOP_ECO_FILES) --text "$(call overrides,$(TOP_ECO_VARS))"
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_SDC)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# The top that sign-off reads: the ECO's once it has run, else the flow's
+TOP_SIGNED = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 
 # Checks on the placed top, in every mode
 top-check: top-place
@@ -171,8 +202,8 @@ top-clock: top-final
 	rm -rf $(TOP_WORK)/clock
 	mkdir -p $(TOP_WORK)/clock
 	$(foreach corner,slow fast,$(TOP_FLOW) run RUN_SCRIPT=scripts/top/clock_tree.tcl CORNERS=$(corner) \
-		RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_ODB=$(TOP_RESULTS)/6_final.odb \
-		CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_OFFSET_PS=$(TOP_CLOCK_OFFSET_PS) \
+		RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_ODB=$(TOP_SIGNED)/6_final.odb \
+		CLOCK_SPEF=$(TOP_SIGNED)/6_final.spef CLOCK_OFFSET_PS=$(TOP_CLOCK_OFFSET_PS) \
 		CLOCK_REPORT=$(TOP_WORK)/clock/$(corner).txt; echo "$(corner) exit $$?" >> $(TOP_WORK)/clock/status.txt;)
 	! grep -v 'exit 0$$' $(TOP_WORK)/clock/status.txt
 
@@ -182,7 +213,7 @@ top-flat: top-final
 	rm -rf $(TOP_WORK)/flat
 	mkdir -p $(TOP_WORK)/flat
 	$(foreach corner,slow fast,$(foreach mode,$(TOP_MODES),FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_MODE=$(mode) \
-		FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		FLAT_TOP_NETLIST=$(TOP_SIGNED)/6_final.v FLAT_TOP_SPEF=$(TOP_SIGNED)/6_final.spef \
 		FLAT_TILE_NETLIST=$(TILE_SIGNED)/6_final.v FLAT_TILE_SPEF=$(TILE_SIGNED)/6_final.spef \
 		FLAT_REPORT=$(TOP_WORK)/flat/$(mode)_$(corner).txt \
 		sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/top/flat_timing.tcl \
@@ -201,7 +232,7 @@ top-ir: top-place
 # The committed copy that the top's configuration includes must equal it.
 top-sources: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
-		SOURCES_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
+		SOURCES_ODB=$(TOP_SIGNED)/6_final.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml
 	diff -q $(TOP_WORK)/power_sources.toml signoff/road_matcher.sources.toml
 
 # Layout picture of the placed top

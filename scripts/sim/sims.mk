@@ -7,8 +7,8 @@ SIMS_WORK ?= build/sims
 SIM_JOBS ?= 4
 
 TILE_SIM_NETLIST ?= $(TILE_SIGNED)/6_final.v
-TOP_SIM_NETLIST ?= $(TOP_RESULTS)/6_final.v
-TOP_SIM_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_SIM_NETLIST ?= $(TOP_SIGNED)/6_final.v
+TOP_SIM_DB ?= $(TOP_SIGNED)/6_final.odb
 
 # The tile's hand-off description, which the top's description also reads
 TILE_SCAN_DESCRIPTION ?= $(TILE_WORK)/road_tile.chains

@@ -38,21 +38,18 @@ proc note {line} {
   puts $report $line
 }
 
-# Every net with wires must carry the extracted parasitics.
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  set unannotated 0
-}
+# Every driven net must carry the extracted parasitics. Outputs that drive
+# no net (the tree builder's dummy loads) have no wire and are counted apart.
+source scripts/common/annotation.tcl
+lassign [parasitic_misses] missing unconnected
 if {$::env(CLOCK_SPEF) eq ""} {
   note "corner $corner, parasitics estimated at placement"
   lappend failures "no extracted parasitics"
 } else {
-  note "corner $corner, $unannotated unannotated drivers"
+  note "corner $corner, [llength $missing] drivers without parasitics, [llength $unconnected] open outputs"
 }
-if {$unannotated} {
-  lappend failures "$unannotated drivers without parasitics"
+if {[llength $missing]} {
+  lappend failures "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
 }
 
 # Internal latency of a tile clock pin from the corner's Liberty view (ps),

@@ -3,7 +3,8 @@
 # Run in sta with FLAT_CORNER (slow or fast), FLAT_MODE, FLAT_TOP_NETLIST,
 # FLAT_TOP_SPEF, FLAT_TILE_NETLIST, FLAT_TILE_SPEF and FLAT_REPORT set, one
 # corner and mode a session. Exits with 1 on a setup or hold miss, or when
-# a tile copy or net goes without parasitics.
+# a tile copy or a driven net goes without parasitics. Outputs that drive
+# no net (the tree builder's dummy loads) have no wire and are counted apart.
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -38,11 +39,10 @@ read_sdc constraints/road_matcher/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set failures {}
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && $unannotated} {
-  lappend failures "$unannotated drivers without parasitics"
+source scripts/common/annotation.tcl
+lassign [parasitic_misses] missing unconnected
+if {[llength $missing]} {
+  lappend failures "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
 }
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -62,6 +62,8 @@ puts $report [format "setup_wns_ps %.1f" $setup_wns]
 puts $report [format "setup_tns_ps %.1f" $setup_tns]
 puts $report [format "hold_wns_ps %.1f" $hold_wns]
 puts $report [format "hold_tns_ps %.1f" $hold_tns]
+puts $report [format "drivers_without_parasitics %d" [llength $missing]]
+puts $report [format "open_outputs %d (the tree's dummy loads, no wire)" [llength $unconnected]]
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
