@@ -118,3 +118,8 @@ export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|road_tile)
 export ECO_SLEW_MARGIN = 5
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# Clock nets with a register clock pin slower than this at the slow corner
+# are split into groups of at most ECO_CLOCK_GROUP loads (sign-off allows
+# 60 ps at the typical corner).
+export ECO_CLOCK_SLEW_PS = 50
+export ECO_CLOCK_GROUP = 8

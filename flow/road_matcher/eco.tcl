@@ -3,8 +3,11 @@
 # The same round as the tile's (flow/road_tile/eco.tcl): repair on the
 # routed database with its extracted parasitics at each corner, legalize
 # only the new and resized cells, route again every net whose pins changed
-# or moved, fill, and extract once more. It fails while any setup, hold,
-# slew or capacitance miss remains in the flow's constraints.
+# or moved, fill, and extract once more. Ahead of the timing repair it
+# splits clock nets whose register clock pins switch too slowly. Setup,
+# hold, slew, capacitance and clock-pin slew left over in the constraints
+# of ECO_SDC (the func mode's, from road_matcher.mk) are written to
+# eco_status.txt, on which make top-eco fails.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -88,6 +91,99 @@ foreach net [signal_nets $block] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock-pin slew
+#
+# Sign-off holds every clock pin to 60 ps at the typical corner. The merge's
+# gated branches spread over the merge strip, and at global route the tree
+# builder's long-wire buffers drove up to 30 registers each across it: 695
+# clock pins read over 50 ps at the typical corner, the worst 193 ps. Each
+# net that drives a register clock pin over ECO_CLOCK_SLEW_PS at the slow
+# corner (the slower one, within about 10% of the typical on wire-bound
+# nets) has its loads split by place into groups of at most
+# ECO_CLOCK_GROUP, each behind a BUFx4 at the group's middle, as the trst_n
+# fanout is at placement. Every load of such a net gets the same one
+# buffer, so the net's loads stay balanced among themselves.
+source flow/road_matcher/split_groups.tcl
+proc clock_slew_nets {limit} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict incr nets [[$iterm getNet] getName]
+  }
+  return $nets
+}
+
+# net_name is the database's name, with its escapes
+proc split_clock_net {net_name size index} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    note "clock net $net_name has no cell driver, left alone"
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      # A bank's clock pin has its own buffer (post_cts.tcl), which takes
+      # a stronger twin; a net to a tile is one of the trunks, left alone.
+      set driver_inst [$driver getInst]
+      set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+      if {[llength [$net getITerms]] == 2 && [string match BUFx*_ASAP7_75t_R [[$driver_inst getMaster] getName]]} {
+        note "clock net $net_name to [[$iterm getInst] getName]: [$driver_inst getName] from [[$driver_inst getMaster] getName] to BUFx12f_ASAP7_75t_R"
+        $driver_inst swapMaster $stronger
+        return 0
+      }
+      note "clock net $net_name reaches the macro [[$iterm getInst] getName], left alone"
+      return 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $loads] < 2} {
+    note "clock net $net_name drives one pin over the limit, left alone"
+    return 0
+  }
+  set part 0
+  foreach group [split_groups $loads $size] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -net [get_nets $net_name] \
+      -load_pins [lmap load $group {get_pins [[lindex $load 0] getName]}] \
+      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clkslew_${index}_$part \
+      -net_name clkslew_${index}_${part}_net -location [list $x $y]
+    incr part
+  }
+  note "clock net $net_name: [llength $loads] loads behind $part buffers"
+  return $part
+}
+
+# insert_buffer legalizes each new buffer with the detailed placer, whose
+# grid is set up by a placement check (without it the session stopped on
+# SIGFPE in Opendp::pointOffMacro).
+check_placement
+set slow_nets [clock_slew_nets $::env(ECO_CLOCK_SLEW_PS)]
+note "clock nets with a clock pin over $::env(ECO_CLOCK_SLEW_PS) ps: [dict size $slow_nets]"
+set index 0
+set clock_buffers 0
+dict for {name count} $slow_nets {
+  incr clock_buffers [split_clock_net $name $::env(ECO_CLOCK_GROUP) $index]
+  incr index
+}
+foreach inst [$block getInsts] {
+  if {[string match clkslew_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+  }
+}
+note "clock buffers added for slew: $clock_buffers"
 
 # Slew and setup repair
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -246,6 +342,18 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-if {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0} {
-  error "eco: the routed top still has violations"
+# Sign-off's 60 ps at the typical corner, read here at the slower corners
+set clock_pins [dict size [clock_slew_nets 60.0]]
+
+# The routed result is written either way, so that its report, GDS and
+# sign-off run show what is left; make top-eco fails on this file's FAIL.
+set status [open $::env(REPORTS_DIR)/eco_status.txt w]
+foreach {name value bad} [list \
+    setup_ps [format %.2f $setup] [expr {$setup < 0}] \
+    hold_ps [format %.2f $hold] [expr {$hold < 0}] \
+    slew_violations $slews [expr {$slews > 0}] \
+    capacitance_violations $loads [expr {$loads > 0}] \
+    clock_nets_over_slew $clock_pins [expr {$clock_pins > 0}]] {
+  puts $status "[expr {$bad ? "FAIL" : "PASS"}] $name $value"
 }
+close $status

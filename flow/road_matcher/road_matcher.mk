@@ -142,10 +142,13 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # ECO on the routed top, a flow variant of its own as at the tile. The base
 # variant stays as the flow built it; the ECO's results are the top that
 # sign-off, flat timing, the clock report, the simulations and the hand-off
-# read once it has run.
+# read once it has run. It repairs against the func mode's constraints: the
+# flow's own SDC leaves scan_en free and so times the scan links into the
+# tiles at 1.0 GHz, which shift runs at 100 MHz and the other modes hold
+# false, and no repair can meet them there.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
-TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-TOP_ECO_FILES := flow/road_matcher/eco.tcl $(wildcard constraints/road_matcher/*.sdc) \
+TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP
+TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
@@ -157,11 +160,13 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(TOP_SDC)
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/func.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cat $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt
+	! grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 

@@ -1,0 +1,83 @@
+Top: the merge in its own strip, fifth build (run 5)
+=====================================================
+
+The top was rebuilt from synthesis at commit 2e17e1b on the views of the tile
+after its ECO (``tile_eco.rst``), with the RTL frozen at commit ac5904f. The die
+is 820.31 x 196.29 um, as in run 4. What changed against run 4
+(``top_second_route.rst``) is the placement of the merge and the routing
+settings; the clock-tree hook is the same.
+
+Diagnosis carried over from run 4
+---------------------------------
+
+Run 4 fenced ``u_rank_merge`` with the first spine stage into 100 x 42 um at
+the spine's west end. Counted on its tree-step database, the nets whose pins
+span a vertical cut inside the 42 um band were:
+
+==========  =====================  ==========================
+cut, x um   nets across the band   of them the merge's own
+==========  =====================  ==========================
+250         1,896                  1,227
+300         1,190                  643
+322         1,836                  1,045
+345         756                    (under 20)
+==========  =====================  ==========================
+
+The merge's own nets, not the spine's buses, filled the band where the global
+route had overflowed (x = 317 to 330 um), and lowering the derating of M4 and
+M6 to clear that overflow had only moved the shortage into detailed routing.
+
+Changes
+-------
+
+* ``macro_place.tcl``: the merge and the first spine stage are fenced into the
+  merge strip west of the tile array, 37.3 x 181.7 um (x = 235.9 to 273.1 um,
+  y = 7.3 to 189.0 um). A first try kept stage 0 alone in its old 100 x 42 um
+  region; the global placer diverged there (GPL-0307, "overflow is low and
+  increasing") at iteration 190, so stage 0 joined the merge.
+* ``region_adopt.tcl`` (new, ``PRE_DETAIL_PLACE_TCL``): the resize step's
+  buffers that stand inside a fence join its group before legalization. Without
+  it one BUFx16f at (262.8, 39.2) um in the strip had no legal site within the
+  legalizer's reach (DPL-0036). 621 cells joined ``merge_strip``, 573
+  ``spine_middle`` and 407 ``west_pins``.
+* ``global_route.tcl``: the platform's 25% derating on every layer again; the
+  tree's non-default rules still come off every clock net (387 nets).
+
+Placement and tree
+------------------
+
+With the merge in the strip, the same count on the placed database gives 374
+nets at x = 250 um (128 of them the merge's), and 439 at x = 322 um against
+1,836 before. In the placement picture (``doc/images/road_matcher_placed_merge_strip.png``, run 5)
+the merge fills most of the strip's height, densest about the spine's axis.
+
+The tree step (22.4 min, of which the post-tree hook 21.9) found 2,245 hold
+endpoints and inserted 5,863 hold buffers (4,106 in run 4); hold then met the
+flow's 10 ps margin. Setup in the flow's SDC missed at 19 endpoints, worst
+-156.9 ps into ``u_tile_6/scan_in[2]``, a scan link that the flow's SDC times
+at 1.0 GHz and the sign-off modes do not (shift runs at 100 MHz; the other modes
+hold it false). Own cells after the tree: 35,471 and 10,040 tap cells.
+
+Global route
+------------
+
+No overflow after one extra iteration, 10.4% of the tracks used (M2 20.0%,
+M4 14.9%), in 3 min 38 s on 8 threads.
+
+Timing at global route, per sign-off mode (``mode_timing.tcl`` on
+``5_1_grt.odb``, global-route parasitics, one corner and mode a session):
+
+=======  ============  ============  ============  ============
+mode     setup SS      hold SS       setup FF      hold FF
+=======  ============  ============  ============  ============
+func     -63.0 ps      -11.1 ps      +73.1 ps      -16.3 ps
+shift    +3,659.7 ps   -11.1 ps      +3,824.6 ps   +1.1 ps
+capture  -63.0 ps      -11.1 ps      +73.1 ps      -16.3 ps
+bist     -41.3 ps      -11.1 ps      +73.1 ps      -15.7 ps
+=======  ============  ============  ============  ============
+
+The worst setup paths end on clock-gate enables (binner and event table),
+whose gates are clocked about 450 ps before the registers that launch into
+them; the worst one runs through an INVx1 driving 18.1 fF at a 285 ps slew.
+The worst hold path runs from ``u_bank_8`` to a reader register. These are left
+to the ECO on the routed database.
