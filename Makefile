@@ -137,7 +137,7 @@ tile-clock: final
 ECO_VARIANT := eco
 ECO_RESULTS := $(TILE_WORK)/results/asap7/road_tile/$(ECO_VARIANT)
 ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ECO_FILES := flow/road_tile/eco.tcl $(TILE_SDC_FILES) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+ECO_FILES := flow/road_tile/eco.tcl flow/common/eco.tcl $(TILE_SDC_FILES) $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
 	$(TILE_RESULTS)/6_final.sdc
 ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 

@@ -148,7 +148,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # false, and no repair can meet them there.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
 TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP
-TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
+TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
