@@ -81,3 +81,49 @@ whose gates are clocked about 450 ps before the registers that launch into
 them; the worst one runs through an INVx1 driving 18.1 fF at a 285 ps slew.
 The worst hold path runs from ``u_bank_8`` to a reader register. These are left
 to the ECO on the routed database.
+
+Detailed route
+--------------
+
+The detailed route took 1 h 19 min on 8 threads (peak 28.7 GB). Violations by
+pass: 14,785, 2,817, 1,934, 260, 197, 192, then 175 to 224 until the last of
+the 64 passes, which left 197:
+
+=======================  =====  ====================================
+violation                count  where
+=======================  =====  ====================================
+M5 metal spacing         62     VSS strap end against a signal wire
+M5 end-of-line spacing   45     VSS strap end
+M5 end-of-line keep-out  30     VSS strap end
+M3 metal spacing         30     signal via against a north tile
+M4 metal spacing         30     signal via against a north tile
+=======================  =====  ====================================
+
+All 197 lie at the north row's edge (y = 128.10 to 128.25 um). The tiles' ports
+are M5 pins on their spine edge. Under the north row, whose tiles are mirrored,
+the top's VSS M5 straps run up to an M6 VSS strap 0.15 um below the tiles' edge
+(y = 127.81 to 128.10 um), while over the south row's edge the straps begin
+1.06 um clear of it. Where a pin stands over a strap, its wire has no room to
+turn: the router either ran it against the strap's end or dropped a via stack
+against the tile's own obstruction. The grid script, not the routing settings,
+makes this, so it is mended on the routed database (below) and belongs in
+``pdn.tcl`` for the next build.
+
+Timing of the routed base at each corner and mode (``mode_timing.tcl`` with
+the flow's SPEF):
+
+=======  ============  ============  ============  ============
+mode     setup SS      hold SS       setup FF      hold FF
+=======  ============  ============  ============  ============
+func     -11.6 ps      +5.1 ps       +173.3 ps     -26.7 ps
+shift    +3,702.5 ps   -18.3 ps      +3,846.8 ps   -8.9 ps
+capture  -11.6 ps      +5.1 ps       +173.3 ps     -26.7 ps
+bist     -11.6 ps      +5.1 ps       +173.3 ps     -26.7 ps
+=======  ============  ============  ============  ============
+
+Setup came out 51 ps better than at global route. The shift-only hold misses
+at the slow corner end on two reader registers' scan inputs
+(``u_reader/bc_hit[61]`` -18.3 ps, ``bc_hit[35]`` -3.0 ps) and, by 0.09 ps, on
+the first stage of the ring's waiting synchronizer. The flow's extraction read
+323 pins over the 320 ps slew limit, most of them behind event-table, merge
+and bank 1 nets that the global route's skipped repair never buffered.

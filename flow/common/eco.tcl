@@ -140,6 +140,7 @@ proc eco::repair {} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
   timing_summary repaired
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 # Cells added, resized and removed since the snapshot. Only new cells and
@@ -185,13 +186,29 @@ proc eco::legalize {} {
 }
 
 # Wires of every net whose pins changed or moved are routed again.
+#
+# With ECO_NEIGHBOUR_REROUTE set (um), so are the nets of every cell within
+# that reach of a new or changed cell: on the routed top, a scan flop's
+# pin beside the new cells kept its old wire and the router found no access
+# point for it (DRT-1231) and stopped, as it does where a patch crowds
+# untouched pins.
 proc eco::reroute {} {
   variable signatures
+  variable changed
   set block [ord::get_db_block]
+  set neighbours [dict create]
+  set reach 0.0
+  if {[info exists ::env(ECO_NEIGHBOUR_REROUTE)] && $::env(ECO_NEIGHBOUR_REROUTE) ne ""} {
+    set reach $::env(ECO_NEIGHBOUR_REROUTE)
+  }
+  if {$reach > 0} {
+    set neighbours [neighbour_nets [dict keys $changed] [ord::microns_to_dbu $reach]]
+  }
   set rerouted 0
   foreach net [signal_nets $block] {
     set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]
+        && ![dict exists $neighbours $name]} {
       continue
     }
     set wire [$net getWire]
@@ -201,8 +218,46 @@ proc eco::reroute {} {
     note "reroute $name"
     incr rerouted
   }
-  note "rerouted nets $rerouted"
+  note "rerouted nets $rerouted, [dict size $neighbours] of them as neighbours of changed cells"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# Signal nets of the cells within reach (dbu) of the named cells
+proc eco::neighbour_nets {names reach} {
+  set block [ord::get_db_block]
+  set bin 5000
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set nets [dict create]
+  foreach name $names {
+    set centre [$block findInst $name]
+    if {$centre eq "NULL"} continue
+    set box [$centre getBBox]
+    set lx [expr {[$box xMin] - $reach}]
+    set ly [expr {[$box yMin] - $reach}]
+    set ux [expr {[$box xMax] + $reach}]
+    set uy [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$lx / $bin - 1}]} {$bx <= $ux / $bin} {incr bx} {
+      for {set by [expr {$ly / $bin - 1}]} {$by <= $uy / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach inst [dict get $bins "$bx,$by"] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $lx || [$other xMin] > $ux || [$other yMax] < $ly || [$other yMin] > $uy} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+              dict set nets [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 # Detailed routing as in the flow's route step, with antenna repair

@@ -123,3 +123,9 @@ export ECO_HOLD_MARGIN = 5
 # 60 ps at the typical corner).
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_GROUP = 8
+# M5 straps in the spine stop this far short of the north row's edge, as
+# they do at the south row's (eco.tcl)
+export ECO_STRAP_GAP = 1.0
+# The nets of cells within this reach (um) of a new or changed cell are
+# routed again too (flow/common/eco.tcl)
+export ECO_NEIGHBOUR_REROUTE = 2.0

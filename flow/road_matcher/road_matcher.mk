@@ -147,9 +147,9 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # tiles at 1.0 GHz, which shift runs at 100 MHz and the other modes hold
 # false, and no repair can meet them there.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
-TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP
+TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP ECO_STRAP_GAP ECO_NEIGHBOUR_REROUTE
 TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
-	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
+	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_REPORTS)/5_route_drc.rpt
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_ECO_VARS) --files $(TOP_ECO_FILES) --text "$(call overrides,$(TOP_ECO_VARS))"
@@ -160,7 +160,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/func.sdc
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/func.sdc \
+		ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
