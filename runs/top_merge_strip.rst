@@ -127,3 +127,54 @@ at the slow corner end on two reader registers' scan inputs
 the first stage of the ring's waiting synchronizer. The flow's extraction read
 323 pins over the 320 ps slew limit, most of them behind event-table, merge
 and bank 1 nets that the global route's skipped repair never buffered.
+
+ECO on the routed top (``make top-eco``)
+----------------------------------------
+
+The ECO works on the routed base against the func mode's constraints, with
+the flow's SPEF at both corners. A first try stopped 7 min 40 s into its
+detailed route:
+
+::
+
+   [ERROR DRT-1231] Pin u_rank_merge/g_land\[3\].g_entry\[5\].stored_entry\[8\]$_DFF_P_/SE does not have access point
+
+That flop's scan-enable wire had not been touched; a new cell beside it took
+its access. The ECO now also routes again the nets of every cell within 2 um
+of a new or changed cell (``ECO_NEIGHBOUR_REROUTE``), and trims the straps
+named above. The second try, on 8 threads (peak 30.6 GB):
+
+=====================================  ==========================================
+step                                   result
+=====================================  ==========================================
+before                                 setup -11.55 ps (SS), hold -26.59 ps (FF),
+                                       323 slew misses
+straps under the north row             244 cut back to 1 um short of the edge,
+                                       244 M5-M6 vias taken off; 92 nets of the
+                                       route's violations routed again
+clock-pin slew                         61 nets over 50 ps at SS split behind 112
+                                       BUFx4; the 12 banks' clock buffers BUFx4
+                                       to BUFx12f
+repair (before routing)                setup +12.60 ps, hold +5.08 / +5.02 ps,
+                                       98 slew misses left
+cells                                  485 added (269 hold, 112 clock, 90 wire,
+                                       14 slew buffers), 19 resized
+detailed route                         15,352 nets again; 18,145, 1,446, 904,
+                                       50, 8, 3, 3, 0 violations by pass,
+                                       41 min 49 s
+routed and extracted                   setup +12.32 ps (SS), +175.91 ps (FF);
+                                       hold -13.96 ps (SS), -23.88 ps (FF);
+                                       131 slew misses; 1 clock net over 60 ps
+=====================================  ==========================================
+
+The route closed, but rerouting a third of the nets moved their parasitics:
+hold, repaired to +5 ps on the flow's estimates, read -24 ps once extracted,
+and the slew misses grew back. ``eco_status.txt`` fails on hold, slew and
+the one clock net. A second round on the extracted result, with fewer nets
+routed again, is the next step. The 55 slew misses left in ``u_bank_1`` sit
+on one net that the repair did not buffer, and have not been looked at yet.
+
+The make job of this try was terminated while its detailed route ran, most
+likely by a pattern kill meant for another job; the ECO's own session went on to write ``6_1_fill.odb`` and its
+status, and the final report and GDS were then made from it with the recipe's
+own commands.

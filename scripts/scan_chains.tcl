@@ -175,12 +175,14 @@ proc first_stage {name} {
   return 0
 }
 
-# Flops whose D a synchronizer's first stage reaches through inverters and buffers
+# Flops whose D a synchronizer's first stage reaches through inverters and
+# buffers. Hold repair can string several buffers there: the routed top's
+# ring request synchronizer had seven between its stages.
 proc second_stage {name} {
   global block
   set found {}
   set nets [list [[[$block findInst $name] findITerm QN] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

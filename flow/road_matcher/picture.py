@@ -40,7 +40,8 @@ def main():
             kind = "tiles"
         elif name.startswith("fakeram"):
             kind = "banks"
-        elif name.startswith("TAPCELL") or name.startswith("VIA_"):
+        elif name.startswith(("TAPCELL", "VIA_", "FILLER", "DECAP")):
+            # Taps and fill would cover the rows and hide the logic's spread.
             continue
         else:
             kind = "cells"

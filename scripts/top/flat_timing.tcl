@@ -38,6 +38,19 @@ set ::clock_tree_built 1
 read_sdc constraints/road_matcher/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Outside shift the SDC bounds each top segment's link into a tile by the
+# ring period, to the tile's scan_in pins (scan.sdc). At sign-off those are
+# leaf pins of the tile's view; here they are hierarchical and end no path,
+# so the same bound is set through them.
+if {$mode in {func capture bist}} {
+  set tile_scan_in [get_pins {u_tile_*/scan_in[*]}]
+  if {[llength $tile_scan_in] != 32} {
+    puts "flat_timing: FAIL [llength $tile_scan_in] tile scan_in pins, not 32"
+    exit 1
+  }
+  set_max_delay [get_property [get_clocks ring_clk] period] -ignore_clock_latency -through $tile_scan_in
+}
+
 set failures {}
 source scripts/common/annotation.tcl
 lassign [parasitic_misses] missing unconnected

@@ -10,19 +10,18 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as
 eight copies of one hardened tile (`road_tile`) and a top (`road_matcher`) with
 twelve SRAMs.
 
-![Routed top of run 3: twelve banks west, eight tiles in two rows about the spine](doc/images/road_matcher_routed.png)
+![Routed top of run 5 after its ECO: twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_merge_strip.png)
 
 ![Routed tile at the 52% outline, ports on the north edge](doc/images/road_tile_routed.png)
 
 The design is **not signed off**. The tile, routed at its 52% outline and
 mended by a scripted ECO on the routed database, passes the whole of `signoff`
-(SIGNOFF PASS road_tile, 27 checks, run of commit 96428ba). The top of this revision
-(run 4) carries the clock-tree fixes of
-[runs/top_clock_diagnosis.rst](runs/top_clock_diagnosis.rst) and met hold after its
-tree, but its detailed route did not converge and was stopped
-([runs/top_second_route.rst](runs/top_second_route.rst)), so it has no GDS and no
-sign-off run. The top figures below are those of run 3, the previous routed top,
-whose databases were lost with its machine, unless a row names run 4.
+(SIGNOFF PASS road_tile, 27 checks, run of commit 96428ba). The top of this
+revision (run 5, [runs/top_merge_strip.rst](runs/top_merge_strip.rst)) is
+routed, mended by `make top-eco` and put through the whole of `signoff`: setup
+is met in every mode and corner, and the run is open on hold (worst -38.5 ps,
+shift at SS), slew, port skew and IR drop, each in
+[signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -49,14 +48,14 @@ build/signoff/road_tile, recorded in [runs/signoff.csv](runs/signoff.csv)).
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
 | RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
-| top setup at 1.0 GHz, SS | no negative slack | -74 ps (func); run 4 not judged | run 3, `signoff` slack |
-| top hold, every corner | no negative slack | -176 ps (SS), -168 ps (FF); run 4 met the flow's 10 ps margin after its tree | run 3; run 4 tree step |
-| top's own cells | plan 15,000, ceiling 30,000 | 36,488 routed (12,012 repair buffers); run 4 took 4,106 hold buffers at its tree, against 7,728 | run 3; run 4 tree step |
-| top outline | rectangle at 53%, channels at most 10 um | 820.31 x 196.29 um die; 53.8% routed in run 3 | run 4 floorplan; run 3 |
-| top clock | tiles and banks near the mean | run 3: registers 551 to 1,068 ps, port skew 169 ps | run 3, `make top-clock`, `signoff` clocks |
-| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 with 170 DLLx1 in run 3 | `make tile-chains`; run 3 |
-| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 3's netlists, BIST fault reported at bank 5 address 77 | run 3, `make final-sims` |
-| flat timing | no negative slack | run 3: func setup -92.4 ps, hold -176.5 ps (SS) | run 3, `make top-flat` |
+| top setup at 1.0 GHz, SS | no negative slack | met in every mode and corner (worst setup item +12 ps in the ECO's own reading) | run 5 after `make top-eco`, `signoff` slack |
+| top hold, every corner | no negative slack | -38.5 ps (shift, SS), -14.0 ps (func, SS), -23.9 ps (func, FF) | run 5, `signoff` slack |
+| top's own cells | plan 15,000, ceiling 30,000 | 35,976 routed (5,863 hold buffers at the tree, 485 cells from the ECO); `signoff` size passes with buffers aside | run 5, `scripts/cell_report.py` |
+| top outline | rectangle at 53%, channels at most 10 um | 820.31 x 196.29 um die | run 5 floorplan; utilization in the figures below |
+| top clock | tiles and banks near the mean | clk registers 780 to 1,134 ps at SS (mean 868), tiles' registers 33 to 68 ps early, banks 165 ps early to 9 ps late; port skew 65 ps | run 5, `make top-clock`, `signoff` clocks |
+| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops (241 or 242 top flops ahead of a tile chain), 170 DLLx1 | `make tile-chains`; run 5, `make top-chains` |
+| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 5's netlists after the ECO: 32 chains flushed and shifted through the TAP, BIST passing and reporting its planted fault at bank 5 address 77, no control output unknown after reset | run 5, `make final-sims` |
+| flat timing | no negative slack | func setup -2.2 ps, hold -20.0 ps (SS); shift hold -44.5 ps (SS) | run 5, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
@@ -64,41 +63,58 @@ The rows below are written by `make figures` from the project's own scripts
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 52.7% of a 8,398 um2 core (miss) | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from 6_final.odb of 2026-12-25 07:02 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from 6_final.v of 2026-12-25 07:02 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from road_tile.chains of 2026-12-25 05:00 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 314 ps insertion, 68 ps skew, port registers +25 ps (slow); 176 ps insertion, 48 ps skew, port registers +20 ps (fast) | `make tile-figures`, commit 96428ba, 2026-12-25 07:20 UTC, from slow.txt of 2026-12-25 07:19 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 52.7% of a 8,398 um2 core (miss) | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.odb of 2026-12-25 07:02 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.v of 2026-12-25 07:02 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from road_tile.chains of 2026-12-25 05:00 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 314 ps insertion, 68 ps skew, port registers +25 ps (slow); 176 ps insertion, 48 ps skew, port registers +20 ps (fast) | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from slow.txt of 2026-12-25 07:19 UTC |
+| top utilization | 53%, cells, taps and macros over the core | 53.8% of a 156,646 um2 core, macros 77,870 um2 (miss) | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.odb of 2026-12-25 12:09 UTC |
+| top SLVT share | at most 25% of cells | 11.3% of 35,976 cells | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.v of 2026-12-25 12:09 UTC |
+| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from road_matcher.chains of 2026-12-25 12:55 UTC |
+| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 868 ps insertion, 354 ps skew, tiles and banks at worst -165 ps (slow); 507 ps insertion, 216 ps skew, tiles and banks at worst -93 ps (fast) (miss) | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from slow.txt of 2026-12-25 12:30 UTC |
+| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from run.test=workload.log of 2026-12-25 12:25 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
 
 Closed in this revision:
 
-- Review rows R17 (the apply-waiting flag is registered before its synchronizer)
-  and R18 (an apply held across a core reset never completes), each with a bench
-  run that fails on the earlier RTL; the RTL is frozen.
-- The tile at its 52% outline, routed, mended by `make tile-eco` and signed off
-  whole (SIGNOFF PASS); the scan exceptions outside shift at both levels, shown
-  by `make scan-in-proof`.
-- The top's clock tree reworked (gate trim, banks and pin-strip leaves chosen by
-  timing, a buffer at each bank, trunks left alone by the long-wire repair), with
-  its hold repair finishing at 4,106 buffers.
+- The top routed to GDS with no global-route overflow: the merge and the
+  spine's first stage moved into the merge strip west of the tiles, where
+  their nets no longer crowd the spine's buses (1,836 nets across the
+  congested cut before, 439 after), and the platform's layer derating kept.
+- `make top-eco`, a scripted ECO on the routed top on the steps that the tile's
+  ECO shares (`flow/common/eco.tcl`): clock nets with slow clock pins split,
+  the banks' clock buffers strengthened, the spine's M5 straps cut back under
+  the north row's pins (the cause of all 197 violations that the flow's route
+  left), repair against the func mode, and the route closed again.
+- The top's whole `signoff` run, recorded: setup met in every mode and corner;
+  crossings, equivalence (with the tiles' scan inputs held), the gate-level
+  runs, LVS, grid, power and the rest pass.
+- The flat timing script and the clock report no longer count the tree
+  builder's dummy loads, whose outputs drive no net, as drivers without
+  parasitics (the 3,071 and 599 of run 3); flat timing bounds the links into
+  the tiles' scan inputs as the SDC does at sign-off.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top of run 4: its detailed route did not converge (24,628 violations after
-  five passes, most on M4), so detailed routing, GDS, the whole `signoff` run,
-  flat timing, the clock report, the final-netlist simulations and the hand-off
-  views are open. The next run keeps the platform's layer derating and lowers the
-  demand at the spine's west end instead.
-- The top was built on the tile's views from before the ECO; the next top build
-  reads the ECO's tile.
-- The top's own cells against the 30,000 ceiling.
-- The flat timing script and the clock report count drivers without parasitics
-  (3,071 and 599 in run 3), which they fail; the cause has not been found.
-- Any edit to a level's SDC files, a sign-off mode's alone included, restarts
-  that level's flow from synthesis, since the stamps hash every file of the
-  folder (the tile's hashed only `tile.sdc` before commit 99793f1).
+- Hold at the top: the ECO's route moved 15,352 nets and their extraction took
+  back what its repair had reached. A second ECO round on the extracted top,
+  with fewer nets routed again and the shift mode's scan links in its hold
+  repair, is next.
+- Slew at 119 pins behind two buffers that the ECO's repair left driving 98 and
+  65 loads; the top's port skew (65 ps against 50); IR drop 1.66% against 1.6%
+  between the banks.
+- The top's clock balance: after the ECO the banks sit up to 165 ps before the
+  registers' mean and the east tiles' registers 68 ps before it
+  (`make top-clock`, which also counts 66 tile output pins without
+  parasitics in its session; flat timing, which reads the same SPEF through
+  the netlists, finds 2).
+- The grid script itself still runs the VSS straps up to the north row; the ECO
+  cuts them back. `pdn.tcl` takes the fix in the next build.
+- The top's own cells against the 30,000 ceiling, and the utilization targets
+  of both levels (figures below).
+- `make signoff` has run each of its steps, but not end to end from a clean
+  checkout.
 
 ## Tools
 
@@ -115,6 +131,7 @@ PDK file, netlist or layout is committed.
 | `make tile-clock tile-chains` | the tile's clock report at each corner and its chain description |
 | `make top-place top-timing top-ir` | the top through placement, its timing in every mode at a stage (`TOP_TIMING_STAGE`), and an early IR estimate |
 | `make top-final` | the top through clock tree, routing and GDS on the tile's views |
+| `make top-eco` | the scripted ECO on the routed top (clock-pin slew, strap ends under the north row, slew, setup and hold against the func mode), routed again; its result is the top that sign-off and the hand-off read, and it fails on the misses it leaves (`eco_status.txt`) |
 | `make top-clock top-flat top-sources top-chains` | the top's clock report, flat timing with every tile copy, the bump feed points against the committed copy, and the top's chain description |
 | `make final-sims` | scan shift through all 32 chains entered through the TAP, BIST pass and fail, and the four-state run, on the final netlists |
 | `make scan-in-proof` | shows on both final databases that every scan input ends only on SI pins, which the scan false paths rest on, and that the script fails on a functional port |
