@@ -12,3 +12,4 @@ top_stitched_route,road_matcher,final,dbff878,7,36488,,-74,,-176,0,,run 3; sign-
 tile_outline_route,road_tile,final,0da2348,7,29511,4393,-3.4,-3.4,4.0,0,0,131.76 x 65.88 um; 52.7%; +46.8 ps with the scan exceptions of func and capture; 3 slew misses
 top_second_route,road_matcher,route,96df8c6,7,,,-178.4,-2825.5,10.1,0,24628,4106 hold buffers at the tree; timing is func at SS after the tree (before the scan exceptions); detailed route stopped in pass 5
 tile_eco,road_tile,final,96428ba,7,29514,4393,78.1,0,4.0,0,0,make tile-eco; SIGNOFF PASS road_tile (27 checks)
+top_merge_strip,road_matcher,final,cf625b9,7,35976,6093,9.3,,-38.5,0,0,run 5; merge in its strip; make top-eco after 197 route violations at the north row; signoff: setup met; hold slew port skew and IR drop open

@@ -178,3 +178,110 @@ The make job of this try was terminated while its detailed route ran, most
 likely by a pattern kill meant for another job; the ECO's own session went on to write ``6_1_fill.odb`` and its
 status, and the final report and GDS were then made from it with the recipe's
 own commands.
+
+Own checks on the ECO's result
+------------------------------
+
+Flat timing (``make top-flat``: both levels' final netlists with every tile
+copy's SPEF in one ``sta`` session, one corner and mode a session). Its first
+reading, func setup -163.2 ps, was a scan link from ``scan_lockup_26_5``
+through ``u_tile_6/scan_in[2]``, which the SDC bounds by the ring period at the
+tile's pin; in the flat session that pin is hierarchical and ended no path,
+so the script now sets the same bound through the 32 tile ``scan_in`` pins.
+
+=======  ============  ============  ============  ============
+mode     setup SS      hold SS       setup FF      hold FF
+=======  ============  ============  ============  ============
+func     -2.2 ps       -20.0 ps      +175.9 ps     -23.9 ps
+shift    +3,702.4 ps   -44.5 ps      +3,846.8 ps   -34.5 ps
+capture  -2.2 ps       -20.0 ps      +175.9 ps     -23.9 ps
+bist     -2.2 ps       -20.0 ps      +175.9 ps     -23.9 ps
+=======  ============  ============  ============  ============
+
+::
+
+   func, SS, setup
+   u_rank_merge/g_land[3].g_entry[3].u_gate.u_icg/ENA   1247.20 1249.39   -2.19 (VIOLATED)
+   func, FF, hold
+   u_spine_trk_0.q[63]$_DFF_P_/SI                        525.40  501.52  -23.88 (VIOLATED)
+   u_rank_merge/g_land[3].g_entry[2].stored_entry[4]$_DFF_P_/D  630.63  614.55  -16.08 (VIOLATED)
+   shift, SS, hold
+   u_cand_output.cand_data[52]$_SDFF_PN0_/SI             941.01  896.51  -44.50 (VIOLATED)
+   u_reader/bc_hit[61]$_DFF_P_/SI                        946.95  916.74  -30.21 (VIOLATED)
+   u_tile_3/u_config.u_request_sync.meta$_DFF_P_/D       926.61  909.94  -16.67 (VIOLATED)
+
+The session counted 3,050 open outputs (the tree builders' dummy loads, now
+counted apart) and 2 drivers without parasitics (``wire16478/Y``,
+``wire16646/Y``), which it fails. The tiles' own registers show in flat timing
+only: in shift the two request synchronizers of tiles 2 and 3 miss hold by
+16.7 ps, set by the top's clk and ring_clk arrivals at those tiles.
+
+Clock report (``make top-clock``, slow corner): clk registers 779.9 to
+1,133.8 ps (mean 867.6 ps); the tiles' registers 32.5 to 67.9 ps before the
+mean (the east column's over 50 ps), the banks from 165.3 ps before to 8.8 ps
+after it. The ECO's BUFx12f in place of each bank's BUFx4 is the likely
+cause of the banks' early clocks; the tree step had chosen each bank's net
+by the timing of its paths, not by its arrival. The report also counts 66 tile output pins
+without parasitics in its ORFS session, which flat timing does not see; the
+cause is not found.
+
+Final-netlist simulations (``make final-sims``) pass: the tile's chains, the
+top's 32 chains entered through the TAP (flush and a shifted pattern), BIST
+passing and reporting its planted fault at bank 5, address 77, and the
+four-state run. The chain description first failed on the ring request
+synchronizer, whose two stages the ECO's hold repair had joined through seven
+BUFx2; ``scan_chains.tcl`` traced only four buffers deep and now traces
+sixteen. ``make scan-in-proof`` passes on both final databases.
+
+Own figures (``make figures``): utilization 53.8% of the 156,646 um2 core
+(target 53%, miss); SLVT 11.3% of 35,976 cells; 32 chains of 1,469 to 1,471
+flops (0.14% apart); latency 18 cycles.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/road_matcher.toml -j 10 --record`` on the ECO's result
+(report in build/signoff/road_matcher, figures in ``runs/signoff.csv``), with
+the tile's whole run of commit 96428ba for ``levels``:
+
+::
+
+   SIGNOFF FAIL road_matcher (not signed off): 18 passed; failed: gatesim, equiv,
+   rtl, crossings, routing, drc, levels, goals, record; open: ir, slack, clocks,
+   electrical; not applicable: antenna, rebuilt, faults
+
+Each of the nine failed checks failed only on its own pending row, which
+nothing failed under any more ("remove the row"): the gate-level runs,
+equivalence with the tiles' scan inputs held, the RTL comparison, crossings,
+routing, DRC (on 332 of the die's 1,660 windows; 317,156 markers in 18 rules
+that stock blocks also break are not judged), levels, goals and the record
+pass. Those rows are gone. Open, with their rows:
+
+==========  ===============================================================
+check       figure
+==========  ===============================================================
+slack       setup met everywhere (+9.3 ps); hold -38.5 ps (shift, SS,
+            ``scan_in[5]`` to a binner scan input, 18 endpoints), -14.0 ps
+            (func, SS, 9), -23.9 ps (func, FF, 105)
+clocks      port skew 65.0 ps at SS (``u_hit_input.main_beat[70]``, 2 of 462
+            port registers; 50 ps allowed); clock-pin slew met
+electrical  slew at 119 pins at SS, worst 0.398 ns behind one BUFx16f that the
+            ECO put before 98 event-table loads; 55 pins in ``u_bank_1``
+ir          1.656% on VDD, 1.615% on VSS against 1.6%, between the banks
+==========  ===============================================================
+
+Power in the workload is 141.1 mW. The run took about 50 min on 10 cores,
+DRC the longest at 45 min.
+
+Not done for run 5
+------------------
+
+``make handoff`` was started after the sign-off run and stopped at once: its
+prerequisite ``final`` found the tile's stage stamps changed (they hash every
+tile SDC file since commit 99793f1, after the tile's databases were built) and
+began the tile's flow again. It had rewritten the tile's ``1_synth.odb`` and
+``2_1_floorplan.odb`` from the unchanged netlist before it was stopped; the
+tile's routed, ECO and signed-off databases are untouched. The next tile build
+runs from the floorplan, and the hand-off views of run 5 were not written.
+Nor were the next ECO round, the strap fix in ``pdn.tcl``, or a ``make signoff``
+from a clean checkout.

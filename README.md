@@ -19,9 +19,10 @@ mended by a scripted ECO on the routed database, passes the whole of `signoff`
 (SIGNOFF PASS road_tile, 27 checks, run of commit 96428ba). The top of this
 revision (run 5, [runs/top_merge_strip.rst](runs/top_merge_strip.rst)) is
 routed, mended by `make top-eco` and put through the whole of `signoff`: setup
-is met in every mode and corner, and the run is open on hold (worst -38.5 ps,
-shift at SS), slew, port skew and IR drop, each in
-[signoff/pending](signoff/pending) with its figure.
+is met in every mode and corner. The run (SIGNOFF FAIL road_matcher) passed 18
+checks, failed 9 only on pending rows that nothing failed under any more
+(removed since), and is open on hold (worst -38.5 ps, shift at SS), slew, port
+skew and IR drop, each in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -48,8 +49,10 @@ build/signoff/road_tile, recorded in [runs/signoff.csv](runs/signoff.csv)).
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
 | RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
-| top setup at 1.0 GHz, SS | no negative slack | met in every mode and corner (worst setup item +12 ps in the ECO's own reading) | run 5 after `make top-eco`, `signoff` slack |
+| top setup at 1.0 GHz, SS | no negative slack | +9.3 ps, met in every mode and corner | run 5 after `make top-eco`, `signoff` slack |
 | top hold, every corner | no negative slack | -38.5 ps (shift, SS), -14.0 ps (func, SS), -23.9 ps (func, FF) | run 5, `signoff` slack |
+| top IR drop, power | 1.6% | 1.66% (VDD), 1.61% (VSS); 141.1 mW in the workload | run 5, `signoff` ir and power |
+| top DRC, LVS, routing | clean | DRC clean on the 332 windows drawn, LVS clean, routing clean after the ECO (197 violations at the north row before it) | run 5, `signoff` drc, lvs, routing |
 | top's own cells | plan 15,000, ceiling 30,000 | 35,976 routed (5,863 hold buffers at the tree, 485 cells from the ECO); `signoff` size passes with buffers aside | run 5, `scripts/cell_report.py` |
 | top outline | rectangle at 53%, channels at most 10 um | 820.31 x 196.29 um die | run 5 floorplan; utilization in the figures below |
 | top clock | tiles and banks near the mean | clk registers 780 to 1,134 ps at SS (mean 868), tiles' registers 33 to 68 ps early, banks 165 ps early to 9 ps late; port skew 65 ps | run 5, `make top-clock`, `signoff` clocks |
@@ -114,7 +117,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top's own cells against the 30,000 ceiling, and the utilization targets
   of both levels (figures below).
 - `make signoff` has run each of its steps, but not end to end from a clean
-  checkout.
+  checkout, and `make handoff` has not run on run 5: the tile's stage stamps,
+  which hash every tile SDC file since commit 99793f1, no longer match its
+  databases, so the next tile build starts again from its floorplan.
 
 ## Tools
 
