@@ -283,5 +283,10 @@ began the tile's flow again. It had rewritten the tile's ``1_synth.odb`` and
 ``2_1_floorplan.odb`` from the unchanged netlist before it was stopped; the
 tile's routed, ECO and signed-off databases are untouched. The next tile build
 runs from the floorplan, and the hand-off views of run 5 were not written.
-Nor were the next ECO round, the strap fix in ``pdn.tcl``, or a ``make signoff``
-from a clean checkout.
+Nor were the next ECO round or a ``make signoff`` from a clean checkout.
+
+The strap trim now also runs after pdngen (``post_pdn.tcl``, sharing
+``strap_trim.tcl`` with the ECO). Tried on run 5's synthesized netlist through
+the floorplan in a scratch folder, it cut the same 244 straps (VSS now ends at
+y = 127.25 um under the north row) and ``check_power_grid`` found VDD and VSS
+connected; no build has been routed with it yet.

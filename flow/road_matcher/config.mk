@@ -52,6 +52,10 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export SCAN_KEEP_INSTANCES = u_tap.* u_test_control.u_done_sync.*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# M5 straps in the spine stop this far (um) short of the north row's edge,
+# as they do at the south row's (strap_trim.tcl, after pdngen and in the ECO)
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+export STRAP_GAP = 1.0
 
 # Rows stop 2.7 um from a macro's side, so the 5 um channels between tiles
 # hold no rows, and 1.08 um from its top and bottom.
@@ -123,9 +127,6 @@ export ECO_HOLD_MARGIN = 5
 # 60 ps at the typical corner).
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_GROUP = 8
-# M5 straps in the spine stop this far short of the north row's edge, as
-# they do at the south row's (eco.tcl)
-export ECO_STRAP_GAP = 1.0
 # The nets of cells within this reach (um) of a new or changed cell are
 # routed again too (flow/common/eco.tcl)
 export ECO_NEIGHBOUR_REROUTE = 2.0

@@ -24,68 +24,12 @@ eco::start
 # short. Where a pin stood over a strap, its wire had no room to turn, and
 # the flow's detailed route ended with 197 violations, all at that edge:
 # 137 on M5 against the strap ends and 60 on M3 and M4 against the tiles.
-# Each M5 strap in the spine that ends within ECO_STRAP_GAP of a north
+# Each M5 strap in the spine that ends within STRAP_GAP of a north
 # tile's edge is cut back to that gap, with the vias above its new end, and
 # the nets that the route left in violation there (ECO_DRC_REPORT) are
-# routed again. The M6 strap stays, fed from M7.
-proc trim_north_straps {gap} {
-  set block [ord::get_db_block]
-  set edges {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "road_tile" && [$inst getOrient] eq "MX"} {
-      set box [$inst getBBox]
-      lappend edges [list [$box xMin] [$box xMax] [$box yMin]]
-    }
-  }
-  set gap_dbu [ord::microns_to_dbu $gap]
-  set trimmed 0
-  set vias 0
-  foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    foreach swire [$net getSWires] {
-      set cut {}
-      foreach box [$swire getWires] {
-        foreach edge $edges {
-          lassign $edge lx ux edge_y
-          if {[$box xMax] <= $lx || [$box xMin] >= $ux} continue
-          if {[$box yMax] <= $edge_y - $gap_dbu || [$box yMin] >= $edge_y} continue
-          if {[$box isVia]} {
-            lappend cut [list via $box]
-          } elseif {[[$box getTechLayer] getName] eq "M5" && [$box yMin] < $edge_y - $gap_dbu} {
-            lappend cut [list strap $box [expr {$edge_y - $gap_dbu}]]
-          }
-          break
-        }
-      }
-      foreach item $cut {
-        lassign $item kind box new_top
-        if {$kind eq "via"} {
-          # Only the vias that land on M5; those between M6 and M7 stay.
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          if {[[$via getBottomLayer] getName] ne "M5" && [[$via getTopLayer] getName] ne "M5"} {
-            continue
-          }
-          odb::dbSBox_destroy $box
-          incr vias
-        } else {
-          set layer [$box getTechLayer]
-          set x0 [$box xMin]
-          set y0 [$box yMin]
-          set x1 [$box xMax]
-          set shape [$box getWireShapeType]
-          set direction [$box getDirection]
-          odb::dbSBox_destroy $box
-          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $new_top $shape $direction
-          incr trimmed
-        }
-      }
-    }
-  }
-  eco::note "straps cut back under the north row: $trimmed, vias taken off: $vias"
-}
+# routed again. The M6 strap stays, fed from M7. Builds after run 5 trim the
+# straps after pdngen already (post_pdn.tcl), and then find none to cut here.
+source $::env(TOP_FLOW_DIR)/strap_trim.tcl
 
 proc reroute_listed_nets {report} {
   set block [ord::get_db_block]
@@ -123,7 +67,8 @@ proc reroute_listed_nets {report} {
 }
 
 if {$::env(ECO_DRC_REPORT) ne ""} {
-  trim_north_straps $::env(ECO_STRAP_GAP)
+  lassign [trim_north_straps $::env(STRAP_GAP)] straps vias
+  eco::note "straps cut back under the north row: $straps, vias taken off: $vias"
   reroute_listed_nets $::env(ECO_DRC_REPORT)
 }
 

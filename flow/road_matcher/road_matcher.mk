@@ -60,10 +60,11 @@ $(TOP_VIEWS)/road_tile.lef: $(TOP_STAMPS)/views
 TOP_SYNTH_VARS := VERILOG_FILES SDC_FILE ADDITIONAL_LIBS CORNER CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
 	ASAP7_USE_VT SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE
 TOP_SYNTH_FILES := $(TOP_RTL) $(wildcard constraints/road_matcher/*.sdc) $(TOP_VIEWS)/road_tile_slow.lib
-TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL PDN_TCL \
+TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL STRAP_GAP \
 	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER ADDITIONAL_LEFS \
 	SCAN_KEEP_INSTANCES
-TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl) \
+TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl \
+	post_pdn.tcl strap_trim.tcl) \
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
@@ -147,8 +148,8 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # tiles at 1.0 GHz, which shift runs at 100 MHz and the other modes hold
 # false, and no repair can meet them there.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
-TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP ECO_STRAP_GAP ECO_NEIGHBOUR_REROUTE
-TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
+TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP STRAP_GAP ECO_NEIGHBOUR_REROUTE
+TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_REPORTS)/5_route_drc.rpt
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE

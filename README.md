@@ -112,8 +112,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (`make top-clock`, which also counts 66 tile output pins without
   parasitics in its session; flat timing, which reads the same SPEF through
   the netlists, finds 2).
-- The grid script itself still runs the VSS straps up to the north row; the ECO
-  cuts them back. `pdn.tcl` takes the fix in the next build.
+- The grid script itself runs the VSS straps up to the north row; run 5's ECO
+  cut them back on the routed top. From the next build a step after pdngen
+  (`post_pdn.tcl`) cuts them back: tried on run 5's netlist through the
+  floorplan, it cut 244 straps and the grid stayed connected
+  (`check_power_grid` on VDD and VSS); no build has been routed with it yet.
 - The top's own cells against the 30,000 ceiling, and the utilization targets
   of both levels (figures below).
 - `make signoff` has run each of its steps, but not end to end from a clean
