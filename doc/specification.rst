@@ -186,17 +186,33 @@ the tile synthesizes to 3,548 um2 (about 26,000 cells). Scan flops, ties, taps
 and port and repair buffers bring it to 3,915 um2 placed, and the tree, hold
 buffers and repair at global route to 4,355 um2 routed. At 52% that needs a core
 of 4,355 / 0.52 = 8,375 um2, or 129.4 x 64.7 um at 2:1. The first routed tile had a
-core of 127.44 x 63.72 um (8,120 um2) in a die of 129.6 x 64.8 um, sized for the
-4,230 um2 we expected, so it routed at 54.0%. The tile's outline is now 131.76 x
-65.88 um, whose core of 129.6 x 64.8 um (8,398 um2, 240 rows of 2,400 sites)
-gives 51.9% at the routed area. Routed in it, the tile came to 4,393 um2 and
-52.7%. The top's outline follows from the tile's, the banks and its own cells:
-the floorplan script takes the synthesized own cells (3,912 um2 at the RTL
-freeze), adds the scan flops (7,746 of them) and 15% for placement, which gives
-5,148 um2, and divides by 0.53 together with the macros (eight tiles of 131.76 x
-65.88 um and twelve banks, 77,870 um2), so (77,870 + 5,148) / 0.53 = 156,638 um2 of
-core. Two tile rows and the 60 um spine set the core's height at 191.97 um, so it is
-815.99 um wide, in a die of 820.31 x 196.29 um. The figures of the routed top are in the README.
+core of 127.44 x 63.72 um (8,120 um2) in a die of 129.6 x 64.8 um, sized for 4,230
+um2, so it routed at 54.0%. A core of 129.6 x 64.8 um (8,398 um2) then routed at
+4,425 um2 of cells and taps, 52.7%.
+
+The outlines are settled on those routed figures at the frozen RTL, each a
+rectangle at its level's utilization, within one point, as the specification's
+die-area goals require (tile 8,630 to 8,970 um2, top 160,400 to 166,600 um2):
+
+- Tile: 4,425 / 0.52 = 8,509 um2 of core. The nearest 2:1 core on the row and
+  site grid is 242 rows of 0.27 um by 2,420 sites of 0.054 um, 130.68 x 65.34 um
+  (8,539 um2, 51.8% at 4,425 um2), and with margins of 1.08 um east and west and
+  0.54 um north and south the die is 132.84 x 66.42 um, 8,823 um2.
+- Top: eight tiles of 132.84 x 66.42 um and twelve banks of 16.72 x 42 um hold
+  79,013 um2, and the top's own cells and taps held 6,406 um2 when routed (run
+  5, 84,276 um2 with 77,870 um2 of tiles and banks), so (79,013 + 6,406) / 0.53 =
+  161,168 um2 of core. Two tile rows and the 60 um spine set the core's height at
+  193.05 um (715 rows), so it is 834.89 um wide, in a die of 839.21 x 197.37 um
+  (165,636 um2) with its 2.16 um margins. The floorplan script derives this from
+  the tile's outline, the banks and the routed own area, and also reports its
+  estimate from synthesis (the synthesized own cells plus scan flops plus 15%).
+
+The planned size of the top's own logic was first 15,000 cells. Synthesis of the
+frozen RTL gives 23,974 (the merge's landing registers and the banks' write
+buffers), so the plan is 24,000 cells from synthesis. The ceiling of the
+specification's limits stays, and sign-off judges size on the synthesized
+netlist. The routed count, with the tree's hold buffers, is a figure in the
+README, as are the other figures of the routed top.
 
 Power and layers
 ----------------
@@ -205,8 +221,9 @@ Signals route on M1 to M6 in the tile and on M1 to M7 in the top. M8 and M9 carr
 only power. The top's grid is an M8 and M9 mesh under bumps on a 50 um array, VDD
 and VSS on alternate sites, so each rail has one bump per 5,000 um2. The mesh lands
 on M7 straps over the tiles' supply pins. The static drop limit is 3% at 1.25 times
-the power of a full-occupancy event, which is 2.4% at that power, shared as 0.8%
-inside the tile and 1.6% in the top, because the drops of the two levels add. Each
+the power of a full-occupancy event, which is 2.4% at that power, because the drops of the two levels add.
+It was first shared as 0.8% inside the tile and 1.6% in the top; the routed tile
+dropped 0.32%, so the share is 0.6% inside the tile and 1.8% in the top. Each
 SRAM is taken as 3 mW. Flops and clock buffers are RVT, and SLVT is at most 25% of
 the cells at each level.
 

@@ -2,13 +2,18 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is 15,000 placed cells of the top's own; this is the ceiling, twice that.
+# First planned at 15,000 cells of the top's own, with this ceiling twice that.
+# Synthesis of the frozen RTL gives 23,974 (the merge's landing registers and
+# the banks' write buffers), so the planned size is now 24,000; the ceiling
+# stays, and the synthesized netlist may hold 1.5 times it.
 cells = 30000
 
 [limits]
-# 3% at 1.25 times full-occupancy power is 2.4% at the workload's power,
-# shared as 0.8% inside the tile and 1.6% in the top.
-ir_drop_pct = 1.6
+# 3% at 1.25 times full-occupancy power is 2.4% at the workload's power.
+# The drops of the two levels add. First shared as 0.8% inside the tile and
+# 1.6% in the top; the routed tile dropped 0.32%, so the share is now 0.6%
+# inside the tile and 1.8% in the top.
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -77,3 +82,13 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_event_interval_cycles"
 max = 200
+
+# Outline at RTL freeze: a rectangle at 53% utilization, counting cells, taps,
+# tiles and banks over the core. The top routed at the frozen RTL holds
+# 84,276 um2 of them (tiles and banks 77,870 um2); at 53% +-1 point that is a
+# core of 156,066 to 162,068 um2, and with its margins a die of 160,400 to
+# 166,600 um2. The project's own script measures the utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 160400
+max = 166600

@@ -1,4 +1,4 @@
-# Top outline from the tiles, the banks and the top's own cells
+# Top outline from the tiles, the banks and the top's own cells as routed
 source flow/common/dont_use.tcl
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 
@@ -16,7 +16,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set scan_area [expr {$flops * $floorplan::scan_growth}]
-set placed_area [expr {($cell_area + $scan_area) * $floorplan::cell_growth}]
+set estimate [expr {($cell_area + $scan_area) * $floorplan::cell_growth}]
+set placed_area $floorplan::own_area
 
 lassign [floorplan::core_size $placed_area] width height macro_area area
 lassign [floorplan::tile_size] tile_width tile_height
@@ -30,8 +31,8 @@ if {$west_width < $west_needed} {
 }
 
 # Report the derivation before the floorplan is made
-puts [format "Top cells: %.1f um2 synthesized, %d flops, %.1f um2 with scan and %.0f%% growth" \
-  $cell_area $flops [expr {$cell_area + $scan_area}] [expr {100 * ($floorplan::cell_growth - 1)}]]
+puts [format "Top cells: %.1f um2 synthesized, %d flops, %.1f um2 with scan, %.1f um2 with %.0f%% growth; the outline takes %.1f um2 as routed" \
+  $cell_area $flops [expr {$cell_area + $scan_area}] $estimate [expr {100 * ($floorplan::cell_growth - 1)}] $placed_area]
 puts [format "Macros: 8 tiles of %.2f x %.2f um and 12 banks of %.2f x %.2f um, %.1f um2" \
   $tile_width $tile_height $bank_width $bank_height $macro_area]
 puts [format "Core: (%.1f + %.1f) / %.2f = %.1f um2, %.3f x %.3f um" \

@@ -9,8 +9,13 @@ namespace eval floorplan {
   variable channel 5.0
   variable core_margin 2.16
 
+  # The top's own cells and taps when routed. The outline is settled on the
+  # routed top at the frozen RTL: run 5 held 84,276 um2 of cells, taps and
+  # macros, 77,870 of them tiles and banks, so 6,406 um2 of its own.
+  variable own_area 6406.0
   # Top cells grow from synthesis to placement by the scan flops (0.0729 um2
-  # each, DFFHQNx1 to SDFHx1), taps, port buffers and repair.
+  # each, DFFHQNx1 to SDFHx1), taps, port buffers and repair. The floorplan
+  # reports this estimate beside the routed figure.
   variable scan_growth 0.0729
   variable cell_growth 1.15
 

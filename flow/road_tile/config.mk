@@ -47,13 +47,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # a core of 7713 um2 ended at 4278 um2 (55%): the tree, about 2,000 hold
 # buffers (mostly on the input registers, whose ports have a hold budget of
 # zero) and repair at global route added 9%. The stitched chains took a
-# third of those hold buffers away again, and we took 4230 um2 routed for a
-# core of 127.44 x 63.72 um (8120 um2). That tile routed at 4355 um2, 54.0%.
-# 4355 / 0.52 = 8375 um2, so the core is 240 rows of 0.27 um by 2400 sites
-# of 0.054 um, 129.6 x 64.8 um (8398 um2, 51.9% at that area), and the die
-# 131.76 x 65.88 um.
-export DIE_AREA = 0 0 131.76 65.88
-export CORE_AREA = 1.08 0.54 130.68 65.34
+# third of those hold buffers away again, and the outline was sized for 4230 um2 routed, a
+# core of 127.44 x 63.72 um (8120 um2). That tile routed at 4355 um2, 54.0%,
+# and in a core of 129.6 x 64.8 um (8398 um2) at 4425 um2 of cells and taps,
+# 52.7%. At 4425 um2, 52% is a core of 8509 um2; the nearest 2:1 core is 242
+# rows of 0.27 um by 2420 sites of 0.054 um, 130.68 x 65.34 um (8539 um2,
+# 51.8% at that area), and the die 132.84 x 66.42 um (8823 um2).
+export DIE_AREA = 0 0 132.84 66.42
+export CORE_AREA = 1.08 0.54 131.76 65.88
 export FOOTPRINT_TCL = flow/road_tile/pins.tcl
 export TILE_PIN_ORDER = flow/road_tile/pin_order.txt
 export PRE_FLOORPLAN_TCL = flow/common/dont_use.tcl
