@@ -228,29 +228,39 @@ ci-flow: check-floorplan check-flow tile-chains
 -include scripts/figures.mk
 
 # Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF,
-# the functional SDC as read, and the scan chain descriptions
+# the flow's own SDC, every mode's SDC with the files it sources, and the
+# scan chain descriptions. The manifest and the read-back of every view run
+# on the result, and the target fails if either does.
 HANDOFF := build/handoff
+HANDOFF_READBACK := build/handoff_readback
 TOP_HANDOFF_VIEW = $(TOP_FLOW) run RUN_SCRIPT=flow/road_matcher/top_views.tcl \
 	VIEW_ODB=$(TOP_SIGNED)/6_final.odb VIEW_SPEF=$(TOP_SIGNED)/6_final.spef VIEW_DIR=$(HANDOFF)/road_matcher
 
 handoff: final top-final top-views top-chains tile-chains
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/road_tile $(HANDOFF)/road_matcher
+	rm -rf $(HANDOFF) $(HANDOFF_READBACK)
+	mkdir -p $(HANDOFF)/road_tile/constraints/road_tile $(HANDOFF)/road_matcher/constraints/road_matcher $(HANDOFF_READBACK)
 	cp $(TILE_SIGNED)/6_final.gds $(HANDOFF)/road_tile/road_tile.gds
 	cp $(TILE_SIGNED)/6_final.v $(HANDOFF)/road_tile/road_tile.v
 	cp $(TILE_SIGNED)/6_final.spef $(HANDOFF)/road_tile/road_tile.spef
 	cp $(TILE_SIGNED)/6_final.sdc $(HANDOFF)/road_tile/road_tile.sdc
+	cp $(TILE_SDC_FILES) $(HANDOFF)/road_tile/constraints/road_tile/
 	cp $(TOP_VIEWS)/road_tile.lef $(TOP_VIEWS)/road_tile_slow.lib $(TOP_VIEWS)/road_tile_fast.lib \
 		$(TOP_VIEWS)/road_tile_typical.lib $(TILE_WORK)/road_tile.chains $(HANDOFF)/road_tile/
 	cp $(TOP_SIGNED)/6_final.gds $(HANDOFF)/road_matcher/road_matcher.gds
 	cp $(TOP_SIGNED)/6_final.v $(HANDOFF)/road_matcher/road_matcher.v
 	cp $(TOP_SIGNED)/6_final.spef $(HANDOFF)/road_matcher/road_matcher.spef
 	cp $(TOP_SIGNED)/6_final.sdc $(HANDOFF)/road_matcher/road_matcher.sdc
+	cp $(wildcard constraints/road_matcher/*.sdc) $(HANDOFF)/road_matcher/constraints/road_matcher/
 	cp $(TOP_CHAINS) $(HANDOFF)/road_matcher/road_matcher.chains
 	$(TOP_HANDOFF_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
 	$(TOP_HANDOFF_VIEW) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
 	$(TOP_HANDOFF_VIEW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_VIEWS)/road_tile_typical.lib $$(BANK_LIB)' \
 		RUN_LOG_NAME_STEM=handoff_typical
+	$(PYTHON_EXE) scripts/handoff/manifest.py $(HANDOFF) --commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo -dirty); \
+		echo "manifest exit $$?" > $(HANDOFF_READBACK)/status.txt
+	$(PYTHON_EXE) scripts/handoff/readback.py $(HANDOFF) --work $(HANDOFF_READBACK); \
+		echo "readback exit $$?" >> $(HANDOFF_READBACK)/status.txt
+	! grep -v 'exit 0$$' $(HANDOFF_READBACK)/status.txt
 	ls -l $(HANDOFF)/road_tile $(HANDOFF)/road_matcher
 
 # Every level from a clean checkout to GDS, then sign-off at each level and
