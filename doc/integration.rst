@@ -3,16 +3,55 @@ Integration notes
 
 These notes are for the team that places ``road_matcher`` in the trigger ASIC.
 The block is hardened as one macro with its own power grid up to M9, its bumps on
-a 50 um array, and its ports on two edges.
+a 50 um array, and its ports on two edges. It holds eight copies of the hardened
+tile ``road_tile`` and twelve ``fakeram_256x64`` banks. Figures below are from
+run 5 after its ECO unless another run is named, and the hand-off LEF of a release
+is the authority on its own outline and pin positions.
 
-Connections
------------
+Outline and pins
+----------------
 
-The hit, track and candidate streams sit on the west edge in the lane order of the
-link block beside it, with the candidate registers next to the pins. The ring, the
-TAP and the 32 scan chains sit on the south edge. The stream ports are registered
-at the pins, so the link block sees one register stage and a valid/ready handshake
-with no combinational path through the block.
+The die of run 5 is 820.31 x 196.29 um, with a core of 815.99 x 191.97 um inside
+2.16 um margins. Each tile is 131.76 x 65.88 um. The block routes signals on M1
+to M7, and M8 and M9 carry only its supply mesh.
+
+The stream ports sit on the west edge in the lane order of the link block beside
+it, with the candidate registers next to the pins. The ring, the TAP, the scan
+chains, the clocks and the resets sit on the south edge. Pin order is set by
+``flow/road_matcher/pins.tcl``, and positions are those of run 5's final DEF.
+
+=================  ====================================================  =====  ===========  ===================================================
+interface          ports                                                 pins   edge, layer  order
+=================  ====================================================  =====  ===========  ===================================================
+hit stream         ``hit_valid``, ``hit_ready``, ``hit_last``,            135    west, M4     north end: ``hit_valid``, ``hit_ready``,
+                   ``hit_keep[3:0]``, ``hit_data[127:0]``                                     ``hit_last``, then each lane ``k`` as
+                                                                                              ``hit_keep[k]`` and ``hit_data[32k]`` to
+                                                                                              ``hit_data[32k+31]``
+track stream       ``track_valid``, ``track_ready``, ``track_last``,      99     west, M4     ``track_valid``, ``track_ready``, ``track_last``,
+                   ``track_data[95:0]``                                                       ``track_data[0]`` to ``track_data[95]``
+candidate stream   ``cand_valid``, ``cand_last``, ``cand_data[63:0]``     66     west, M4     south end: ``cand_valid``, ``cand_last``,
+                                                                                              ``cand_data[0]`` to ``cand_data[63]``
+TAP                ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``        5      south, M5    west end, in this order
+scan               ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``     65     south, M5    ``scan_en``, ``scan_in[0]`` to ``[31]``,
+                                                                                              ``scan_out[0]`` to ``[31]``
+ring               ``ring_in_valid``, ``ring_in_ready``,                  19     south, M5    in this order, bits ascending
+                   ``ring_in_data[7:0]``, ``ring_out_valid``,
+                   ``ring_out_data[7:0]``
+clocks, resets     ``ring_rst_n``, ``ring_clk``, ``rst_n``, ``clk``       4      south, M5    east end, next to the tile array
+supplies           ``VDD``, ``VSS``                                      2      M9           the M9 straps of the mesh
+=================  ====================================================  =====  ===========  ===================================================
+
+The 300 west pins are 0.192 x 0.024 um shapes at a 0.48 um pitch, centred on the
+spine's axis: ``hit_valid`` at y = 169.884 um down to ``cand_data[63]`` at y =
+26.364 um. The 93 south pins are 0.024 x 0.192 um shapes at a 0.96 um pitch, from
+``tck`` at x = 177.516 um to ``clk`` at x = 265.836 um, which ends 10 um west of
+the tile array. Port functions and bit fields are in :doc:`interface`.
+
+Port budgets
+------------
+
+The stream ports are registered at the pins, so the link block sees one register
+stage and a valid/ready handshake with no combinational path through the block.
 
 =====================  =======================================================
 port group             budget at the block boundary
@@ -20,16 +59,143 @@ port group             budget at the block boundary
 hit inputs             arrive 450 ps after the clock at the port registers
 track inputs           arrive 400 ps after the clock
 candidate outputs      must be captured 500 ps before the next clock
-``hit_ready``,         from a register; the block needs them 500 ps before the
-``track_ready``        next clock at the receiver
+``hit_ready``,         from two registers through one gate; the receiver
+``track_ready``        needs them 500 ps before the next clock
 ring ports             40% of the 10 ns ring period on each side
+TAP ports              40% of the 40 ns ``tck`` period on each side
+scan ports             40% of the clock period on each side (4 ns in shift)
 =====================  =======================================================
 
 Port budgets count from the mean clock arrival at the port registers, so the
-block's own clock insertion is not part of them.
+block's own clock insertion is not part of them. The chip must add that
+insertion, below, when it times these ports against its own clock.
 
-Bring-up
---------
+Clocks
+------
+
+Each clock enters at its own south pin and has its own tree. The insertion is
+measured from the pin to the clock pins of the top's own registers, by ``make
+top-clock`` on run 5 after its ECO (``build/road_matcher/clock/slow.txt`` and
+``fast.txt``):
+
+============  ======  =========  ===========================  ==========  ========
+clock         corner  registers  insertion, min to max (ps)   mean (ps)   skew
+============  ======  =========  ===========================  ==========  ========
+``clk``       slow    7,722      779.9 to 1,133.8             867.6       353.9
+``clk``       fast    7,722      460.9 to 677.2               506.6       216.4
+``ring_clk``  slow    186        745.3 to 1,097.4             792.7       352.1
+``ring_clk``  fast    186        412.0 to 602.3               450.2       190.3
+``tck``       slow    77         112.4 to 136.7               113.3       24.3
+``tck``       fast    77         64.9 to 73.7                 65.6        8.9
+============  ======  =========  ===========================  ==========  ========
+
+The tiles' registers on ``clk`` sit at 799.7 to 835.1 ps at the slow corner
+(their pins at 489 to 595 ps and 234 to 318 ps inside), and the banks' clock
+pins at 656.9 to 932.6 ps. Tiles 4 to 7 and nine of the banks miss the 50 ps
+that they are allowed from the top's mean (see `Open items`_). The same session counted 66 drivers without
+parasitics. The read-back of run 5's netlist and SPEF in OpenSTA
+(``scripts/handoff/readback.py``) finds that none of the drivers that its SPEF
+leaves out drives a load: they are the tree's dummy loads, unused input bits,
+the tiles' ``rank_last`` and seven tiles' ``rank_event`` outputs, and two
+repair buffers left without a load.
+
+Supply
+------
+
+The bumps stand on a 50 um array over the whole die, centred at (25 + 50i, 25 +
+50j) um, with VDD where i + j is even and VSS where it is odd. Run 5's die holds
+16 x 4 sites, so 32 bumps of each rail, one of each per 5,000 um2. Each pad is 16
+um wide and lands on the M9 straps of its own rail below it. The feed points that
+sign-off uses for static IR drop are in ``signoff/road_matcher.sources.toml``
+(``make top-sources``).
+
+=======  ==============================================  =========================
+layer    shape                                           joins
+=======  ==============================================  =========================
+M1, M2   0.018 um rails on every row (0.54 um pitch)     standard cells
+M4       the banks' supply pins                          M5
+M5       0.12 um straps, 2.16 um pitch                   the rails and the banks
+M6       0.288 um straps, 4.32 um pitch                  M5 and M7
+M7       0.544 um straps, 10.8 um pitch                  M6 and M8
+M8, M9   1.6 um straps of each rail, 10 um pitch         the bumps (M9 is the pin)
+                                                         and the tiles' M7 pins
+=======  ==============================================  =========================
+
+M1 to M7 cover the top's own rows. The tile has its own grid up to M7, and its
+M7 straps are its supply pins, which the top's M8 mesh reaches directly.
+
+Power in the full-occupancy workload of the top-level testbench (24 full events
+back to back) is 141.1 mW for the block at the typical corner, 124.3 mW of it in
+the tiles and banks (run 5, ``signoff`` power), and 6.67 mW for one tile in its
+own sign-off run (commit 96428ba). The specification's
+static drop limit of 3% applies at 1.25 times that power, 176.4 mW, and is shared
+between the levels. Run 5 dropped 1.656% on VDD and 1.615% on VSS in the top
+against its 1.6% share, and the tile 0.32%. The banks' power comes from their
+Liberty, which is a single typical view, so the block's figure is an estimate
+for the banks' share (the plan takes 3 mW a bank).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level, then writes ``MANIFEST.txt`` (every file with its size and
+SHA-256, under the commit it was built from) and reads every view back once
+with the tool that will use it. It fails if a view is missing or does not read
+back.
+
+=====================================  ======================================================
+file                                   content
+=====================================  ======================================================
+``<level>.gds``                        layout; the top's includes the tile's
+``<level>.v``                          final netlist
+``<level>.spef``                       parasitics of the flow's one extraction corner
+``<level>.lef``                        abstract
+``<level>_slow.lib``, ``_typical``,    timing model at each corner
+``_fast``
+``<level>.sdc``                        the flow's own constraints as OpenROAD wrote them
+``constraints/<level>/*.sdc``          the sign-off modes, each with the files it sources
+``<level>.chains``                     scan chain description
+=====================================  ======================================================
+
+Notes on the views:
+
+- The banks have no layout in the kit. Their cells in the top's GDS are empty,
+  so the SRAM layout must be merged in before chip DRC and LVS.
+- The top's LEF claims M1 to M7 over the whole outline, and its supply pins
+  are the straps of the M8 and M9 mesh.
+- The mode files (``func``, ``shift``, ``capture``, ``bist``) source their
+  neighbours by paths from the level's folder, and the sign-off command's
+  ``sdc.tcl`` (``at_mean_arrival``) by its installed path, so they are read from
+  the level's folder on a machine that has it. ``<level>.sdc`` needs neither and
+  is the flow's mode, with ``scan_en`` and ``bist_mode`` free, not a sign-off
+  mode.
+- The timing models list ``VDD`` and ``VSS`` as plain inputs without arcs, as
+  ``write_timing_model`` writes them.
+
+The tile abstract
+~~~~~~~~~~~~~~~~~
+
+``road_tile.lef`` and ``road_tile_{slow,typical,fast}.lib`` are what the top's
+flow places and times in eight copies, north row mirrored about the spine. The
+LEF claims M1 to M6 over the whole tile, so the top crosses the tiles only on
+M7, between the tile's own M7 supply straps. All 297 signal pins lie on the
+spine-facing edge in the spine's bit order (``flow/road_tile/pin_order.txt``).
+The Liberty is written from the routed tile with its SPEF, and the latency from
+the tile's ``clk`` and ``ring_clk`` pins to its registers is carried as the
+clock pins' ``max_clock_tree_path``, which the top's tree balances against: 313.9
+ps mean on ``clk`` at the slow corner and 175.5 ps at the fast corner (``make
+tile-clock``). The abstract is enough to place and time the top. For flat timing
+with every tile copy, or for the final-netlist simulations, use the tile's
+netlist and SPEF instead (``make top-flat``, ``make final-sims``).
+
+Reset and bring-up
+------------------
+
+Each clock domain has its own reset: ``rst_n`` (core), ``ring_rst_n`` (ring) and
+``trst_n`` (TAP). The core and ring resets are synchronized inside, so every
+core and ring register is reset synchronously and the clock must run while the
+reset is held. The TAP is reset asynchronously and clears with ``tck``
+stopped.
 
 After power-up the host must, in this order:
 
@@ -43,7 +209,7 @@ After power-up the host must, in this order:
 
 ``hit_ready`` and ``track_ready`` rise once the apply has completed. They stay low
 after every later core reset until the next apply, so an unapplied configuration
-never takes effect.
+never takes effect. They are also low while ``bist_mode`` is set.
 
 Test
 ----
@@ -52,4 +218,35 @@ The tester enters scan through the TAP (``TEST_CTRL`` with ``test_mode`` set),
 then drives ``scan_en`` and the 32 chains at 100 MHz with ``clk`` and ``ring_clk``
 from one source. Capture runs at 1.0 GHz. The memory BIST is started through
 ``TEST_CTRL`` and read through ``BIST_STATUS``. A core reset must follow a BIST run
-before functional traffic, because the banks then hold test patterns.
+before functional traffic, because the banks then hold test patterns. The codes,
+chains, timing and run times are in :doc:`test`.
+
+Open items
+----------
+
+The design is not signed off. Every sign-off miss stands in ``signoff/pending``
+with its figure, and these touch integration:
+
+- hold at the top in every mode (worst -38.5 ps in shift at the slow corner),
+  which also shows in flat timing;
+- the top's clock balance: the east tiles' registers up to 68 ps and the banks
+  up to 165 ps before the top's mean at the slow corner, against 50 ps, and the
+  port skew of 65 ps against 50 ps;
+- slew over the limit at 119 pins at the slow corner;
+- static IR drop of 1.656% (VDD) and 1.615% (VSS) against the top's 1.6% share;
+- the top's own cells and the utilization of both levels.
+
+Beyond those, for the views themselves:
+
+- ``make handoff`` has not yet run on run 5, so the top's abstract (its LEF and
+  Liberty) of that run has not been written or read back, and run 5's clock and
+  outline figures above come from its build files.
+- Parasitics exist at one extraction corner only, the flow's own. Sign-off
+  extracts its own at each corner.
+- The banks' timing and power rest on a typical-only Liberty and are estimates
+  at the slow and fast corners.
+- The tile's chain description is traced from its placed database. The routed
+  tile keeps the chain order, which the final-netlist scan run confirms, but
+  the description names the clock nets from before the tree was built, and the
+  one flop that the tile's ECO changed (``u_config.u_ack_sync.meta``, now
+  ``SDFHx1_ASAP7_75t_L``) under its placed cell, ``SDFHx1_ASAP7_75t_R``.
