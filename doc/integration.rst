@@ -12,8 +12,11 @@ Outline and pins
 ----------------
 
 The die of run 5 is 820.31 x 196.29 um, with a core of 815.99 x 191.97 um inside
-2.16 um margins. Each tile is 131.76 x 65.88 um. The block routes signals on M1
-to M7, and M8 and M9 carry only its supply mesh.
+2.16 um margins, and each tile is 131.76 x 65.88 um. The outline that the
+specification now settles for the next build (Floorplan, Sizes) is a die of
+839.21 x 197.37 um with tiles of 132.84 x 66.42 um. The pin order stays, and the
+positions below move with the outline. The block routes signals on M1 to M7,
+and M8 and M9 carry only its supply mesh.
 
 The stream ports sit on the west edge in the lane order of the link block beside
 it, with the candidate registers next to the pins. The ring, the TAP, the scan
@@ -92,22 +95,23 @@ clock         corner  registers  insertion, min to max (ps)   mean (ps)   skew
 The tiles' registers on ``clk`` sit at 799.7 to 835.1 ps at the slow corner
 (their pins at 489 to 595 ps and 234 to 318 ps inside), and the banks' clock
 pins at 656.9 to 932.6 ps. Tiles 4 to 7 and nine of the banks miss the 50 ps
-that they are allowed from the top's mean (see `Open items`_). The same session counted 66 drivers without
-parasitics. The read-back of run 5's netlist and SPEF in OpenSTA
-(``scripts/handoff/readback.py``) finds that none of the drivers that its SPEF
-leaves out drives a load: they are the tree's dummy loads, unused input bits,
-the tiles' ``rank_last`` and seven tiles' ``rank_event`` outputs, and two
-repair buffers left without a load.
+that they are allowed from the top's mean (see `Open items`_). The same session
+counted 66 drivers without parasitics. The read-back script
+(``scripts/handoff/readback.py``), run on run 5's netlist and SPEF in OpenSTA,
+finds that none of the drivers that the SPEF leaves out drives a load: they are
+the tree's dummy loads, unused input bits, the tiles' ``rank_last`` and seven
+tiles' ``rank_event`` outputs, and two repair buffers left without a load.
 
 Supply
 ------
 
 The bumps stand on a 50 um array over the whole die, centred at (25 + 50i, 25 +
-50j) um, with VDD where i + j is even and VSS where it is odd. Run 5's die holds
-16 x 4 sites, so 32 bumps of each rail, one of each per 5,000 um2. Each pad is 16
-um wide and lands on the M9 straps of its own rail below it. The feed points that
-sign-off uses for static IR drop are in ``signoff/road_matcher.sources.toml``
-(``make top-sources``).
+50j) um, with VDD where i + j is even and VSS where it is odd, so each rail has
+one bump per 5,000 um2. Run 5's die holds 16 x 4 sites, 32 bumps of each rail,
+and the next build's outline 17 x 4, 34 of each. Each pad is 16 um wide and
+lands on the M9 straps of its own rail below it. The feed points that sign-off
+uses for static IR drop are in ``signoff/road_matcher.sources.toml`` (``make
+top-sources``).
 
 =======  ==============================================  =========================
 layer    shape                                           joins
@@ -127,12 +131,13 @@ M7 straps are its supply pins, which the top's M8 mesh reaches directly.
 Power in the full-occupancy workload of the top-level testbench (24 full events
 back to back) is 141.1 mW for the block at the typical corner, 124.3 mW of it in
 the tiles and banks (run 5, ``signoff`` power), and 6.67 mW for one tile in its
-own sign-off run (commit 96428ba). The specification's
-static drop limit of 3% applies at 1.25 times that power, 176.4 mW, and is shared
-between the levels. Run 5 dropped 1.656% on VDD and 1.615% on VSS in the top
-against its 1.6% share, and the tile 0.32%. The banks' power comes from their
-Liberty, which is a single typical view, so the block's figure is an estimate
-for the banks' share (the plan takes 3 mW a bank).
+own sign-off run (commit 96428ba). The specification's static drop limit of 3%
+applies at 1.25 times that power, 176.4 mW, which is 2.4% at the workload's
+power. The drops of the two levels add, so the limit is shared as 0.6% in the
+tile and 1.8% in the top. Run 5 dropped 1.656% on VDD and 1.615% on VSS in the
+top, and the routed tile 0.32%. The banks' power comes from their Liberty, which
+is a single typical view, so the block's figure is an estimate for the banks'
+share (the plan takes 3 mW a bank).
 
 Hand-off views
 --------------
@@ -233,8 +238,10 @@ with its figure, and these touch integration:
   up to 165 ps before the top's mean at the slow corner, against 50 ps, and the
   port skew of 65 ps against 50 ps;
 - slew over the limit at 119 pins at the slow corner;
-- static IR drop of 1.656% (VDD) and 1.615% (VSS) against the top's 1.6% share;
-- the top's own cells and the utilization of both levels.
+- static IR drop, which ``signoff/pending`` lists for run 5 against the earlier
+  1.6% share of the top; the share is now 1.8%, and no sign-off run has judged
+  it since;
+- the utilization of both levels.
 
 Beyond those, for the views themselves:
 
