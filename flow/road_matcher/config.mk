@@ -88,6 +88,14 @@ export SCAN_CHAINS = 32
 # Hold repair keeps 10 ps in hand, because flat timing reads hold a few ps
 # worse at the tile boundary than the tile's Liberty view does.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+# Clock gates are copied at their register groups (cts.tcl): at most this
+# many registers on a copy, spread over at most this many um.
+export CTS_GATE_GROUP = 16
+export CTS_GATE_SPAN = 20
+# The tree builder places its own buffer every 60 um of wire. Left to the
+# long-wire repair after the tree, a register's clock went through up to 29
+# cells, among them chains of BUFx6f and BUFx16f on one branch.
+export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

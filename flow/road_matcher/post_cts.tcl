@@ -243,9 +243,14 @@ puts "Gate trim: $trimmed buffers in front of [llength $gates] gates."
 # leaf driver (buffer or gate) of the stream registers that hangs on a
 # free-running net takes its clock from the free-running net within
 # strip_reach, of the four nearest, that brings its registers closest to
-# the mean.
+# the mean. Inputs come in with no hold budget (a minimum input delay of 0
+# at the mean), and run 5 spent 1,900 hold buffers on the input ports and
+# their registers, so a leaf that clocks only input registers aims
+# strip_input_lead before the mean, well inside sign-off's 50 ps.
 set strip_reach 100.0
 set strip_modules {u_hit_input u_track_input u_cand_output}
+set strip_input_modules {u_hit_input u_track_input}
+set strip_input_lead 20.0
 set leaf_drivers {}
 foreach iterm $::all_registers {
   set inst_name [[$iterm getInst] getName]
@@ -269,13 +274,23 @@ foreach {name leaf} $leaf_drivers {
   }
   dict set skip [$current getName] 1
   lassign [$leaf getLocation] x y
+  set target $::top_mean
+  set inputs_only 1
+  foreach iterm $registers {
+    if {[lsearch -exact $strip_input_modules [lindex [split [[$iterm getInst] getName] .] 0]] < 0} {
+      set inputs_only 0
+    }
+  }
+  if {$inputs_only} {
+    set target [expr {$::top_mean - $strip_input_lead}]
+  }
   set best $current
-  set best_error [expr {abs([mean_arrival $registers] - $::top_mean)}]
+  set best_error [expr {abs([mean_arrival $registers] - $target)}]
   set before $best_error
   foreach candidate [free_nets_near $x $y $strip_reach 4 $skip] {
     $input connect $candidate
     estimate_parasitics -placement
-    set error [expr {abs([mean_arrival $registers] - $::top_mean)}]
+    set error [expr {abs([mean_arrival $registers] - $target)}]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -285,8 +300,8 @@ foreach {name leaf} $leaf_drivers {
   if {$best ne $current} {
     incr reparented
   }
-  puts [format "Pin strip leaf %s: %d registers, %.1f ps from the mean on %s, %.1f ps before" \
-    $name [llength $registers] $best_error [$best getName] $before]
+  puts [format "Pin strip leaf %s: %d registers, %.1f ps from %.1f ps on %s, %.1f ps before" \
+    $name [llength $registers] $best_error $target [$best getName] $before]
 }
 refresh_tree
 puts [format "Pin strip: %d of %d leaves moved, mean %.1f ps" $reparented [dict size $leaf_drivers] $::top_mean]
@@ -371,6 +386,123 @@ refresh_tree
 puts [format "Register tree after the banks: %d registers, mean late arrival %.1f ps" \
   [llength $::all_registers] $::top_mean]
 
+# Tiles against the top's registers. A tile's registers sit behind its
+# clock pin by the internal latency of its Liberty view, and the top's
+# registers talk to them on the rank, ring and broadcast paths, so the
+# tile's registers should land on the top's mean. The trunk of cts.tcl
+# and the tree builder's register tree come out at unrelated latencies,
+# so the earlier side of each clock is delayed by BUFx24 stages at its
+# root, one at a time, until the two lie within half a stage. All figures
+# are late arrivals at the slow corner.
+source scripts/common/tile_latency.tcl
+set ::tile_views_corner slow
+
+proc tile_registers_arrival {clock} {
+  lassign [tile_latency $clock $::tile_views_corner] internal_early internal_late
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "road_tile"} continue
+    lappend arrivals [arrival [$inst findITerm $clock]]
+  }
+  if {[llength $arrivals] != 8} {
+    utl::error FLW 69 "[llength $arrivals] tile $clock pins, not 8."
+  }
+  return [expr {[mean $arrivals] + $internal_late}]
+}
+
+proc top_registers_arrival {clock} {
+  set root [[ord::get_db_block] findNet ${clock}_core_root_net]
+  return [mean_arrival [lindex [clock_subtree $root 1] 1]]
+}
+
+# Put one BUFx24 between a buffer's input pin and its net
+proc delay_stage {inst_name name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  set stage [odb::dbInst_create $block $::trunk_master $name]
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  $stage setSourceType TIMING
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect [$input getNet]
+  $input connect $net
+  [$stage findITerm Y] connect $net
+}
+
+foreach clock {clk ring_clk} {
+  set stages 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set top [top_registers_arrival $clock]
+    set tiles [tile_registers_arrival $clock]
+    set gap [expr {$top - $tiles}]
+    puts [format "Balance %s round %d: top registers %.1f ps, tile registers %.1f ps, gap %+.1f ps" \
+      $clock $round $top $tiles $gap]
+    if {$round > 0 && (abs($gap) <= 0.5 * abs($step) || $gap * $last_gap < 0)} {
+      if {abs($gap) > abs($last_gap)} {
+        # The last stage overshot by more than it gained: take it back.
+        set stage [[ord::get_db_block] findInst $last_stage]
+        set in_net [[$stage findITerm A] getNet]
+        set out_net [[$stage findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $in_net
+          }
+        }
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $out_net
+        incr stages -1
+        puts "Balance $clock: took the last stage back"
+      }
+      break
+    }
+    set last_gap $gap
+    # The tiles early: a stage ahead of the trunk's root; the top early: a
+    # stage ahead of the register tree, behind the port's core buffer.
+    if {$gap > 0} {
+      set last_stage ${clock}_trunk_delay$round
+      delay_stage ${clock}_trunk_root $last_stage
+    } else {
+      set last_stage ${clock}_core_delay$round
+      set root [[ord::get_db_block] findInst ${clock}_core_root]
+      # The core buffer's output net moves behind the new stage: the stage
+      # takes the core buffer's output, and every load its own.
+      set block [ord::get_db_block]
+      set core_net [[$root findITerm Y] getNet]
+      lassign [$root getLocation] x y
+      set stage [odb::dbInst_create $block $::trunk_master $last_stage]
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${last_stage}_net]
+      $net setSigType CLOCK
+      foreach iterm [$core_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        }
+      }
+      [$stage findITerm A] connect $core_net
+      [$stage findITerm Y] connect $net
+    }
+    incr stages
+    estimate_parasitics -placement
+    set step [expr {$gap - ([top_registers_arrival $clock] - [tile_registers_arrival $clock])}]
+  }
+  puts "Balance $clock: $stages stages"
+}
+detailed_placement
+refresh_tree
+puts [format "Register tree after the balance: mean late arrival %.1f ps" $::top_mean]
+
+# A trial of the tree alone (CTS_TREE_ONLY=1) stops here, before repair,
+# so that the tree can be judged by its insertion and skew.
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  puts "Tree only: stopped before repair."
+  return
+}
+
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before repair.
 set ::clock_tree_built 1
@@ -388,6 +520,7 @@ estimate_parasitics -placement
 # of the instances (RSZ-0060 at 7,728), with 1,866 endpoints still short.
 # The ceiling is raised so that the repair finishes. If it still stops, the
 # misses stay in place for the routed database's repair.
+repair_design_helper
 if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 65 "Repair after the tree stopped: $message"
 }

@@ -52,28 +52,7 @@ if {[llength $missing]} {
   lappend failures "[llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
 }
 
-# Internal latency of a tile clock pin from the corner's Liberty view (ps),
-# as {early late} of the rising edge
-proc tile_latency {pin_name} {
-  set file [open $::env(TILE_VIEWS)/road_tile_[lindex $::env(CORNERS) 0].lib]
-  set text [read $file]
-  close $file
-  regexp {time_unit\s*:\s*"1(\w+)"} $text -> unit
-  set scale [dict get {ps 1.0 ns 1000.0} $unit]
-  set start [string first "pin(\"$pin_name\")" $text]
-  if {$start < 0} {
-    utl::error FLW 81 "The tile view has no pin $pin_name."
-  }
-  set group [string range $text $start [expr {[string first "\n    pin(" $text [expr {$start + 1}]] - 1}]]
-  set found {0.0 0.0}
-  foreach {side index} {min 0 max 1} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
-    if {[regexp $pattern $group -> value]} {
-      lset found $index [expr {$value * $scale}]
-    }
-  }
-  return $found
-}
+source scripts/common/tile_latency.tcl
 
 # Early and late arrival (ps) of a clock's rising edge at a pin
 proc pin_arrival {pin clock} {
