@@ -61,4 +61,9 @@ if {$top_mode eq "func"} {
   set_max_delay $ring_period -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
   set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
   set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
+  # Each top segment's link into a tile's scan_in is read only in shift
+  # (scan-in-proof shows that a tile's scan_in ends only on SI pins), so it
+  # gets the shift period too, with its hold at the launching edge.
+  set_multicycle_path 10 -setup -to [get_pins {u_tile_*/scan_in[*]}]
+  set_multicycle_path 9 -hold -to [get_pins {u_tile_*/scan_in[*]}]
 }

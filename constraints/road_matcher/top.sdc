@@ -21,6 +21,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# Fanout bound for the flow's repair only. Without one the ECO's repair
+# of run 5 put one BUFx16f before 98 loads, over the slew limit.
+if {$top_mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # Port drivers and loads, all set before any port budget reads the tree
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

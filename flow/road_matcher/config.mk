@@ -103,13 +103,15 @@ export HOLD_SLACK_MARGIN = 10
 # so the hook can be tried again without building the tree.
 export CTS_SNAPSHOTS = 1
 
-# Global route without its repair. After the tree the register tree still
-# spreads by some 270 ps at the fast corner, and the banks sit up to 260 ps
-# after the binner flops that write them. Hold repair at global route then
-# crawled (1,381 endpoints, 567 buffers in 17 minutes, WNS unchanged at
-# -126 ps), so the run goes on to routing with the misses left for sign-off
-# to list, and hold waits for a better tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route with its repair of slew, capacitance, setup and hold. Run 5
+# skipped it, because its tree spread by 270 ps and hold repair crawled
+# there; its routed top then had 119 pins over the slew limit that only the
+# ECO mended, with a BUFx16f before 98 loads. The tree now lands within a
+# few tens of ps, and repair keeps 10% of each slew and capacitance limit in
+# hand, with fanout bounded at 32 in the flow's SDC.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # The stock metrics reports are left out. Each mode is timed by
@@ -136,5 +138,8 @@ export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW_PS = 50
 export ECO_CLOCK_GROUP = 8
 # The nets of cells within this reach (um) of a new or changed cell are
-# routed again too (flow/common/eco.tcl)
-export ECO_NEIGHBOUR_REROUTE = 2.0
+# routed again too (flow/common/eco.tcl), so that a pin beside a new cell
+# gets a fresh access (DRT-1231). Run 5's 2 um routed 15,352 nets again,
+# whose extraction took back the hold that the repair had gained; 0.5 um
+# takes the abutting cells only.
+export ECO_NEIGHBOUR_REROUTE = 0.5

@@ -3,7 +3,7 @@
 # The steps are those of flow/common/eco.tcl, the tile's too, with one more
 # ahead of the timing repair: clock nets whose register clock pins switch
 # too slowly are split. Setup, hold, slew, capacitance and clock-pin slew
-# left over in the constraints of ECO_SDC (the func mode's, from
+# left over in the constraints of ECO_SDC (the flow's own, every mode, from
 # road_matcher.mk) are written to eco_status.txt, on which make top-eco
 # fails; the routed result is written either way.
 
@@ -113,15 +113,10 @@ proc split_clock_net {net_name size index} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      # A bank's clock pin has its own buffer (post_cts.tcl), which takes
-      # a stronger twin; a net to a tile is one of the trunks, left alone.
-      set driver_inst [$driver getInst]
-      set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-      if {[llength [$net getITerms]] == 2 && [string match BUFx*_ASAP7_75t_R [[$driver_inst getMaster] getName]]} {
-        eco::note "clock net $net_name to [[$iterm getInst] getName]: [$driver_inst getName] from [[$driver_inst getMaster] getName] to BUFx12f_ASAP7_75t_R"
-        $driver_inst swapMaster $stronger
-        return 0
-      }
+      # A bank's clock pin has its own buffer (post_cts.tcl), placed and
+      # balanced at the tree step; run 5's ECO swapped those for BUFx12f and
+      # clocked the banks up to 165 ps early. A net to a tile is one of the
+      # trunks. Both are left alone and reported.
       eco::note "clock net $net_name reaches the macro [[$iterm getInst] getName], left alone"
       return 0
     }
@@ -164,6 +159,43 @@ foreach inst [$block getInsts] {
   }
 }
 eco::note "clock buffers added for slew: $clock_buffers"
+
+# Buffers that drive nothing. Run 5's routed top held two long-wire
+# buffers whose loads an earlier repair had taken away (wire16478 and
+# wire16646), whose output nets flat timing found without parasitics. Such
+# buffers, and chains of them, are removed.
+set dangling 0
+for {set round 0} {$round < 8} {incr round} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![regexp {^(BUF|HB)} [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {!$loads} {
+      lappend found $inst $net
+    }
+  }
+  if {![llength $found]} break
+  foreach {inst net} $found {
+    eco::note "removed [$inst getName] [[$inst getMaster] getName], which drove no load"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr dangling
+  }
+}
+eco::note "buffers without loads removed: $dangling"
 
 eco::repair
 eco::legalize

@@ -66,15 +66,17 @@ TOP_FLOORPLAN_VARS := PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL MACRO_P
 TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl pins.tcl macro_place.tcl pdn.tcl \
 	post_pdn.tcl strap_trim.tcl) \
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
-TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
+TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL SLEW_MARGIN CAP_MARGIN \
 	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
 TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl region_adopt.tcl \
 	detail_place.tcl split_groups.tcl) \
 	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	CTS_GATE_GROUP CTS_GATE_SPAN SLEW_MARGIN CAP_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
-TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl) $(wildcard constraints/road_matcher/*.sdc)
-TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_CLK_ROUTING_LAYER \
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl) scripts/common/tile_latency.tcl \
+	$(wildcard constraints/road_matcher/*.sdc)
+TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS
 TOP_ROUTE_VARS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS FILL_CELLS
 TOP_FINAL_VARS := PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
@@ -143,10 +145,10 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # ECO on the routed top, a flow variant of its own as at the tile. The base
 # variant stays as the flow built it; the ECO's results are the top that
 # sign-off, flat timing, the clock report, the simulations and the hand-off
-# read once it has run. It repairs against the func mode's constraints: the
-# flow's own SDC leaves scan_en free and so times the scan links into the
-# tiles at 1.0 GHz, which shift runs at 100 MHz and the other modes hold
-# false, and no repair can meet them there.
+# read once it has run. It repairs against the flow's own constraints, as
+# the tree step does: scan_en, bist_mode and the reset bypass left free, so
+# that every mode's paths are timed at both corners, with the scan ports and
+# the scan links into the tiles at the shift period.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
 TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP STRAP_GAP ECO_NEIGHBOUR_REROUTE
 TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
@@ -161,7 +163,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/func.sdc \
+		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/top.sdc \
 		ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb

@@ -2,9 +2,11 @@
 #
 # parasitic_misses returns {missing unconnected}: the driver pins that
 # drive a net but carry no parasitics, fully or in part, and the driver
-# pins that drive no net at all. The tree builder's dummy loads (clkload*)
-# have their outputs left open: such a pin has no wire to extract, so it is
-# counted apart and listed. A report that does not parse is an error, never
+# pins that drive no net at all or a net without loads. The tree builder's
+# dummy loads (clkload*) have their outputs left open, and the tiles'
+# outputs that the top does not read (rank_last, and the event number of
+# all tiles but one) drive a net of their own pin only: such a pin has no
+# wire to extract, so it is counted apart and listed. A report that does not parse is an error, never
 # an empty list.
 proc parasitic_misses {} {
   sta::redirect_string_begin
@@ -30,11 +32,24 @@ proc parasitic_misses {} {
   }
   foreach name $names {
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne "" && [$pin net] eq "NULL"} {
+    if {$pin ne "NULL" && $pin ne "" && ([$pin net] eq "NULL" || ![net_has_load [$pin net]])} {
       lappend unconnected $name
     } else {
       lappend missing $name
     }
   }
   return [list $missing $unconnected]
+}
+
+# Whether a net has a pin other than its drivers
+proc net_has_load {net} {
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      $pins finish
+      return 1
+    }
+  }
+  $pins finish
+  return 0
 }

@@ -76,7 +76,7 @@ puts $report [format "setup_tns_ps %.1f" $setup_tns]
 puts $report [format "hold_wns_ps %.1f" $hold_wns]
 puts $report [format "hold_tns_ps %.1f" $hold_tns]
 puts $report [format "drivers_without_parasitics %d" [llength $missing]]
-puts $report [format "open_outputs %d (the tree's dummy loads, no wire)" [llength $unconnected]]
+puts $report [format "open_outputs %d (the tree's dummy loads and unread tile outputs, no wire)" [llength $unconnected]]
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
