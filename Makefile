@@ -190,9 +190,10 @@ $(addprefix check-flow-,$(TILE_MODES)): check-flow-%: place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$* \
 		CHECK_SDC=constraints/road_tile/$*.sdc $(if $(filter shift,$*),CHECK_HELD_GATES=1)
 
-# Scan chain description of the tile, traced from the database. The top's
-# description reads it, so it comes from the same database as the views.
-TILE_CHAINS_DB ?= $(TILE_RESULTS)/3_place.odb
+# Scan chain description of the tile, traced from the database that
+# sign-off reads once the tile is routed, else from the placed one. The
+# top's description and the hand-off read it.
+TILE_CHAINS_DB ?= $(if $(wildcard $(TILE_SIGNED)/6_final.odb),$(TILE_SIGNED)/6_final.odb,$(TILE_RESULTS)/3_place.odb)
 tile-chains: place
 	SCAN_DB=$(TILE_CHAINS_DB) SCAN_CHAINS=4 SCAN_REPORT=$(TILE_WORK)/road_tile.chains \
 		openroad -exit -no_init -threads 1 scripts/scan_chains.tcl
