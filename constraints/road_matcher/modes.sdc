@@ -62,8 +62,10 @@ if {$top_mode eq "func"} {
   set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
   set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
   # Each top segment's link into a tile's scan_in is read only in shift
-  # (scan-in-proof shows that a tile's scan_in ends only on SI pins), so it
-  # gets the shift period too, with its hold at the launching edge.
-  set_multicycle_path 10 -setup -to [get_pins {u_tile_*/scan_in[*]}]
-  set_multicycle_path 9 -hold -to [get_pins {u_tile_*/scan_in[*]}]
+  # (scan-in-proof shows that a tile's scan_in ends only on SI pins), so its
+  # setup is bounded by the shift period, as the other modes bound it, and
+  # its hold stays at the launching edge. A multicycle there, with the
+  # crossing bound between clk and ring_clk, read -80 ns of setup slack into
+  # a ring_clk chain.
+  set_max_delay $ring_period -ignore_clock_latency -to [get_pins {u_tile_*/scan_in[*]}]
 }
