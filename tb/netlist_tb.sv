@@ -332,6 +332,7 @@ module netlist_tb;
       end else if (status[1] !== 1'b0) begin
         fail("BIST failed with no fault planted");
       end
+      tap_instruction(IR_TEST_CTRL);
       tap_shift(1'b0, 3, 32'd0, unused);
     end
   endtask

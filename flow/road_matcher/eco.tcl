@@ -163,13 +163,16 @@ eco::note "clock buffers added for slew: $clock_buffers"
 # Buffers that drive nothing. Run 5's routed top held two long-wire
 # buffers whose loads an earlier repair had taken away (wire16478 and
 # wire16646), whose output nets flat timing found without parasitics. Such
-# buffers, and chains of them, are removed.
+# buffers, and chains of them, are removed (both were the tree's long-wire
+# buffers). The tree builder's dummy loads (clkload*, some of them buffers)
+# drive nothing on purpose and stay.
 set dangling 0
 for {set round 0} {$round < 8} {incr round} {
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || ![regexp {^(BUF|HB)} [$master getName]]} continue
+    if {[string match clkload* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     set loads 0
