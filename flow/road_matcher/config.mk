@@ -108,10 +108,14 @@ export CTS_SNAPSHOTS = 1
 # there; its routed top then had 119 pins over the slew limit that only the
 # ECO mended, with a BUFx16f before 98 loads. The tree now lands within a
 # few tens of ps, and repair keeps 10% of each slew and capacitance limit in
-# hand, with fanout bounded at 32 in the flow's SDC.
+# hand, with fanout bounded at 32 in the flow's SDC. The margins are set
+# for the tree step's and global route's repair only (ROUTE_SLEW_MARGIN and
+# ROUTE_CAP_MARGIN, read by post_cts.tcl and global_route.tcl): at the
+# resize step after placement they put 1,631 buffers in 445 nets, and 23 of
+# them found no legal site (DPL-0036).
 export SKIP_INCREMENTAL_REPAIR = 0
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+export ROUTE_SLEW_MARGIN = 10
+export ROUTE_CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # The stock metrics reports are left out. Each mode is timed by

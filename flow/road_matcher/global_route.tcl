@@ -19,3 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Took the non-default rule off $ndr_nets clock nets."
+
+# Slew and capacitance margins for the repair after this route
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ROUTE_CAP_MARGIN)

@@ -520,6 +520,8 @@ estimate_parasitics -placement
 # of the instances (RSZ-0060 at 7,728), with 1,866 endpoints still short.
 # The ceiling is raised so that the repair finishes. If it still stops, the
 # misses stay in place for the routed database's repair.
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ROUTE_CAP_MARGIN)
 repair_design_helper
 if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 65 "Repair after the tree stopped: $message"
