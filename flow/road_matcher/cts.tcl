@@ -1,5 +1,7 @@
 # Clock tree preparation: fences off, banks off the clock net, tile trunks
 
+source $::env(TOP_FLOW_DIR)/off_macros.tcl
+
 # The platform estimates clock wires at its 51 ohm/um average. The tree
 # runs on M5, which has 19.
 set_wire_rc -clock -layer M5

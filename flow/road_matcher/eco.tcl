@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/common/eco.tcl
+source $::env(TOP_FLOW_DIR)/off_macros.tcl
 
 eco::open_design
 set block [ord::get_db_block]

@@ -11,6 +11,8 @@
 # found more wires on M4 than it could place and was not converging after
 # five passes (24,628 violations, most on M4). The merge now has a region of
 # its own outside the spine (macro_place.tcl).
+source $::env(TOP_FLOW_DIR)/off_macros.tcl
+
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

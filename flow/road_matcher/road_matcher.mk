@@ -68,13 +68,13 @@ TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
-TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl region_adopt.tcl \
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl region_adopt.tcl off_macros.tcl \
 	detail_place.tcl split_groups.tcl) \
 	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_GATE_GROUP CTS_GATE_SPAN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
-TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl) scripts/common/tile_latency.tcl \
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl off_macros.tcl) scripts/common/tile_latency.tcl \
 	$(wildcard constraints/road_matcher/*.sdc)
 TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS
@@ -94,7 +94,7 @@ $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_CTS_VARS) --files $< $(TOP_CTS_FILES) --text "$(call overrides,$(TOP_CTS_VARS))"
 
 $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
-	@$(TOP_STAMP) $@ --vars $(TOP_GRT_VARS) --files $< flow/road_matcher/global_route.tcl --text "$(call overrides,$(TOP_GRT_VARS))"
+	@$(TOP_STAMP) $@ --vars $(TOP_GRT_VARS) --files $< flow/road_matcher/global_route.tcl flow/road_matcher/off_macros.tcl --text "$(call overrides,$(TOP_GRT_VARS))"
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_ROUTE_VARS) --files $< --text "$(call overrides,$(TOP_ROUTE_VARS))"
@@ -151,7 +151,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # the scan links into the tiles at the shift period.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
 TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP STRAP_GAP ECO_NEIGHBOUR_REROUTE
-TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
+TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/road_matcher/off_macros.tcl flow/common/eco.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_REPORTS)/5_route_drc.rpt
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
