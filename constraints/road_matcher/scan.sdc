@@ -20,11 +20,13 @@ set_output_delay {*}$scan_side -min 0 [get_ports {scan_out[*]}]
 # tester reads scan_out only while shifting. Shift times both at its period.
 # The same holds for each top segment's link into a tile, whose scan_in pins
 # end only on SI pins inside (make scan-in-proof shows both on the final
-# databases). Paths into ring_clk flops are crossings, which need a bound,
-# so those get the ring period, as scan_en gets in the flow.
+# databases). Every path from scan_in and every link into a tile gets the
+# ring period as a bound, whichever clock it ends on: the stitch orders the
+# chains by placement, and a path that ends on a ring_clk flop is a
+# crossing, which needs a bound. A bound only into ring_clk matched no path
+# once no chain of the tiles' views started on a ring_clk flop.
 if {$top_mode in {func capture bist}} {
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk]
-  set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+  set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_max_delay $ring_period -ignore_clock_latency -to [get_pins {u_tile_*/scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
 }

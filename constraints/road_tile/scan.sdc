@@ -22,11 +22,13 @@ set_output_delay {*}$scan_side -min 0 $scan_outputs
 # Outside shift, scan_en holds every scan flop on its functional input, so
 # scan_in reaches nothing that a functional or capture cycle takes, and the
 # top reads scan_out only while shifting. scripts/scan_in_loads.tcl shows on
-# the final database that each scan_in port ends only on SI pins. Paths into
-# ring_clk flops are crossings, which need a bound, so those get the ring
-# period, as scan_en gets in the flow.
+# the final database that each scan_in port ends only on SI pins. Every
+# path from scan_in gets the ring period as a bound, whichever clock its
+# first flop runs on: the stitch orders each chain by placement, and a chain
+# that starts on a ring_clk flop makes the path a crossing, which needs a
+# bound. A bound only into ring_clk matched no path at all once every chain
+# started on a clk flop.
 if {$tile_mode in {func capture}} {
-    set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk]
-    set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
 }
