@@ -6,8 +6,7 @@
 # finds none: run 6's first placement stopped with 13 such buffers (DPL-0036),
 # 4 to 30 um inside the tiles' west and north edges. Sourced by a hook, this
 # wraps detailed_placement for the rest of the session, so that every cell
-# standing on a macro or its row halo first steps out to the nearest side,
-# and then joins the group of any fence it lands in (region_adopt.tcl).
+# standing on a macro or its row halo first steps out to the nearest side.
 
 proc off_macros_move {} {
   set block [ord::get_db_block]
@@ -46,9 +45,6 @@ proc off_macros_move {} {
     }
   }
   puts "Cells stepped off the macros: $moved"
-  if {[llength [$block getRegions]]} {
-    uplevel #0 [list source $::env(TOP_FLOW_DIR)/region_adopt.tcl]
-  }
 }
 
 if {[info commands off_macros_detailed_placement] eq ""} {

@@ -68,13 +68,13 @@ TOP_FLOORPLAN_FILES := $(addprefix flow/road_matcher/,geometry.tcl floorplan.tcl
 	flow/common/dont_use.tcl flow/common/scan_swap.tcl $(TOP_VIEWS)/road_tile.lef
 TOP_PLACE_VARS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL SCAN_CHAINS
-TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl region_adopt.tcl off_macros.tcl \
+TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_post.tcl detail_place_pre.tcl fences_off.tcl off_macros.tcl \
 	detail_place.tcl split_groups.tcl) \
 	flow/common/scan_stitch.tcl
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_GATE_GROUP CTS_GATE_SPAN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
-TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl off_macros.tcl) scripts/common/tile_latency.tcl \
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl fences_off.tcl off_macros.tcl) scripts/common/tile_latency.tcl \
 	$(wildcard constraints/road_matcher/*.sdc)
 TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS
