@@ -10,6 +10,139 @@ set_wire_rc -clock -layer M5
 source $::env(TOP_FLOW_DIR)/fences_off.tcl
 set block [ord::get_db_block]
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Lockup latches ahead of the tiles' scan inputs. The stitch clocks each
+# from the clock net of its segment's last flop, often a clock gate's, and
+# places it at the tile's pin, up to 500 um from that gate's registers, so
+# the gate's tree had to reach the spine and the gate was clocked early. A
+# latch passes its data from the falling edge, half a shift cycle after the
+# last flop launched it, and in shift every gate is open (SE = scan_en), so
+# the root clock of the segment serves it as well. It is taken from there.
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set moved_lockups 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set to_block 0
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set to_block 1
+    }
+  }
+  if {!$to_block} continue
+  set clock_pin [$inst findITerm CLK]
+  set root [clock_root_net [$clock_pin getNet]]
+  if {$root eq ""} {
+    utl::error FLW 68 "No clock port above the lockup latch [$inst getName]."
+  }
+  if {$root ne [$clock_pin getNet]} {
+    $clock_pin connect $root
+    incr moved_lockups
+  }
+}
+puts "Took $moved_lockups lockup latches at the tiles' scan inputs onto their root clocks."
+
+# Clock gates at their registers. Synthesis gives each enable one gate,
+# whose registers spread up to 75 um (a binner entry's low word) and 30 um
+# (a merge landing entry). The tree below such a gate was two or three
+# levels deep while a free-running register hung on one leaf buffer, so
+# the tree builder clocked the gates ahead and delayed the register tree's
+# root by 269 ps to balance them. Each gate's registers are split into
+# groups of at most CTS_GATE_GROUP by halving along the longer side of their
+# spread, while a group spans more than CTS_GATE_SPAN um, and each group gets
+# a copy of the gate (same enables) at its middle. Gated and free-running
+# registers then sit one leaf below the tree alike.
+source $::env(TOP_FLOW_DIR)/split_groups.tcl
+set gate_group $::env(CTS_GATE_GROUP)
+set gate_span $::env(CTS_GATE_SPAN)
+proc load_span {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc gate_groups {loads size span} {
+  if {[llength $loads] <= 1 || ([llength $loads] <= $size && [load_span $loads] <= $span)} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [gate_groups [lrange $sorted $half end] $size $span]]
+}
+set gates_before 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates_before
+  set gclk [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_centre $iterm] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {![llength $loads]} continue
+  set groups [gate_groups $loads $gate_group $gate_span]
+  set part 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {$part == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$part"]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$gate findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_copy$part"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $group {
+        [lindex $load 0] connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    incr part
+  }
+}
+puts "Clock gates: $gates_before from synthesis, $gate_copies copies at their register groups (at most $gate_group registers over $gate_span um)."
+
 # The tree builder puts every macro on one macro tree that it clocks ahead
 # of the registers. That is right for the tiles, whose Liberty views carry
 # their internal latency, and wrong for the banks, which talk only to the
