@@ -13,3 +13,8 @@ tile_outline_route,road_tile,final,0da2348,7,29511,4393,-3.4,-3.4,4.0,0,0,131.76
 top_second_route,road_matcher,route,96df8c6,7,,,-178.4,-2825.5,10.1,0,24628,4106 hold buffers at the tree; timing is func at SS after the tree (before the scan exceptions); detailed route stopped in pass 5
 tile_eco,road_tile,final,96428ba,7,29514,4393,78.1,0,4.0,0,0,make tile-eco; SIGNOFF PASS road_tile (27 checks)
 top_merge_strip,road_matcher,final,cf625b9,7,35976,6093,9.3,,-38.5,0,0,run 5; merge in its strip; make top-eco after 197 route violations at the north row; signoff: setup met; hold slew port skew and IR drop open
+tile_outline_242_rows,road_tile,final,474fed3,7,29514,4393,66.6,0,6.1,0,0,run 6 tile at 132.84 x 66.42 um; 51.8% utilization; sign-off 28 checks pass and exceptions failed on the scan_in bound into ring_clk (fixed in 73b7f0f)
+top_tree_trials,road_matcher,cts,cf625b9,7,,,,,,,,tree step alone on run 5's placement: lockups on the root clock and gate copies cut the builder's delay buffers 239 to 128; the tile balance left clk +5.7 ps and ring_clk -8.2 ps
+top_run6_place_margins,road_matcher,place,f575ef3,7,,,,,,,,stopped: DPL-0036 on 23 buffers after slew and capacitance margins of 10% at the resize step (1631 buffers)
+top_run6_place_macros,road_matcher,place,afb731c,7,,,,,,,,stopped: DPL-0036 on 13 repair buffers standing on the tiles
+top_run6_fenced_dp,road_matcher,grt,d212715,7,,,-189.4,-55476,10.0,1504,,tree step 3990 hold buffers (1739 endpoints); global route still overflowing at iteration 20 at the merge strip's ends where legalization had moved 6140 cells; stopped
