@@ -135,5 +135,5 @@ started with setup and hold met at global route.
 Left open at this point: the tree builder still builds two levels under each
 gate copy and balances them with a delay chain at the root, the input
 registers land after the mean instead of 20 ps before it, and 261 copies were
-trimmed as early. A helper trial series on the tree construction runs beside
-build.
+trimmed as early. Trials of the tree's construction on run 6's placement are
+recorded apart.
