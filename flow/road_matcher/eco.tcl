@@ -206,11 +206,65 @@ eco::legalize
 eco::reroute
 # A route that leaves violations still gives a database, whose sign-off run
 # shows them; the status file fails on it.
+#
+# The router can stop in its pin access on a pin that kept its old wires
+# beside the patch (DRT-1231; run 6's first ECO route stopped on a binner
+# flop's SE pin). The pins it names in the session's log get their cells'
+# nets, and those of the cells within ECO_NEIGHBOUR_REROUTE of them, routed
+# again, up to four times.
+proc access_failures {log} {
+  set pins {}
+  if {![file exists $log]} {
+    return $pins
+  }
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  return [dict keys $pins]
+}
+
 set route_error ""
-if {[catch {eco::route top} route_error]} {
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+eco::note "route log $route_log"
+set seen_pins {}
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  if {![catch {eco::route top} route_error]} {
+    set route_error ""
+    break
+  }
   eco::note "route: $route_error"
-} else {
-  set route_error ""
+  set cells {}
+  foreach pin [access_failures $route_log] {
+    if {[dict exists $seen_pins $pin]} continue
+    dict set seen_pins $pin 1
+    regsub {/[^/]+$} $pin {} cell
+    lappend cells $cell
+  }
+  if {![llength $cells] || $attempt == 4} break
+  global_route -start_incremental
+  set nets [eco::neighbour_nets $cells [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REROUTE)]]
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco::note "route attempt [expr {$attempt + 2}]: nets of [join $cells {, }] and their neighbours routed again ([dict size $nets])"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry.rpt
 }
 eco::finish
 close $::eco::report

@@ -31,20 +31,21 @@ The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 Figures are from the run named beside them; the run records are in
 [runs/](runs/), and every sign-off miss stands in [signoff/pending](signoff/pending)
 with its figure. "tile run" is the whole `signoff run signoff/road_tile.toml
---record` on the routed tile after `make tile-eco`, at commit 96428ba (report in
-build/signoff/road_tile, recorded in [runs/signoff.csv](runs/signoff.csv)).
+--record` on run 6's routed tile after `make tile-eco`, at commit 5f320b8
+(SIGNOFF PASS road_tile, 28 checks; report in build/signoff/road_tile,
+recorded in [runs/signoff.csv](runs/signoff.csv)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event interval, full occupancy | at most 200 cycles | 194 cycles | tile run, bench `test=workload` |
 | latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | tile run, bench, `latency_bound` assertion |
-| tile setup at 1.0 GHz, every mode, SS | no negative slack | +78.1 ps | tile run, `signoff` slack |
-| tile hold, every mode and corner | no negative slack | +4.0 ps (FF) | tile run |
+| tile setup at 1.0 GHz, every mode, SS | no negative slack | +66.6 ps | tile run, `signoff` slack |
+| tile hold, every mode and corner | no negative slack | +6.1 ps (FF) | tile run |
 | tile slew, capacitance | Liberty and SDC limits | met at every pin after the ECO (worst slew 0.32 ns before it) | tile run, `signoff` electrical; [runs/tile_eco.rst](runs/tile_eco.rst) |
 | tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized, 29,514 routed | tile run |
-| tile outline | 2:1 at 52% | 131.76 x 65.88 um die, 52.7% routed | tile run, `signoff` placement |
-| tile clock | port registers near the mean | 314 ps insertion, 102 ps skew, 27 ps port skew, 34 ps clock-pin slew (SS) | tile run, `signoff` clocks |
-| tile IR drop, power | 0.8% | 0.32%, 6.67 mW in the workload | tile run, `signoff` ir and power |
+| tile outline | 2:1 at 52%, die 8,630 to 8,970 um2 | 132.84 x 66.42 um die (8,823 um2), 51.8% routed | tile run, `signoff` goals; `make tile-figures` |
+| tile clock | port registers near the mean | 312 ps insertion, 60 ps skew, port registers +16 ps (SS) | tile run, `make tile-clock` |
+| tile IR drop, power | 0.6% | 0.32%, 6.63 mW in the workload | tile run, `signoff` ir and power |
 | tile DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | tile run |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
