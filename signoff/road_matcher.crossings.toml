@@ -53,8 +53,8 @@ reason = "The ring side's report that it sees the core settling with no packet o
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.copy_snapshot"]
-to = ["u_ring_node.cfg_copied", "u_ring_node.u_staged_gate.u_icg.ENA", "u_ring_node.u_capture_gate.u_icg.ENA"]
-reason = "The request type is written only while the handshake is idle, and a ring reset clears it only after the request is withdrawn. The core reads it only while the synchronized request is up."
+to = ["u_ring_node.cfg_copied", "u_ring_node.u_staged_gate.u_icg*.ENA", "u_ring_node.u_capture_gate.u_icg*.ENA"]
+reason = "The request type is written only while the handshake is idle, and a ring reset clears it only after the request is withdrawn. The core reads it only while the synchronized request is up. The tree step copies each clock gate at its register groups (u_icg_copyN), each copy on the same enable."
 
 [[crossing]]
 scheme = "qualified"

@@ -10,19 +10,18 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as
 eight copies of one hardened tile (`road_tile`) and a top (`road_matcher`) with
 twelve SRAMs.
 
-![Routed top of run 5 after its ECO: twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_merge_strip.png)
+![Routed top of run 6: twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run6.png)
 
-![Routed tile at the 52% outline, ports on the north edge](doc/images/road_tile_routed.png)
-
-The design is **not signed off**. The tile, routed at its 52% outline and
-mended by a scripted ECO on the routed database, passes the whole of `signoff`
-(SIGNOFF PASS road_tile, 27 checks, run of commit 96428ba). The top of this
-revision (run 5, [runs/top_merge_strip.rst](runs/top_merge_strip.rst)) is
-routed, mended by `make top-eco` and put through the whole of `signoff`: setup
-is met in every mode and corner. The run (SIGNOFF FAIL road_matcher) passed 18
-checks, failed 9 only on pending rows that nothing failed under any more
-(removed since), and is open on hold (worst -38.5 ps, shift at SS), slew, port
-skew and IR drop, each in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The tile of this revision (run 6, at its
+settled 132.84 x 66.42 um outline) passes the whole of `signoff` (SIGNOFF PASS
+road_tile, 28 checks, run of commit 5f320b8). The top of run 6
+([runs/top_clock_redesign.rst](runs/top_clock_redesign.rst)) is routed to GDS
+on a new clock tree with no route violation, setup met in every mode and
+hold open by 12 ps at SS and 27 ps at FF before its ECO; the ECO stopped in
+its route (DRT-1231 on one pin that its retries did not free), so the routed
+top that sign-off reads is the flow's own. Its whole sign-off run and every
+other open item stand in [signoff/pending](signoff/pending) with their
+figures.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
