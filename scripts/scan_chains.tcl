@@ -87,8 +87,10 @@ proc clock_of {iterm} {
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      # The tree step copies a gate at its register groups (u_icg_copyN),
+      # each copy on the same enables, so the copies are one branch.
       if {$gate eq ""} {
-        set gate [$inst getName]
+        regsub {_copy[0-9]+$} [$inst getName] {} gate
       }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
@@ -303,18 +305,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Lockups at every change of branch and ahead of a block, each on the
-  # launching flop's branch. A synchronizer's first stage feeds the next
-  # flop of its branch directly and takes SI from its own clock.
+  # launching flop's branch. Ahead of a block, the ungated clock of the
+  # launching flop's root serves too: the tree step takes those lockups off
+  # their gates, which scan_en holds open while shifting, and shift-mode
+  # timing checks the latch against its launching flop. A synchronizer's
+  # first stage feeds the next flop of its branch directly and takes SI
+  # from its own clock.
   set previous ""
   set between {}
   foreach cell $cells {
     lassign $cell position kind name master clock_net root branch
     if {$kind eq "lockup"} {
       lappend between $cell
-      if {$previous ne "" && [lindex $previous 6] ne $branch} {
-        fail "chain $chain: lockup $name is on $branch, not on the launching branch [lindex $previous 6]"
-      }
       continue
+    }
+    if {$previous ne ""} {
+      foreach lockup $between {
+        set lockup_branch [lindex $lockup 6]
+        set launching [lindex $previous 6]
+        set ungated "[lindex $previous 5]/[lindex $previous 5]"
+        if {$lockup_branch ne $launching && !($kind eq "block" && $lockup_branch eq $ungated)} {
+          fail "chain $chain: lockup [lindex $lockup 2] is on $lockup_branch, not on the launching branch $launching"
+        }
+      }
     }
     if {$previous ne "" && [lindex $previous 1] eq "flop"} {
       set change [expr {$kind eq "block" || [lindex $previous 6] ne $branch}]
