@@ -18,3 +18,4 @@ top_tree_trials,road_matcher,cts,cf625b9,7,,,,,,,,tree step alone on run 5's pla
 top_run6_place_margins,road_matcher,place,f575ef3,7,,,,,,,,stopped: DPL-0036 on 23 buffers after slew and capacitance margins of 10% at the resize step (1631 buffers)
 top_run6_place_macros,road_matcher,place,afb731c,7,,,,,,,,stopped: DPL-0036 on 13 repair buffers standing on the tiles
 top_run6_fenced_dp,road_matcher,grt,d212715,7,,,-189.4,-55476,10.0,1504,,tree step 3990 hold buffers (1739 endpoints); global route still overflowing at iteration 20 at the merge strip's ends where legalization had moved 6140 cells; stopped
+top_run6_routed,road_matcher,final,3f0277d,7,35703,,15.7,0,-26.6,0,0,run 6 without its ECO: routed in 39 min with 0 violations; signoff hold -26.6 FF -12.2 SS; slew 22 pins; port skew 62 ps; IR 1.26/1.68% against 1.8%; ECO stopped on DRT-1231 then killed out of memory

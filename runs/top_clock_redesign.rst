@@ -137,3 +137,54 @@ gate copy and balances them with a delay chain at the root, the input
 registers land after the mean instead of 20 ps before it, and 261 copies were
 trimmed as early. Trials of the tree's construction on run 6's placement are
 recorded apart.
+
+Routed top and its ECO
+----------------------
+
+Detailed routing ended with 0 violations after 7 passes in 39 minutes
+(run 5: 197 left after 64 passes in 1 h 19 min), 717,495 um of wire. The
+flow's routed top (``results/base``), timed by ``mode_timing.tcl`` in the
+flow's session, the clock report and flat timing scripts run outside make,
+and one ``signoff run`` at commit 0a927a9 through a copy of the
+configuration that names ``results/base``:
+
+=====================================  ========================  ===================
+figure                                 run 5 after its ECO       run 6 without ECO
+=====================================  ========================  ===================
+setup, SS (signoff)                    +9.3 ps                   met in every mode
+hold, SS / TT / FF (signoff)           -38.5 / ... / -23.9 ps    -12.2 / -7.5 / -26.6 ps
+slew over the limit at SS              119 pins                  22 pins
+port skew, SS                          65 ps                     62 ps
+IR drop VDD / VSS (limit 1.6%, 1.8%)   1.66% / 1.61%             1.26% / 1.68%
+utilization (make figures)             53.8%                     53.2%
+own cells routed                       35,976                    35,703
+flat func setup SS, hold FF            -2.2, -23.9 ps            -28.8, -39.1 ps
+flat shift hold SS, FF                 -44.5, -34.5 ps           -42.4, -52.3 ps
+=====================================  ========================  ===================
+
+The FF hold misses are 95 endpoints from ``u_spine_bc_1`` into
+``u_tile_2/bc_hit`` and its neighbours: after routing the clk trunk's west
+leg reaches tiles 0 to 3 37 ps after the east leg reaches tiles 4 to 7
+(pins 555 against 518 ps at SS), where the estimate at the tree step had
+them equal, so the west tiles' registers land 40 ps after the mean. The
+banks land 54 to 80 ps before it. Sign-off's crossings check listed the
+ring node's gate copies (``u_icg_copyN``) as 7 unlisted crossings; the
+crossing entry now names them, not yet confirmed by a run.
+
+``make top-eco`` first repaired against the flow's SDC (205 hold buffers,
+216 cells added, 8 buffers without loads removed: hold +11.0 ps at SS and
++5.0 ps at FF, 3 slew misses), routed 1,347 nets again (0.5 um neighbours)
+and stopped in pin access::
+
+    [ERROR DRT-1231] Pin u_binner/g_buffer\[11\].g_entry\[0\].upper_q$_DFFE_PP_/SE does not have access point
+
+Its result, written anyway, read hold -51.3 ps at FF with that route
+unfinished. The second try, with the retry on the pins that the router
+names, stopped on the same pin, rerouted its cell's and neighbours' nets,
+and was then killed by the kernel when the machine ran out of memory
+(openroad at 29.5 GB beside a sign-off run). Whether the pin is blocked by a
+cell that the ECO placed beside it was not checked.
+
+Final-netlist simulations on run 6's netlists (``make final-sims`` with
+``TOP_SIGNED`` set to ``results/base``): the tile and the top scan runs
+pass; the BIST and four-state runs had not finished at this writing.

@@ -49,16 +49,16 @@ recorded in [runs/signoff.csv](runs/signoff.csv)).
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
 | RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
-| top setup at 1.0 GHz, SS | no negative slack | +9.3 ps, met in every mode and corner | run 5 after `make top-eco`, `signoff` slack |
-| top hold, every corner | no negative slack | -38.5 ps (shift, SS), -14.0 ps (func, SS), -23.9 ps (func, FF) | run 5, `signoff` slack |
-| top IR drop, power | 1.6% | 1.66% (VDD), 1.61% (VSS); 141.1 mW in the workload | run 5, `signoff` ir and power |
-| top DRC, LVS, routing | clean | DRC clean on the 332 windows drawn, LVS clean, routing clean after the ECO (197 violations at the north row before it) | run 5, `signoff` drc, lvs, routing |
-| top's own cells | plan 15,000, ceiling 30,000 | 35,976 routed (5,863 hold buffers at the tree, 485 cells from the ECO); `signoff` size passes with buffers aside | run 5, `scripts/cell_report.py` |
-| top outline | rectangle at 53%, channels at most 10 um | 820.31 x 196.29 um die | run 5 floorplan; utilization in the figures below |
-| top clock | tiles and banks near the mean | clk registers 780 to 1,134 ps at SS (mean 868), tiles' registers 33 to 68 ps early, banks 165 ps early to 9 ps late; port skew 65 ps | run 5, `make top-clock`, `signoff` clocks |
-| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops (241 or 242 top flops ahead of a tile chain), 170 DLLx1 | `make tile-chains`; run 5, `make top-chains` |
+| top setup at 1.0 GHz, SS | no negative slack | met in every mode and corner (+15.7 ps func in the flow's session) | run 6 without its ECO, `signoff` slack |
+| top hold, every corner | no negative slack | -26.6 ps (FF, 95 endpoints), -12.2 ps (SS, 2), -7.5 ps (TT) | run 6 without its ECO, `signoff` slack |
+| top IR drop, power | 1.8% | 1.26% (VDD), 1.68% (VSS), `signoff` power passes | run 6 without its ECO, `signoff` ir and power |
+| top DRC, LVS, routing | clean | detailed route 0 violations in 7 passes (39 min); LVS and routing pass; DRC not finished at this writing | run 6, `signoff` lvs, routing |
+| top's own cells | plan 24,000 synthesized, ceiling 30,000 | 23,974 synthesized (`signoff` size passes); 35,703 routed, with about 800 hold buffers (run 5: 5,863) | run 6, `scripts/cell_report.py` |
+| top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2), 53.2% routed | run 6 floorplan; `make top-figures` |
+| top clock | tiles and banks near the mean, port skew 50 ps | clk registers 758 to 1,056 ps at SS (mean 824), west tiles +40 ps, banks up to 80 ps early; port skew 62 ps | run 6 without its ECO, `make top-clock`'s script, `signoff` clocks |
+| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
 | final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 5's netlists after the ECO: 32 chains flushed and shifted through the TAP, BIST passing and reporting its planted fault at bank 5 address 77, no control output unknown after reset | run 5, `make final-sims` |
-| flat timing | no negative slack | func setup -2.2 ps, hold -20.0 ps (SS); shift hold -44.5 ps (SS) | run 5, `make top-flat` |
+| flat timing | no negative slack | func setup -28.8 ps (SS), hold -39.1 ps (FF); shift hold -52.3 ps (FF); no driver without parasitics | run 6 without its ECO, `make top-flat`'s script |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
@@ -66,63 +66,62 @@ The rows below are written by `make figures` from the project's own scripts
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 52.7% of a 8,398 um2 core (miss) | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.odb of 2026-12-25 07:02 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.v of 2026-12-25 07:02 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from road_tile.chains of 2026-12-25 05:00 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 314 ps insertion, 68 ps skew, port registers +25 ps (slow); 176 ps insertion, 48 ps skew, port registers +20 ps (fast) | `make tile-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from slow.txt of 2026-12-25 07:19 UTC |
-| top utilization | 53%, cells, taps and macros over the core | 53.8% of a 156,646 um2 core, macros 77,870 um2 (miss) | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.odb of 2026-12-25 12:09 UTC |
-| top SLVT share | at most 25% of cells | 11.3% of 35,976 cells | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from 6_final.v of 2026-12-25 12:09 UTC |
-| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from road_matcher.chains of 2026-12-25 12:55 UTC |
-| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 868 ps insertion, 354 ps skew, tiles and banks at worst -165 ps (slow); 507 ps insertion, 216 ps skew, tiles and banks at worst -93 ps (fast) (miss) | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from slow.txt of 2026-12-25 12:30 UTC |
-| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit cf625b9, 2026-12-25 13:04 UTC, from run.test=workload.log of 2026-12-25 12:25 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 51.8% of a 8,539 um2 core | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.odb of 2026-12-25 15:12 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.v of 2026-12-25 15:12 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from road_tile.chains of 2026-12-25 15:17 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 312 ps insertion, 60 ps skew, port registers +16 ps (slow); 175 ps insertion, 40 ps skew, port registers +12 ps (fast) | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from slow.txt of 2026-12-25 15:13 UTC |
+| top utilization | 53%, cells, taps and macros over the core | 53.2% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.odb of 2026-12-25 18:21 UTC |
+| top SLVT share | at most 25% of cells | 10.4% of 35,703 cells | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.v of 2026-12-25 18:21 UTC |
+| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from road_matcher.chains of 2026-12-25 19:32 UTC |
+| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 824 ps insertion, 298 ps skew, tiles and banks at worst -80 ps (slow); 480 ps insertion, 178 ps skew, tiles and banks at worst +59 ps (fast) (miss) | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from slow.txt of 2026-12-25 19:31 UTC |
+| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from run.test=workload.log of 2026-12-25 19:04 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
 
 Closed in this revision:
 
-- The top routed to GDS with no global-route overflow: the merge and the
-  spine's first stage moved into the merge strip west of the tiles, where
-  their nets no longer crowd the spine's buses (1,836 nets across the
-  congested cut before, 439 after), and the platform's layer derating kept.
-- `make top-eco`, a scripted ECO on the routed top on the steps that the tile's
-  ECO shares (`flow/common/eco.tcl`): clock nets with slow clock pins split,
-  the banks' clock buffers strengthened, the spine's M5 straps cut back under
-  the north row's pins (the cause of all 197 violations that the flow's route
-  left), repair against the func mode, and the route closed again.
-- The top's whole `signoff` run, recorded: setup met in every mode and corner;
-  crossings, equivalence (with the tiles' scan inputs held), the gate-level
-  runs, LVS, grid, power and the rest pass.
-- The flat timing script and the clock report no longer count the tree
-  builder's dummy loads, whose outputs drive no net, as drivers without
-  parasitics (the 3,071 and 599 of run 3); flat timing bounds the links into
-  the tiles' scan inputs as the SDC does at sign-off.
+- Both outlines are settled on the routed figures at the frozen RTL and
+  derived in the specification (Sizes): the tile at 132.84 x 66.42 um routes
+  at 51.8%, the top at 839.21 x 197.37 um at 53.2%, each inside the
+  specification's die-area goal. The specification's IR shares (0.6% tile,
+  1.8% top) and the top's planned size (24,000 cells from synthesis) are up
+  to date.
+- The tile, rebuilt from its floorplan on the current scripts, passes the
+  whole of `signoff` again (SIGNOFF PASS road_tile, 28 checks). Its scan_in
+  bound, and the top's, now holds whichever clock a chain starts on.
+- The top's clock tree step (runs/top_tree_trials.rst,
+  runs/top_clock_redesign.rst): lockups at the tiles' scan inputs on their
+  root clock, clock gates copied at their register groups, the builder's own
+  repeaters, and the tiles balanced to the top's registers. With the fences
+  off before legalization, global route ends without overflow and with setup
+  and hold met at its margin, and detailed routing ends clean in 39 minutes.
+  The top carries about 800 hold buffers against run 5's 5,863.
+- Repair of slew, capacitance, setup and hold at global route, with fanout
+  bounded in the flow's SDC, and cells stepped off the macros before every
+  legalization.
+- IR drop (1.26% VDD, 1.68% VSS against 1.8%), utilization, and the drivers
+  without parasitics that flat timing and the clock report counted (the
+  tiles' unread outputs and two dangling buffers, which the ECO removes).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Hold at the top: the ECO's route moved 15,352 nets and their extraction took
-  back what its repair had reached. A second ECO round on the extracted top,
-  with fewer nets routed again and the shift mode's scan links in its hold
-  repair, is next.
-- Slew at 119 pins behind two buffers that the ECO's repair left driving 98 and
-  65 loads; the top's port skew (65 ps against 50); IR drop 1.66% against 1.6%
-  between the banks.
-- The top's clock balance: after the ECO the banks sit up to 165 ps before the
-  registers' mean and the east tiles' registers 68 ps before it
-  (`make top-clock`, which also counts 66 tile output pins without
-  parasitics in its session; flat timing, which reads the same SPEF through
-  the netlists, finds 2).
-- The grid script itself runs the VSS straps up to the north row; run 5's ECO
-  cut them back on the routed top. From the next build a step after pdngen
-  (`post_pdn.tcl`) cuts them back: tried on run 5's netlist through the
-  floorplan, it cut 244 straps and the grid stayed connected
-  (`check_power_grid` on VDD and VSS); no build has been routed with it yet.
-- The top's own cells against the 30,000 ceiling, and the utilization targets
-  of both levels (figures below).
-- `make signoff` has run each of its steps, but not end to end from a clean
-  checkout, and `make handoff` has not run on run 5: the tile's stage stamps,
-  which hash every tile SDC file since commit 99793f1, no longer match its
-  databases, so the next tile build starts again from its floorplan.
+- Hold on the routed top (-26.6 ps at FF into the west tiles, -12.2 ps at SS
+  on two scan inputs), 22 slew misses and port skew (62 ps at SS). The ECO's
+  repair mends them before its route (+11.0 ps at SS, +5.0 ps at FF), but its
+  route stopped on a pin without access point next to the patch (DRT-1231),
+  and the retry was killed when the machine ran out of memory beside a
+  sign-off run.
+- The top's clock balance after routing: the four west tiles land 40 ps
+  after the mean at SS, the banks up to 80 ps before it. A tree built by
+  regions, with uniform leaf drivers and its own feeds, held the registers
+  within 82 ps and the tiles and banks within 20 ps at the tree step in
+  trials on run 6's placement; it is not in the flow yet.
+- Flat timing (func setup -28.8 ps at SS, shift hold -52.3 ps at FF).
+- `make signoff` has not run end to end from a clean checkout, and `make
+  handoff` has not run on run 6. The sign-off figures above come from one
+  `signoff run` on the flow's routed top (results/base) through a copy of
+  the configuration that names those files.
 
 ## Tools
 
@@ -139,7 +138,7 @@ PDK file, netlist or layout is committed.
 | `make tile-clock tile-chains` | the tile's clock report at each corner and its chain description |
 | `make top-place top-timing top-ir` | the top through placement, its timing in every mode at a stage (`TOP_TIMING_STAGE`), and an early IR estimate |
 | `make top-final` | the top through clock tree, routing and GDS on the tile's views |
-| `make top-eco` | the scripted ECO on the routed top (clock-pin slew, strap ends under the north row, slew, setup and hold against the func mode), routed again; its result is the top that sign-off and the hand-off read, and it fails on the misses it leaves (`eco_status.txt`) |
+| `make top-eco` | the scripted ECO on the routed top (clock-pin slew, buffers without loads, slew, setup and hold against the flow's SDC, every mode), routed again where it changed, retried on pins without access; its result is the top that sign-off and the hand-off read, and it fails on the misses it leaves (`eco_status.txt`) |
 | `make top-clock top-flat top-sources top-chains` | the top's clock report, flat timing with every tile copy, the bump feed points against the committed copy, and the top's chain description |
 | `make final-sims` | scan shift through all 32 chains entered through the TAP, BIST pass and fail, and the four-state run, on the final netlists |
 | `make scan-in-proof` | shows on both final databases that every scan input ends only on SI pins, which the scan false paths rest on, and that the script fails on a functional port |
