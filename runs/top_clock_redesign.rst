@@ -187,4 +187,5 @@ cell that the ECO placed beside it was not checked.
 
 Final-netlist simulations on run 6's netlists (``make final-sims`` with
 ``TOP_SIGNED`` set to ``results/base``): the tile and the top scan runs
-pass; the BIST and four-state runs had not finished at this writing.
+pass, and so do the BIST run (passing without a fault, and reporting the
+planted fault at +fault=5,77,13) and the four-state run.

@@ -57,7 +57,7 @@ recorded in [runs/signoff.csv](runs/signoff.csv)).
 | top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2), 53.2% routed | run 6 floorplan; `make top-figures` |
 | top clock | tiles and banks near the mean, port skew 50 ps | clk registers 758 to 1,056 ps at SS (mean 824), west tiles +40 ps, banks up to 80 ps early; port skew 62 ps | run 6 without its ECO, `make top-clock`'s script, `signoff` clocks |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
-| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 5's netlists after the ECO: 32 chains flushed and shifted through the TAP, BIST passing and reporting its planted fault at bank 5 address 77, no control output unknown after reset | run 5, `make final-sims` |
+| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 6's netlists without the ECO: 32 chains shifted through the TAP, BIST passing and reporting its planted fault, no control output unknown after reset | run 6, `make final-sims` with `TOP_SIGNED` on results/base |
 | flat timing | no negative slack | func setup -28.8 ps (SS), hold -39.1 ps (FF); shift hold -52.3 ps (FF); no driver without parasitics | run 6 without its ECO, `make top-flat`'s script |
 
 The rows below are written by `make figures` from the project's own scripts
