@@ -88,6 +88,22 @@ if {$tile_mode ne "shift"} {
     }
 }
 
+# In shift, and in the flow's own mode that repairs for it, clk and
+# ring_clk are one clock in phase at the die's two ports, but they reach the
+# tile's pins over two trees of the top, about 500 ps each at the slow
+# corner, with no common path to take the derates back. On run 7's routed
+# top (make top-clock) the late arrival of one clock at a tile's pin led the
+# early arrival of the other by up to 94.3 ps at the slow corner and 59.6 ps
+# at the fast one, and flat timing found the request synchronizer's first
+# stage in tile 2 short of hold by 37.7 ps at the fast corner, where the
+# tile alone had met it by 17.4 ps. The crossings between the two clocks
+# get that skew as hold uncertainty, 100 ps over the clocks' own 8 ps, so
+# that the tile's repair gives them the margin that the top takes.
+if {$tile_mode in {shift flow}} {
+    set_clock_uncertainty -hold 108 -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_clock_uncertainty -hold 108 -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
 # The flow's own mode times scan_en against the core clock, but scan_en only
 # changes between shift and capture, and the shift mode times it at the
 # 10 ns shift period. The flow gives it that period for setup and keeps the
