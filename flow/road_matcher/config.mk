@@ -131,11 +131,16 @@ export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|road_tile)
 
 # ECO on the routed top (make top-eco, flow/road_matcher/eco.tcl): the
 # margins that its slew, setup and hold repair keep, in percent of the limit
-# and in ps. Flat timing reads hold inside a tile a few ps worse than the
-# tile's view does, so hold keeps more than the tile's 2 ps.
+# and in ps. Flat timing reads some paths worse than sign-off does on the
+# tiles' views: on run 7's routed top, hold into tile 2's broadcast inputs
+# by 7.6 ps at the fast corner (-21.2 against -13.6 ps) and setup on the
+# hit input paths by 25.2 ps at the slow corner (-29.7 against -4.5 ps,
+# the input budget counting from a register at the mean of the tiles'
+# registers too). Hold keeps 12 ps and setup 20 ps; the input registers'
+# lead below gives the inputs another 10 ps of setup.
 export ECO_SLEW_MARGIN = 5
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 12
 # Clock nets with a register clock pin slower than this at the slow corner
 # are split into groups of at most ECO_CLOCK_GROUP loads (sign-off allows
 # 60 ps at the typical corner).
@@ -149,10 +154,15 @@ export ECO_CLOCK_GROUP = 8
 export ECO_NEIGHBOUR_REROUTE = 0.5
 # Port registers' clock in the ECO (port_skew.tcl): cells whose registers
 # lie more than the window (ps) from their target move to a net within
-# reach (um); input registers aim the lead (ps) before the mean.
+# reach (um); input registers aim the lead (ps) before the mean, as at
+# the tree step (post_cts.tcl).
 export PORT_SKEW_WINDOW = 30
 export PORT_SKEW_REACH = 150
-export PORT_SKEW_LEAD = 20
+export PORT_SKEW_LEAD = 10
 # Passes of each detailed route in the top's ECO, before the nets that its
 # violations name are freed and routed again
 export ECO_ROUTE_END_ITERATION = 20
+# Route sessions of the top's ECO at most (eco_route.tcl), one detailed
+# route each: the first, then retries on the nets that a route's
+# violations, pins without access or antenna diodes name
+export ECO_ROUTE_SESSIONS = 6

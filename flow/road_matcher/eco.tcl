@@ -4,8 +4,10 @@
 # ahead of the timing repair: clock nets whose register clock pins switch
 # too slowly are split. Setup, hold, slew, capacitance and clock-pin slew
 # left over in the constraints of ECO_SDC (the flow's own, every mode, from
-# road_matcher.mk) are written to eco_status.txt, on which make top-eco
-# fails; the routed result is written either way.
+# road_matcher.mk) are written to eco_status.txt by eco_finish.tcl, on which
+# make top-eco fails; the routed result is written either way. This session
+# repairs, legalizes and global-routes the changed nets, and writes
+# eco_0.odb for the route sessions (eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -86,20 +88,7 @@ if {$::env(ECO_DRC_REPORT) ne ""} {
 # fanout is at placement. Every load of such a net gets the same one
 # buffer, so the net's loads stay balanced among themselves.
 source flow/road_matcher/split_groups.tcl
-proc clock_slew_nets {limit} {
-  set nets {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    dict incr nets [[$iterm getNet] getName]
-  }
-  return $nets
-}
+source flow/road_matcher/clock_slew.tcl
 
 # net_name is the database's name, with its escapes
 proc split_clock_net {net_name size index} {
@@ -217,213 +206,8 @@ eco::reroute
 # with half the die's nets wired anew, 1,188 clock nets among them, and
 # lost 21 ps of hold at the fast corner to the new extraction. The nets
 # that the ECO changed, and those of cells within ECO_NEIGHBOUR_REROUTE
-# of a changed cell, are routed; the rest stay as they were.
-#
-# The router can still stop in its pin access on a pin beside the patch
-# (DRT-1231; run 6's first ECO route stopped on a binner flop's SE pin).
-# The pins it names in the session's log get their cells' nets, and those
-# of the cells within ECO_NEIGHBOUR_REROUTE of them, routed again, up to
-# four times.
-source flow/common/held_wires.tcl
-
-proc access_failures {log} {
-  set pins {}
-  if {![file exists $log]} {
-    return $pins
-  }
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      dict set pins $pin 1
-    }
-  }
-  close $file
-  return [dict keys $pins]
-}
-
-# Nets freed for the router after a route. The global router reroutes in
-# its incremental mode only the nets whose connections changed, and a net
-# routed by the last detailed route has lost its guides (DRT-0218 on the
-# second held route of run 7), so one load of each is disconnected and
-# connected again to have it routed anew.
-proc free_nets {names} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    incr count
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry.rpt
-  return $count
-}
-
-# Nets of the named cells, made free for the router
-proc free_cell_nets {cells} {
-  set block [ord::get_db_block]
-  set nets [eco::neighbour_nets $cells [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REROUTE)]]
-  foreach cell $cells {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [free_nets [dict keys $nets]]
-}
-
-# One detailed route with every untouched net held
-proc held_route {route_args} {
-  lassign [held::hold {}] held boxes
-  eco::note "route: $held nets held as $boxes special boxes"
-  set status [catch {detailed_route {*}$route_args} message]
-  set released [held::release]
-  if {$released != $held} {
-    error "eco: $held nets held, $released given back"
-  }
-  if {$status} {
-    error $message
-  }
-}
-
-# The route of eco::route, with the held nets, antenna repair on the
-# freed nets of new diodes, and the retry on DRT-1231
-proc top_route {} {
-  set block [ord::get_db_block]
-  # The tree's root nets carry a double-spacing rule, as the trunk's do;
-  # read back from a routed database, the router counted their pin-access
-  # wires as spacing violations. The rules are lifted while routing, as in
-  # eco::route, and put back before the database is written.
-  set rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
-  set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
-  set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set seen {}
-  set failure ""
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {held_route $route_args} failure]} {
-      set failure ""
-      break
-    }
-    eco::note "route: $failure"
-    set cells {}
-    foreach pin [access_failures $route_log] {
-      if {[dict exists $seen $pin]} continue
-      dict set seen $pin 1
-      regsub {/[^/]+$} $pin {} cell
-      lappend cells $cell
-    }
-    if {![llength $cells] || $attempt == 4} break
-    eco::note "route attempt [expr {$attempt + 2}]: nets of [join $cells {, }] and their neighbours freed ([free_cell_nets $cells])"
-  }
-  if {$failure ne ""} {
-    foreach {net rule} $rules {
-      $net setNonDefaultRule $rule
-    }
-    error $failure
-  }
-
-  # Violations that the router leaves between the new wires and held ones
-  # (run 7's first held route stood at 3 shorts and 1 spacing violation on
-  # M2 from its 6th pass on): every net that the report names is freed,
-  # and the route runs again, up to three times. Each route stops after
-  # ECO_ROUTE_END_ITERATION passes.
-  for {set round 0} {$round < 3 && [file exists $drc_report] && [file size $drc_report] > 0} {incr round} {
-    set named {}
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name ni {VDD VSS}} {
-          dict set named $name 1
-        }
-      }
-    }
-    close $file
-    eco::note "violations round [expr {$round + 1}]: [dict size $named] nets named, [free_nets [dict keys $named]] freed"
-    held_route $route_args
-  }
-
-  # Rerouted long nets can break antenna rules. The diodes' nets are freed
-  # and routed, the rest held.
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    set before {}
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] 1
-    }
-    repair_antennas
-    set diodes {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} {
-        lappend diodes [$inst getName]
-      }
-    }
-    eco::note "antenna round [expr {$rounds + 1}]: [llength $diodes] diodes, [free_cell_nets $diodes] nets freed"
-    held_route $route_args
-    incr rounds
-  }
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-  }
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-    error "eco: antenna violations remain"
-  }
-  if {[file exists $drc_report] && [file size $drc_report] > 0} {
-    error "eco: detailed routing left violations in $drc_report"
-  }
-  if {![design_is_routed]} {
-    error "eco: the top has unrouted nets"
-  }
-}
-
-set route_error ""
-if {[catch {top_route} route_error]} {
-  eco::note "route: $route_error"
-} else {
-  set route_error ""
-}
-eco::finish
+# of a changed cell, are routed; the rest stay as they were. Each detailed
+# route runs in a session of its own (eco_route.tcl), and the fill, the
+# extraction and the verdict in the last one (eco_finish.tcl).
+write_db $::env(RESULTS_DIR)/eco_0.odb
 close $::eco::report
-
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set slews [sta::max_slew_violation_count]
-set loads [sta::max_capacitance_violation_count]
-# Sign-off's 60 ps at the typical corner, read here at the slower corners
-set clock_pins [dict size [clock_slew_nets 60.0]]
-
-# The routed result is written either way, so that its report, GDS and
-# sign-off run show what is left; make top-eco fails on this file's FAIL.
-set status [open $::env(REPORTS_DIR)/eco_status.txt w]
-foreach {name value bad} [list \
-    setup_ps [format %.2f $setup] [expr {$setup < 0}] \
-    hold_ps [format %.2f $hold] [expr {$hold < 0}] \
-    slew_violations $slews [expr {$slews > 0}] \
-    capacitance_violations $loads [expr {$loads > 0}] \
-    clock_nets_over_slew $clock_pins [expr {$clock_pins > 0}] \
-    route [expr {$route_error eq "" ? "clean" : [list $route_error]}] [expr {$route_error ne ""}]] {
-  puts $status "[expr {$bad ? "FAIL" : "PASS"}] $name $value"
-}
-close $status

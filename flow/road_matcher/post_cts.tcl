@@ -241,7 +241,9 @@ puts "Gate trim: $trimmed buffers in front of [llength $gates] gates."
 # the mean arrival. Inputs come in with no hold budget (a minimum input
 # delay of 0 at the mean), and run 5 spent 1,900 hold buffers on the input
 # ports and their registers, so a leaf that clocks only input registers
-# aims strip_input_lead before the mean, the others at the mean.
+# aims strip_input_lead before the mean, the others at the mean. Run 7
+# aimed 20 ps before it, and flat timing then read the hit input paths 29.7
+# ps short of setup at the slow corner: the lead is 10 ps.
 #
 # Each leaf of the stream registers is moved from the lowest cell above it
 # whose input hangs on a free-running net (a leaf buffer, a long-wire
@@ -261,7 +263,7 @@ set strip_window 15.0
 set strip_stages 4
 set strip_modules {u_hit_input u_track_input u_cand_output}
 set strip_input_modules {u_hit_input u_track_input}
-set strip_input_lead 20.0
+set strip_input_lead 10.0
 
 proc cell_input {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
@@ -390,7 +392,15 @@ puts [format "Pin strip: %d of %d cells moved, %d delay stages, mean %.1f ps" $r
 # free-running net, of the eight nearest within bank_reach, that gives the
 # best worst slack over the bank's inputs and the endpoints of its read
 # data, setup and hold at both corners.
+#
+# Chosen for slack alone, run 7's banks 6 to 9 and 11 took nets near the
+# root and were clocked 73 to 102 ps before the mean of the top's registers
+# once routed (make top-clock), where the registers that write and read
+# them sit within the tree's skew. A bank now takes the best net among the
+# sixteen nearest whose clock at the bank's pin lands within bank_window
+# of the mean; with none in the window, the nearest to it.
 set bank_reach 150.0
+set bank_window 30.0
 set bank_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 proc bank_score {inputs reads} {
@@ -435,26 +445,36 @@ foreach {inst_name net_name} $::bank_clock_pins {
   }
   set reads [get_fanout -from $outputs -endpoints_only]
 
-  set candidates [free_nets_near $pin_x $pin_y $bank_reach 8 {}]
+  set candidates [free_nets_near $pin_x $pin_y $bank_reach 16 {}]
   if {![llength $candidates]} {
     utl::error FLW 62 "No free-running clock net within $bank_reach um of $inst_name."
   }
   set best ""
+  set best_inside 0
   set best_score 0
+  set best_offset 0
   foreach candidate $candidates {
     $buffer_input connect $candidate
     estimate_parasitics -placement
     set score [bank_score $inputs $reads]
-    puts [format "  %s on %s: worst slack %.1f ps" $inst_name [$candidate getName] $score]
-    if {$best eq "" || $score > $best_score} {
+    set offset [expr {[arrival $clock_pin] - $::top_mean}]
+    set inside [expr {abs($offset) <= $bank_window}]
+    puts [format "  %s on %s: worst slack %.1f ps, clock %+.1f ps from the mean" \
+      $inst_name [$candidate getName] $score $offset]
+    if {$best eq ""
+        || ($inside && !$best_inside)
+        || ($inside && $best_inside && $score > $best_score)
+        || (!$inside && !$best_inside && abs($offset) < abs($best_offset))} {
       set best $candidate
+      set best_inside $inside
       set best_score $score
+      set best_offset $offset
     }
   }
   $buffer_input connect $best
-  puts [format "Bank %s on %s, worst slack %.1f ps over %d inputs and %d read endpoints, buffer %.1f um from the net's driver" \
-    $inst_name [$best getName] $best_score [llength $inputs] [llength $reads] \
-    [distance [net_driver $best] $pin_x $pin_y]]
+  puts [format "Bank %s on %s, worst slack %.1f ps over %d inputs and %d read endpoints, clock %+.1f ps from the mean%s, buffer %.1f um from the net's driver" \
+    $inst_name [$best getName] $best_score [llength $inputs] [llength $reads] $best_offset \
+    [expr {$best_inside ? "" : " (outside the window)"}] [distance [net_driver $best] $pin_x $pin_y]]
 }
 detailed_placement
 refresh_tree
@@ -603,4 +623,28 @@ if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
 }
 detailed_placement
 check_placement -verbose
+
+# Trunk spacing. Run 6's routed clk trunk reached the west tiles 37 ps
+# after the east ones, on legs of equal length: in the extracted
+# parasitics the west leg's net carried 14.3 fF against the east leg's
+# 6.0 fF, 10.8 fF of it coupling. Run 7 moved the feeds off the axis, and
+# its west leg still coupled 3.6 and 3.2 fF to two register-tree nets on M4
+# beside it, with the west tiles' pins 24 to 33 ps after the east ones. A
+# rule set on the trunk before the tree builder ran (cts.tcl) was dropped
+# by it, so the trunk's nets above M3, all but the taps that drop onto the
+# tiles' pins, take double spacing here, after the tree and its repair, as
+# the tree builder gives its own root nets.
+create_ndr -name trunk_spacing -spacing {M4:M7 *2}
+set trunk_rule [$block findNonDefaultRule trunk_spacing]
+set spaced 0
+foreach net [$block getNets] {
+  if {[regexp {^(clk|ring_clk)_trunk_.*_net$} [$net getName]] && ![string match *_trunk_tap* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr spaced
+  }
+}
+puts "Trunk nets with double spacing: $spaced"
+if {$spaced == 0} {
+  utl::error FLW 70 "No trunk net found for the spacing rule."
+}
 global_connect
