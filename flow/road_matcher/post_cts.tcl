@@ -617,6 +617,8 @@ estimate_parasitics -placement
 # misses stay in place for the routed database's repair.
 set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ROUTE_CAP_MARGIN)
+source flow/common/sync_stages.tcl
+puts "Synchronizer nets kept from repair: [sync_stages_dont_touch]"
 repair_design_helper
 if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 65 "Repair after the tree stopped: $message"
