@@ -93,15 +93,22 @@ if {$tile_mode ne "shift"} {
 # tile's pins over two trees of the top, about 500 ps each at the slow
 # corner, with no common path to take the derates back. On run 7's routed
 # top (make top-clock) the late arrival of one clock at a tile's pin led the
-# early arrival of the other by up to 94.3 ps at the slow corner and 59.6 ps
-# at the fast one, and flat timing found the request synchronizer's first
-# stage in tile 2 short of hold by 37.7 ps at the fast corner, where the
-# tile alone had met it by 17.4 ps. The crossings between the two clocks
-# get that skew as hold uncertainty, 100 ps over the clocks' own 8 ps, so
-# that the tile's repair gives them the margin that the top takes.
+# early arrival of the other by up to 59.6 ps at the fast corner (94.3 ps
+# at the slow one), and flat timing found the first stage of each tile's
+# request synchronizer short of hold in shift, by 37.7 ps at the fast
+# corner in tile 2, where the tile alone had met it by 17.4 ps. Every other
+# crossing had room for that skew. The synchronizers' first stages, whose
+# inputs come straight from a register of the other clock, take 72 ps more
+# hold uncertainty at their clock pins: the fast corner's skew and 12 ps to
+# spare. Hold buffers go ahead of the first stage, never between the
+# stages. As uncertainty on all crossings between the two clocks instead,
+# 100 ps doubled the tree step's hold buffers (2,462 to 5,416, +9.3% of
+# cell area against +4.2%).
 if {$tile_mode in {shift flow}} {
-    set_clock_uncertainty -hold 108 -from [get_clocks ring_clk] -to [get_clocks clk]
-    set_clock_uncertainty -hold 108 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set sync_first_stages [get_pins -quiet {*_sync.meta*/CLK}]
+    if {[llength $sync_first_stages]} {
+        set_clock_uncertainty -hold 80 $sync_first_stages
+    }
 }
 
 # The flow's own mode times scan_en against the core clock, but scan_en only
