@@ -24,3 +24,5 @@ top_run7_eco_held_1,road_matcher,eco,,7,,,,,,,4,scripts before 949a53c; ECO with
 top_run7_eco_held_2,road_matcher,eco,,7,,,,,,,,scripts before 949a53c; held route with the held nets' pins connected crashed in the router's access-point write-back (double free in dbITerm::setAccessPoint); the same on the tile in a 5 min test (SIGSEGV)
 top_run7_eco_held_3,road_matcher,eco,,7,,,,,,,5,scripts before 949a53c; held nets' pins off during the route: first route 5 violations after 20 passes in 24 min; the second route on the 10 freed nets stopped on DRT-0218; result not usable (10 nets unrouted)
 top_run7_eco_held_4,road_matcher,eco,949a53c,7,,,,,,,5,as try 3 with one load of each freed net reconnected for global route: DRT-0218 again; cause not found
+eco_sessions_tile_test,road_tile,eco,cd23bac,7,,,,,,,0,scratch test of the top's route sessions on run 6's routed tile: 95 nets freed with 29332 held; session 1 left 4 violations on 2 nets after 20 passes; sessions 2 and 3 freed the named nets (2 held before) and ended with 1 and 0 violations; no DRT-0218 (the same nets routed a second time in one session stopped on it); eco_finish setup +66.6 ps hold +6.1 ps
+tile_crossing_uncertainty_100,road_tile,cts,0fdb891,7,,,,,,,,stopped in detailed route: 100 ps more hold uncertainty on every clk to ring_clk crossing (shift and flow modes) took the tree step's hold buffers from 2462 to 5416 (+9.3% cell area against +4.2%); replaced by uncertainty on the synchronizers' first stages only (8c20c7c)

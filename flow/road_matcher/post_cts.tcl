@@ -527,14 +527,24 @@ proc delay_stage {inst_name name} {
   [$stage findITerm Y] connect $net
 }
 
+#
+# Routed, run 8's trunks brought the tiles' registers in earlier against
+# the top's registers than this step's estimate had them: by 9.0 ps on clk
+# (estimate -14.2 ps, routed -5.2 ps) and by 25.6 ps on ring_clk (estimate
+# +13.1 ps, routed +38.7 ps, tile 7 at -52.5 ps; make top-clock at the slow
+# corner). The trunk is long M5 wire behind BUFx24 stages, the register
+# tree short nets, and the estimate's clock wire (M5 RC) misjudges them
+# differently. The balance aims for the routed gap: each clock's bias is
+# added to the estimate's.
+set balance_bias {clk 9.0 ring_clk 25.6}
 foreach clock {clk ring_clk} {
   set stages 0
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set top [top_registers_arrival $clock]
     set tiles [tile_registers_arrival $clock]
-    set gap [expr {$top - $tiles}]
-    puts [format "Balance %s round %d: top registers %.1f ps, tile registers %.1f ps, gap %+.1f ps" \
+    set gap [expr {$top - $tiles + [dict get $balance_bias $clock]}]
+    puts [format "Balance %s round %d: top registers %.1f ps, tile registers %.1f ps, gap %+.1f ps with the bias" \
       $clock $round $top $tiles $gap]
     if {$round > 0 && (abs($gap) <= 0.5 * abs($step) || $gap * $last_gap < 0)} {
       if {abs($gap) > abs($last_gap)} {
@@ -583,7 +593,7 @@ foreach clock {clk ring_clk} {
     }
     incr stages
     estimate_parasitics -placement
-    set step [expr {$gap - ([top_registers_arrival $clock] - [tile_registers_arrival $clock])}]
+    set step [expr {$gap - ([top_registers_arrival $clock] - [tile_registers_arrival $clock] + [dict get $balance_bias $clock])}]
   }
   puts "Balance $clock: $stages stages"
 }
