@@ -150,6 +150,9 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # that every mode's paths are timed at both corners, with the scan ports and
 # the scan links into the tiles at the shift period.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco
+# The route sessions' ceiling, read from the configuration that the flow's
+# make includes (run 8's ECO ran one session while this was unset here)
+ECO_ROUTE_SESSIONS := $(shell sed -n 's/^export ECO_ROUTE_SESSIONS *= *//p' $(TOP_CONFIG))
 TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP STRAP_GAP ECO_NEIGHBOUR_REROUTE \
 	PORT_SKEW_WINDOW PORT_SKEW_REACH PORT_SKEW_LEAD ECO_ROUTE_END_ITERATION ECO_ROUTE_SESSIONS
 TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/road_matcher/off_macros.tcl flow/common/eco.tcl flow/common/held_wires.tcl flow/road_matcher/eco_route.tcl flow/road_matcher/eco_finish.tcl flow/road_matcher/clock_slew.tcl flow/road_matcher/port_skew.tcl flow/road_matcher/split_groups.tcl $(wildcard constraints/road_matcher/*.sdc) \
@@ -166,6 +169,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/top.sdc \
 		ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
+	test -n "$(ECO_ROUTE_SESSIONS)"
 	for round in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
 		$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco_route.tcl \
 			RUN_LOG_NAME_STEM=eco_route_$$round ECO_ROUTE_ROUND=$$round || exit 1; \
