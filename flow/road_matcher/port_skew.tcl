@@ -83,6 +83,19 @@ proc port_skew::mean_arrival {registers} {
   return [expr {$sum / max(1, [llength $registers])}]
 }
 
+# Drivers that may take a moved cell: the tree's own buffers of x12 and
+# up. Run 8's ECO moved a leaf buffer onto a long-wire BUFx6f of the tree's
+# repair (predicted +4.6 ps from the mean); routed, that net carried 35.5 fF
+# at a 68 ps slew, the leaf took 140.6 ps, and its registers came 28 ps
+# late with scan-in hold 51 ps short at the slow corner. The session times
+# a moved pin without wire, so such a move looks sound until extraction.
+proc port_skew::strong_driver {iterm} {
+  if {![regexp {^BUFx(\d+)} [[[$iterm getInst] getMaster] getName] -> drive]} {
+    return 0
+  }
+  return [expr {$drive >= 12}]
+}
+
 # The new wire's delay from a driver d um away, used only to rank nets
 proc port_skew::predicted_wire {d} {
   return [expr {0.17 * $d + 0.0017 * $d * $d}]
@@ -166,7 +179,7 @@ proc port_skew::repair {window reach lead} {
     foreach net $free_nets {
       if {[dict exists $skip [$net getName]]} continue
       set net_driver [driver $net]
-      if {$net_driver eq ""} continue
+      if {$net_driver eq "" || ![strong_driver $net_driver]} continue
       lassign [[$net_driver getInst] getLocation] dx dy
       set d [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
       if {$d > $reach} continue
