@@ -159,6 +159,9 @@ export ECO_NEIGHBOUR_REROUTE = 0.5
 export PORT_SKEW_WINDOW = 30
 export PORT_SKEW_REACH = 150
 export PORT_SKEW_LEAD = 10
+# Any other register tree leaf or gate whose registers lie more than this
+# (ps) from the mean moves the same way (port_skew.tcl)
+export CLOCK_OUTLIER_PS = 150
 # Passes of each detailed route in the top's ECO, before the nets that its
 # violations name are freed and routed again
 export ECO_ROUTE_END_ITERATION = 20

@@ -152,7 +152,8 @@ eco::note "clock buffers added for slew: $clock_buffers"
 
 # Port registers' clock (port_skew.tcl)
 source $::env(TOP_FLOW_DIR)/port_skew.tcl
-set moved [port_skew::repair $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_REACH) $::env(PORT_SKEW_LEAD)]
+set moved [port_skew::repair $::env(PORT_SKEW_WINDOW) $::env(PORT_SKEW_REACH) $::env(PORT_SKEW_LEAD) \
+  $::env(CLOCK_OUTLIER_PS)]
 eco::note "port skew: [llength $moved] clock cells moved"
 
 # Buffers that drive nothing. Run 5's routed top held two long-wire

@@ -101,8 +101,14 @@ proc port_skew::predicted_wire {d} {
   return [expr {0.17 * $d + 0.0017 * $d * $d}]
 }
 
-# Returns the names of the cells moved
-proc port_skew::repair {window reach lead} {
+# Returns the names of the cells moved. With outlier above 0, a movable
+# cell of any other registers moves too where its registers lie more than
+# outlier from the mean. Run 9's tree step hung a leaf of the register tree
+# 300 um from its branch, behind ten long-wire buffers of the repair, so a
+# lockup latch on it opened about 400 ps after the binner register that it
+# feeds: setup -152.7 ps at global route on one scan input, which sizing
+# cannot mend.
+proc port_skew::repair {window reach lead {outlier 0}} {
   variable modules
   variable input_modules
   set block [ord::get_db_block]
@@ -122,9 +128,11 @@ proc port_skew::repair {window reach lead} {
 
   # Movable cells of the port registers
   set cells {}
+  set limits {}
   foreach iterm $all_registers {
     set name [[$iterm getInst] getName]
-    if {[lsearch -exact $modules [lindex [split $name .] 0]] < 0} continue
+    set port [expr {[lsearch -exact $modules [lindex [split $name .] 0]] >= 0}]
+    if {!$port && $outlier <= 0} continue
     set driver [driver [$iterm getNet]]
     if {$driver eq ""} continue
     set inst [$driver getInst]
@@ -144,6 +152,9 @@ proc port_skew::repair {window reach lead} {
     }
     if {$inst ne ""} {
       dict set cells [$inst getName] $inst
+      if {$port || ![dict exists $limits [$inst getName]]} {
+        dict set limits [$inst getName] [expr {$port ? $window : $outlier}]
+      }
     }
   }
 
@@ -165,7 +176,7 @@ proc port_skew::repair {window reach lead} {
     }
     set arrival [mean_arrival $registers]
     set error [expr {$arrival - $target}]
-    if {abs($error) <= $window} continue
+    if {abs($error) <= [dict get $limits $name]} continue
     set skip {}
     foreach net $own {
       dict set skip [$net getName] 1
