@@ -136,11 +136,14 @@ export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|road_tile)
 # by 7.6 ps at the fast corner (-21.2 against -13.6 ps) and setup on the
 # hit input paths by 25.2 ps at the slow corner (-29.7 against -4.5 ps,
 # the input budget counting from a register at the mean of the tiles'
-# registers too). Hold keeps 12 ps and setup 20 ps; the input registers'
-# lead below gives the inputs another 10 ps of setup.
-export ECO_SLEW_MARGIN = 5
+# registers too). Setup keeps 20 ps; the input registers' lead below gives
+# the inputs another 10 ps of setup. Run 8's ECO repaired hold to 12 ps and
+# slew at a 5% margin, and sign-off on its routed result found 82 hold
+# misses at FF (7 ps on average beyond the margin) and 7 pins 5.6% over
+# the slew limit (3 before the route): hold keeps 20 ps and slew 15%.
+export ECO_SLEW_MARGIN = 15
 export ECO_SETUP_MARGIN = 20
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 20
 # Clock nets with a register clock pin slower than this at the slow corner
 # are split into groups of at most ECO_CLOCK_GROUP loads (sign-off allows
 # 60 ps at the typical corner).

@@ -19,6 +19,26 @@ set block [ord::get_db_block]
 
 eco::start
 
+# Clock nets stay out of the neighbours' reroute. Run 8's ECO routed again
+# every net of each cell within ECO_NEIGHBOUR_REROUTE of a changed cell,
+# 8,094 nets, leaf clock nets among them, and sign-off then found 82 hold
+# misses at FF, most on short paths between registers of different leaves.
+# A clock net is routed again only where the ECO changes its pins (the
+# moves below); a pin that the patch crowds is named by the route and freed
+# by the next route session.
+rename eco::neighbour_nets eco::neighbour_nets_all
+proc eco::neighbour_nets {names reach} {
+  set block [ord::get_db_block]
+  set nets [eco::neighbour_nets_all $names $reach]
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict unset nets $name
+    }
+  }
+  return $nets
+}
+
 # Strap ends under the north row's pins
 #
 # The tiles' ports are M5 pins on their spine edge. Below the north row
