@@ -184,13 +184,20 @@ proc held::hold {free} {
     # special nets (SIGSEGV or a double free in dbITerm::setAccessPoint,
     # seen on the tile and the top), so a held net also leaves its pins
     # for the route and keeps only its shapes.
+    # A dont_touch net (the synchronizers' inner nets, sync_stages.tcl)
+    # refuses the disconnect (ODB-0372, run 9's first route session): its
+    # mark is lifted while held and put back on release.
+    set touch [$net isDoNotTouch]
+    if {$touch} {
+      $net setDoNotTouch 0
+    }
     set terms {}
     foreach iterm [$net getITerms] {
       lappend terms $iterm
       $iterm disconnect
     }
     $net setSpecial
-    lappend nets $net [list $wire $guides $terms]
+    lappend nets $net [list $wire $guides $terms $touch]
   }
   return [list [expr {[llength $nets] / 2}] $boxes]
 }
@@ -199,7 +206,7 @@ proc held::hold {free} {
 proc held::release {} {
   variable nets
   foreach {net kept} $nets {
-    lassign $kept wire guides terms
+    lassign $kept wire guides terms touch
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -216,6 +223,9 @@ proc held::release {} {
       set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
       $new setIsJumper $jumper
       $new setIsConnectedToTerm $to_term
+    }
+    if {$touch} {
+      $net setDoNotTouch 1
     }
   }
   set count [expr {[llength $nets] / 2}]
