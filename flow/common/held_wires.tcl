@@ -184,17 +184,28 @@ proc held::hold {free} {
     # special nets (SIGSEGV or a double free in dbITerm::setAccessPoint,
     # seen on the tile and the top), so a held net also leaves its pins
     # for the route and keeps only its shapes.
-    # A dont_touch net (the synchronizers' inner nets, sync_stages.tcl)
-    # refuses the disconnect (ODB-0372, run 9's first route session): its
-    # mark is lifted while held and put back on release.
+    # A dont_touch net or cell (the synchronizers' inner nets and their
+    # inverter, sync_stages.tcl) refuses the disconnect (ODB-0372 and
+    # ODB-0370, run 9's first route session): a net's mark is lifted while
+    # held and put back on release, a cell's around each disconnect and
+    # connect.
     set touch [$net isDoNotTouch]
     if {$touch} {
       $net setDoNotTouch 0
     }
     set terms {}
+    set cells {}
     foreach iterm [$net getITerms] {
       lappend terms $iterm
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend cells $inst
+      }
       $iterm disconnect
+    }
+    foreach inst $cells {
+      $inst setDoNotTouch 1
     }
     $net setSpecial
     lappend nets $net [list $wire $guides $terms $touch]
@@ -212,7 +223,15 @@ proc held::release {} {
     }
     $net clearSpecial
     foreach iterm $terms {
+      set inst [$iterm getInst]
+      set cell_touch [$inst isDoNotTouch]
+      if {$cell_touch} {
+        $inst setDoNotTouch 0
+      }
       $iterm connect $net
+      if {$cell_touch} {
+        $inst setDoNotTouch 1
+      }
     }
     if {[$net getWire] ne "NULL"} {
       error "held: [$net getName] was routed while held"
