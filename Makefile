@@ -271,7 +271,7 @@ handoff: final top-final top-views top-chains tile-chains
 # the top's build, on four threads of its own. These lines hold $(MAKE), so
 # make -n signoff runs them too, the tile's sign-off run included.
 SIGNOFF_TILE_STEPS := final tile-eco tile-chains tile-clock
-SIGNOFF_TOP_STEPS := top-final top-eco top-sources top-clock top-flat final-sims scan-in-proof figures handoff
+SIGNOFF_TOP_STEPS := top-final top-eco top-eco-last top-sources top-clock top-flat final-sims scan-in-proof figures handoff
 SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	mkdir -p build

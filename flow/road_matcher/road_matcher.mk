@@ -125,14 +125,14 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
-	rm -rf $(TOP_ECO_RESULTS)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/results/asap7/road_matcher/eco_last
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing \
-	top-clock top-flat top-ir top-sources top-picture top-ci-flow
+	top-clock top-flat top-ir top-sources top-picture top-ci-flow top-eco-last
 top-views: $(TOP_VIEWS)/road_tile.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -162,7 +162,7 @@ $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_ECO_VARS) --files $(TOP_ECO_FILES) --text "$(call overrides,$(TOP_ECO_VARS))"
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
-	rm -rf $(TOP_ECO_RESULTS)
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/results/asap7/road_matcher/eco_last
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
@@ -187,8 +187,50 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-# The top that sign-off reads: the ECO's once it has run, else the flow's
-TOP_SIGNED = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+# Last violations: a second, small ECO on the ECO's routed result (flow
+# variant eco_last), with the same scripts but no clock moves, no clock-net
+# splits, no setup or slew margin, and a hold margin of ECO_LAST_HOLD_MARGIN.
+# Run 9's ECO left one hold miss of 1.5 ps at FF in sign-off, where its own
+# two-corner session read the same -1.48 ps. Without misses it adds
+# nothing, and its route sessions then find nothing to route.
+TOP_LAST_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco_last
+ECO_LAST_HOLD_MARGIN ?= 5
+TOP_LAST_VARS := ECO_LAST_HOLD_MARGIN ECO_NEIGHBOUR_REROUTE ECO_ROUTE_END_ITERATION ECO_ROUTE_SESSIONS
+TOP_LAST_OVERRIDES := ECO_DRC_REPORT= PORT_SKEW_WINDOW=100000 CLOCK_OUTLIER_PS=0 ECO_CLOCK_SLEW_PS=100000 \
+	ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)
+
+$(TOP_STAMPS)/eco_last: $(TOP_ECO_RESULTS)/6_final.gds FORCE
+	@$(TOP_STAMP) $@ --vars $(TOP_LAST_VARS) --files $(filter-out $(TOP_RESULTS)/%,$(TOP_ECO_FILES)) \
+		$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef --text "$(call overrides,$(TOP_LAST_VARS))"
+
+$(TOP_LAST_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_last
+	rm -rf $(TOP_LAST_RESULTS)
+	mkdir -p $(TOP_LAST_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_LAST_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_LAST_RESULTS)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco_last run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SDC=constraints/road_matcher/top.sdc \
+		$(TOP_LAST_OVERRIDES)
+	test -n "$(ECO_ROUTE_SESSIONS)"
+	for round in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+		$(TOP_FLOW) FLOW_VARIANT=eco_last run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco_route.tcl \
+			RUN_LOG_NAME_STEM=eco_route_$$round ECO_ROUTE_ROUND=$$round || exit 1; \
+		cat $(TOP_LAST_RESULTS)/eco_route.status; \
+		grep -qx again $(TOP_LAST_RESULTS)/eco_route.status || break; \
+	done
+	$(TOP_FLOW) FLOW_VARIANT=eco_last run RUN_SCRIPT=$(CURDIR)/flow/road_matcher/eco_finish.tcl RUN_LOG_NAME_STEM=eco_finish \
+		ECO_SDC=constraints/road_matcher/top.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco_last do-6_report do-gds
+	cp $(TOP_LAST_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_LAST_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	cp $(TOP_LAST_RESULTS)/6_final.v $(TOP_WORK)/final.v
+	cat $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
+	! grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
+
+top-eco-last: $(TOP_LAST_RESULTS)/6_final.gds
+
+# The top that sign-off reads: the last ECO's, else the ECO's, else the flow's
+TOP_SIGNED = $(if $(wildcard $(TOP_LAST_RESULTS)/6_final.odb),$(TOP_LAST_RESULTS),$(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS)))
 
 # Checks on the placed top, in every mode
 top-check: top-place
