@@ -5,23 +5,23 @@ These notes are for the team that places ``road_matcher`` in the trigger ASIC.
 The block is hardened as one macro with its own power grid up to M9, its bumps on
 a 50 um array, and its ports on two edges. It holds eight copies of the hardened
 tile ``road_tile`` and twelve ``fakeram_256x64`` banks. Figures below are from
-run 5 after its ECO unless another run is named, and the hand-off LEF of a release
-is the authority on its own outline and pin positions.
+run 9 after its ECO (runs/top_run9.rst) unless another run is named, and the
+hand-off LEF of a release is the authority on its own outline and pin positions.
 
 Outline and pins
 ----------------
 
-The die of run 5 is 820.31 x 196.29 um, with a core of 815.99 x 191.97 um inside
-2.16 um margins, and each tile is 131.76 x 65.88 um. The outline that the
-specification now settles for the next build (Floorplan, Sizes) is a die of
-839.21 x 197.37 um with tiles of 132.84 x 66.42 um. The pin order stays, and the
-positions below move with the outline. The block routes signals on M1 to M7,
-and M8 and M9 carry only its supply mesh.
+The die is 839.21 x 197.37 um, with a core of 834.89 x 193.05 um inside 2.16 um
+margins, the outline that the specification settles (Floorplan, Sizes). Each
+tile is 132.84 x 66.42 um; the south row stands at y = 2.16 um and the north row,
+mirrored, at y = 128.79 um, with their west edges at x = 290.45, 428.30, 566.16
+and 704.02 um. The block routes signals on M1 to M7, and M8 and M9 carry only
+its supply mesh.
 
 The stream ports sit on the west edge in the lane order of the link block beside
 it, with the candidate registers next to the pins. The ring, the TAP, the scan
 chains, the clocks and the resets sit on the south edge. Pin order is set by
-``flow/road_matcher/pins.tcl``, and positions are those of run 5's final DEF.
+``flow/road_matcher/pins.tcl``, and positions are those of run 9's final DEF.
 
 =================  ====================================================  =====  ===========  ===================================================
 interface          ports                                                 pins   edge, layer  order
@@ -45,9 +45,9 @@ supplies           ``VDD``, ``VSS``                                      2      
 =================  ====================================================  =====  ===========  ===================================================
 
 The 300 west pins are 0.192 x 0.024 um shapes at a 0.48 um pitch, centred on the
-spine's axis: ``hit_valid`` at y = 169.884 um down to ``cand_data[63]`` at y =
-26.364 um. The 93 south pins are 0.024 x 0.192 um shapes at a 0.96 um pitch, from
-``tck`` at x = 177.516 um to ``clk`` at x = 265.836 um, which ends 10 um west of
+spine's axis: ``hit_valid`` at y = 170.460 um down to ``cand_data[63]`` at y =
+26.940 um. The 93 south pins are 0.024 x 0.192 um shapes at a 0.96 um pitch, from
+``tck`` at x = 192.108 um to ``clk`` at x = 280.428 um, which ends 10 um west of
 the tile array. Port functions and bit fields are in :doc:`interface`.
 
 Port budgets
@@ -78,29 +78,27 @@ Clocks
 
 Each clock enters at its own south pin and has its own tree. The insertion is
 measured from the pin to the clock pins of the top's own registers, by ``make
-top-clock`` on run 5 after its ECO (``build/road_matcher/clock/slow.txt`` and
+top-clock`` on run 9 after its ECO (``build/road_matcher/clock/slow.txt`` and
 ``fast.txt``):
 
 ============  ======  =========  ===========================  ==========  ========
 clock         corner  registers  insertion, min to max (ps)   mean (ps)   skew
 ============  ======  =========  ===========================  ==========  ========
-``clk``       slow    7,722      779.9 to 1,133.8             867.6       353.9
-``clk``       fast    7,722      460.9 to 677.2               506.6       216.4
-``ring_clk``  slow    186        745.3 to 1,097.4             792.7       352.1
-``ring_clk``  fast    186        412.0 to 602.3               450.2       190.3
-``tck``       slow    77         112.4 to 136.7               113.3       24.3
-``tck``       fast    77         64.9 to 73.7                 65.6        8.9
+``clk``       slow    7,723      728.7 to 1,013.3             811.2       284.5
+``clk``       fast    7,723      426.4 to 562.6               472.8       136.2
+``ring_clk``  slow    185        752.1 to 907.3               770.7       155.2
+``ring_clk``  fast    185        415.9 to 448.0               425.6       32.1
+``tck``       slow    77         110.8 to 137.3               116.6       26.5
+``tck``       fast    77         65.5 to 75.4                 72.0        9.9
 ============  ======  =========  ===========================  ==========  ========
 
-The tiles' registers on ``clk`` sit at 799.7 to 835.1 ps at the slow corner
-(their pins at 489 to 595 ps and 234 to 318 ps inside), and the banks' clock
-pins at 656.9 to 932.6 ps. Tiles 4 to 7 and nine of the banks miss the 50 ps
-that they are allowed from the top's mean (see `Open items`_). The same session
-counted 66 drivers without parasitics. The read-back script
-(``scripts/handoff/readback.py``), run on run 5's netlist and SPEF in OpenSTA,
-finds that none of the drivers that the SPEF leaves out drives a load: they are
-the tree's dummy loads, unused input bits, the tiles' ``rank_last`` and seven
-tiles' ``rank_event`` outputs, and two repair buffers left without a load.
+The tiles' registers on ``clk`` sit within 10.3 ps of the top's mean at the slow
+corner (pins at 491 to 576 ps, 236 to 314 ps inside) and within 31.3 ps at the
+fast corner, and the banks' clock pins within 40.1 ps at the slow corner. On
+``ring_clk`` the tiles' registers sit 40.4 to 55.4 ps after the top's ring
+registers at the slow corner and 84.9 to 95.4 ps at the fast corner, over the
+50 ps that they are allowed (see `Open items`_). The same session counted no
+driver without parasitics.
 
 Supply
 ------
@@ -187,9 +185,9 @@ M7, between the tile's own M7 supply straps. All 297 signal pins lie on the
 spine-facing edge in the spine's bit order (``flow/road_tile/pin_order.txt``).
 The Liberty is written from the routed tile with its SPEF, and the latency from
 the tile's ``clk`` and ``ring_clk`` pins to its registers is carried as the
-clock pins' ``max_clock_tree_path``, which the top's tree balances against: 313.9
-ps mean on ``clk`` at the slow corner and 175.5 ps at the fast corner (``make
-tile-clock``). The abstract is enough to place and time the top. For flat timing
+clock pins' ``max_clock_tree_path``, which the top's tree balances against: 314.3
+ps mean on ``clk`` at the slow corner and 175.4 ps at the fast corner (``make
+tile-clock`` on run 9's tile). The abstract is enough to place and time the top. For flat timing
 with every tile copy, or for the final-netlist simulations, use the tile's
 netlist and SPEF instead (``make top-flat``, ``make final-sims``).
 

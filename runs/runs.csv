@@ -26,3 +26,7 @@ top_run7_eco_held_3,road_matcher,eco,,7,,,,,,,5,scripts before 949a53c; held net
 top_run7_eco_held_4,road_matcher,eco,949a53c,7,,,,,,,5,as try 3 with one load of each freed net reconnected for global route: DRT-0218 again; cause not found
 eco_sessions_tile_test,road_tile,eco,cd23bac,7,,,,,,,0,scratch test of the top's route sessions on run 6's routed tile: 95 nets freed with 29332 held; session 1 left 4 violations on 2 nets after 20 passes; sessions 2 and 3 freed the named nets (2 held before) and ended with 1 and 0 violations; no DRT-0218 (the same nets routed a second time in one session stopped on it); eco_finish setup +66.6 ps hold +6.1 ps
 tile_crossing_uncertainty_100,road_tile,cts,0fdb891,7,,,,,,,,stopped in detailed route: 100 ps more hold uncertainty on every clk to ring_clk crossing (shift and flow modes) took the tree step's hold buffers from 2462 to 5416 (+9.3% cell area against +4.2%); replaced by uncertainty on the synchronizers' first stages only (8c20c7c)
+top_run8_routed,road_matcher,final,cd23bac,7,,,,,,0,0,run 8 from run 7's placement on run 6's tile: banks at the mean (tree step within 30 ps; routed -41.5 to +1.7 ps); trunk spacing rule on 23 nets (west tiles still 22 to 30 ps after the east); tree step 34.7 min; 957 hold buffers at the tree and 391 at global route; 0 overflow; routed clean in 40.7 min; ring_clk tiles 24.6 to 52.5 ps before the top's ring registers
+top_run8_eco,road_matcher,eco,cd23bac,7,,,2.7,,-51.3,,0,route sessions: 8106 nets freed (8094 neighbours); session 1 35 violations on 22 nets; session 2 (by hand; the recipe ran one) 0; signoff slack clocks electrical: setup met, clocks pass, hold -51.3 ps SS behind a leaf moved onto a BUFx6f long-wire net and 82 misses at FF, 7 slew pins at 0.338 ns
+tile_run9,road_tile,final,8c20c7c,7,,,62.5,0,7.3,0,0,tile rebuilt from synthesis on the current scripts with 80 ps hold uncertainty at the synchronizers' first stages: 2470 hold buffers at the tree (run 6: 2462) and 328 at global route; routed clean in 40.0 min; ECO changed nothing (setup +62.5 ps SS hold +7.3 ps FF); SIGNOFF PASS road_tile 29 checks; make tile-clock fails: a port register at -35.4 ps from the mean at SS (limit 30)
+top_run9_grt,road_matcher,grt,f879658,7,,,-152.7,,,0,,run 9 from synthesis on run 9's tile: balance with the routed bias (clk 1 stage, ring_clk 2); 4489 hold buffers at the tree (run 8: 957) and 380 at global route; one setup miss -152.7 ps at a binner scan input behind a lockup latch on a leaf 237 ps late (ten long-wire buffers); 0 overflow

@@ -96,12 +96,11 @@ reason = "In scan modes test_mode bypasses the reset synchronizers, so rst_n and
 
 # A chain whose top segment ends on a ring flop enters its tile through a
 # lockup latch on ring_clk
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture", "bist"]
-from = ["scan_lockup_*"]
-to = ["u_tile_*.scan_in*"]
-reason = "Scan link from a ring-clock lockup latch into a tile chain. Outside shift scan_en keeps every tile flop on its functional input, and in shift clk and ring_clk come from one source and are timed together."
+# Run 9's stitch hangs no ring-clock lockup latch ahead of a tile's scan_in,
+# and sign-off failed the entry that named that link ("matches no crossing").
+# The stitch orders chains by place, so a later build may bring the link back;
+# its entry was: scheme other, modes func, capture and bist, from
+# scan_lockup_* to u_tile_*.scan_in*.
 
 # Reserved bits of the stream words
 [[allow]]

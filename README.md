@@ -10,7 +10,7 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as
 eight copies of one hardened tile (`road_tile`) and a top (`road_matcher`) with
 twelve SRAMs.
 
-![Routed top of run 7: twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run7.png)
+![Routed top of run 9 after its ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run9.png)
 
 The design is **not signed off**. The tile of this revision (run 6, at its
 settled 132.84 x 66.42 um outline) passes the whole of `signoff` (SIGNOFF PASS
