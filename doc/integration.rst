@@ -126,16 +126,17 @@ M8, M9   1.6 um straps of each rail, 10 um pitch         the bumps (M9 is the pi
 M1 to M7 cover the top's own rows. The tile has its own grid up to M7, and its
 M7 straps are its supply pins, which the top's M8 mesh reaches directly.
 
-Power in the full-occupancy workload of the top-level testbench (24 full events
-back to back) is 141.1 mW for the block at the typical corner, 124.3 mW of it in
-the tiles and banks (run 5, ``signoff`` power), and 6.67 mW for one tile in its
-own sign-off run (commit 96428ba). The specification's static drop limit of 3%
-applies at 1.25 times that power, 176.4 mW, which is 2.4% at the workload's
-power. The drops of the two levels add, so the limit is shared as 0.6% in the
-tile and 1.8% in the top. Run 5 dropped 1.656% on VDD and 1.615% on VSS in the
-top, and the routed tile 0.32%. The banks' power comes from their Liberty, which
-is a single typical view, so the block's figure is an estimate for the banks'
-share (the plan takes 3 mW a bank).
+Power in the full-occupancy workload of the top-level testbench (``signoff``
+power, run ``test=workload``, typical corner) is 142.1 mW for the block on run
+9 after its ECO, each tile counted with the 6.58 mW of its own sign-off run.
+The specification's static drop limit of 3% applies at 1.25 times the
+workload's power, which is 2.4% at the workload's power; the drops of the two
+levels add, so the limit is shared as 0.6% in the tile and 1.8% in the top.
+Run 9 dropped 1.03% on VDD (at ``u_bank_4/u_sram_clkbuf``) and 1.49% on VSS
+in the top, fed at the bump points of ``signoff/road_matcher.sources.toml``,
+and the routed tile 0.32% (run 6's tile run). The banks' power comes from
+their Liberty, which is a single typical view, so the block's figure is an
+estimate for the banks' share (the plan takes 3 mW a bank).
 
 Hand-off views
 --------------
@@ -230,22 +231,24 @@ Open items
 The design is not signed off. Every sign-off miss stands in ``signoff/pending``
 with its figure, and these touch integration:
 
-- hold at the top in every mode (worst -38.5 ps in shift at the slow corner),
-  which also shows in flat timing;
-- the top's clock balance: the east tiles' registers up to 68 ps and the banks
-  up to 165 ps before the top's mean at the slow corner, against 50 ps, and the
-  port skew of 65 ps against 50 ps;
-- slew over the limit at 119 pins at the slow corner;
-- static IR drop, which ``signoff/pending`` lists for run 5 against the earlier
-  1.6% share of the top; the share is now 1.8%, and no sign-off run has judged
-  it since;
-- the utilization of both levels.
+- corner spacing between the ECO's new wires and the wires that it held (787
+  in sign-off's routing check, 728 DRC markers in the windows run): the
+  layout is not DRC clean;
+- ``ring_clk`` reaches the tiles' registers 40 to 55 ps after the top's ring
+  registers at the slow corner and 85 to 95 ps at the fast corner, against 50
+  ps;
+- flat timing: hold -3.4 ps at FF into tile 2's track inputs, setup -1.2 ps
+  at SS in bist, and shift hold -19.6 ps at FF at the tiles' acknowledge
+  synchronizers, on the ECO's result.
+
+Sign-off's slack, clocks and electrical checks meet in every mode and corner
+on the last ECO's result (``make top-eco-last``).
 
 Beyond those, for the views themselves:
 
-- ``make handoff`` has not yet run on run 5, so the top's abstract (its LEF and
-  Liberty) of that run has not been written or read back, and run 5's clock and
-  outline figures above come from its build files.
+- ``make handoff`` has run on run 9's flow result before its ECO only, so the
+  top's abstract of the ECO's result has not been written or read back, and
+  the clock and outline figures above come from the build files.
 - Parasitics exist at one extraction corner only, the flow's own. Sign-off
   extracts its own at each corner.
 - The banks' timing and power rest on a typical-only Liberty and are estimates

@@ -30,3 +30,5 @@ top_run8_routed,road_matcher,final,cd23bac,7,,,,,,0,0,run 8 from run 7's placeme
 top_run8_eco,road_matcher,eco,cd23bac,7,,,2.7,,-51.3,,0,route sessions: 8106 nets freed (8094 neighbours); session 1 35 violations on 22 nets; session 2 (by hand; the recipe ran one) 0; signoff slack clocks electrical: setup met, clocks pass, hold -51.3 ps SS behind a leaf moved onto a BUFx6f long-wire net and 82 misses at FF, 7 slew pins at 0.338 ns
 tile_run9,road_tile,final,8c20c7c,7,,,62.5,0,7.3,0,0,tile rebuilt from synthesis on the current scripts with 80 ps hold uncertainty at the synchronizers' first stages: 2470 hold buffers at the tree (run 6: 2462) and 328 at global route; routed clean in 40.0 min; ECO changed nothing (setup +62.5 ps SS hold +7.3 ps FF); SIGNOFF PASS road_tile 29 checks; make tile-clock fails: a port register at -35.4 ps from the mean at SS (limit 30)
 top_run9_grt,road_matcher,grt,f879658,7,,,-152.7,,,0,,run 9 from synthesis on run 9's tile: balance with the routed bias (clk 1 stage, ring_clk 2); 4489 hold buffers at the tree (run 8: 957) and 380 at global route; one setup miss -152.7 ps at a binner scan input behind a lockup latch on a leaf 237 ps late (ten long-wire buffers); 0 overflow
+top_run9_eco,road_matcher,eco,b96a5ef,7,,,16.0,,-1.5,,787,ECO by route sessions: 3210 cells added; 19945 nets freed; sessions 1 to 3 left 27 then 6 then 0 violations; signoff: setup met, hold -1.5 ps FF (1 endpoint), clocks and electrical met, IR 1.03/1.49%, power 142.1 mW; routing 787 and drc 728 corner-spacing markers between routed and held nets
+top_run9_eco_last,road_matcher,eco,4e7e361,7,,,16.8,,,,,make top-eco-last by hand on the ECO's result: 6 hold buffers, one route session clean; signoff slack clocks electrical: met in every mode and corner

@@ -91,3 +91,74 @@ their inverter are dont_touch, and holding them needs their pins off
 (ODB-0372, then ODB-0370 on the inverter). ``held_wires.tcl`` now lifts
 the marks while it holds and puts them back (8091cde, b96a5ef); the route
 sessions were then run by hand from the first, with the recipe's commands.
+
+The route sessions and the last violations
+------------------------------------------
+
+With the marks handled, the first route session held 20,176 nets and routed
+the 19,945 freed ones; after 20 passes it stood at 27 violations on 29
+nets. The second session freed those 29 (40,153 held) and left 6, and the
+third routed clean (verdict done). The last session then read, after fill
+and extraction::
+
+    routed slow setup 15.97 ps hold 16.12 ps
+    routed fast setup 188.67 ps hold -1.48 ps
+    routed slew violations 0 capacitance 0
+
+``make top-eco-last`` (commit 4e7e361) runs the same scripts once more on
+that result with no clock moves, no setup or slew margin and a hold margin
+of 5 ps: it added six hold buffers (FF hold -1.48 to +5.46 ps in its
+session), and its one route session routed them clean with 40,106 nets
+held. It was run by hand with the recipe's commands while run 9's sign-off
+run read the ECO's result, so its final copies were left out.
+
+Sign-off
+--------
+
+``signoff run signoff/road_matcher.toml -j 8`` on the ECO's result (the
+clone at commit b96a5ef's sign-off files; 3,052 s for drc)::
+
+    SIGNOFF FAIL road_matcher (not signed off): 24 passed; failed: crossings,
+    routing, drc, clocks, electrical, record; open: slack
+
+- slack: setup met in every mode (+18.2 ps at SS); hold -1.5 ps at FF on
+  one scan input (``u_track_input.skid_beat[34]``), in func, shift and
+  capture.
+- electrical and clocks: met (slew, capacitance, clock-pin slew, port
+  skew); each failed only on its stale pending row from run 7.
+- crossings: one entry of the crossing list named a ring-clock lockup latch
+  ahead of a tile's scan_in, which run 9's stitch does not have ("matches no
+  crossing"); the entry is gone (94e56f9).
+- routing and drc: 787 corner-spacing violations in the routing check (248
+  on M2, 533 on M3, 6 on M4) and 234 M2.S.6 plus 494 M3.S.6 markers in the
+  336 windows that the deck ran. 705 of the 787 lie between a net that the
+  ECO routed and one that it held as special boxes, 78 between nets that
+  its repair did not touch. The held route does not see them; whether the
+  router leaves corner spacing to special shapes unchecked, or the held
+  boxes' ends differ from the real wires', is not yet found. Runs 6 and 7,
+  routed without a held ECO, passed the routing check.
+- record: the figures differ from run 5's recorded ones (outline, area).
+- passed: lock, size, structure, design, frozen, coverage, grid, bench,
+  parasitics, corners, placement, power (142.1 mW in the workload at TT),
+  macros, lvs, equiv, exceptions, constrained, sdc, ir (1.03% VDD, 1.49%
+  VSS against 1.8%), gatesim, rtl, mutants, levels, goals.
+
+A run of slack, clocks, electrical, crossings and routing on the last ECO's
+result (a scratch copy of the sign-off file naming ``eco_last/6_final.*``,
+same commit): slack, electrical and clocks met in every mode and corner,
+each failing only on its stale pending row; crossings on the same stale
+entry.
+
+The project's own scripts on the ECO's result
+---------------------------------------------
+
+- ``make top-clock``: ``clk`` meets (tiles within 10.3 ps of the mean at SS,
+  banks within 40.1 ps), ``ring_clk``'s tiles 40.4 to 55.4 ps late at SS and
+  84.9 to 95.4 ps at FF (the balance's bias from run 8 did not repeat).
+- ``make top-flat``: func, capture and bist hold -3.4 ps at FF (tile 2's
+  track inputs), bist setup -1.2 ps at SS, shift hold -19.6 ps at FF at the
+  tiles' acknowledge synchronizers behind the late ``ring_clk``; the request
+  synchronizers, short by up to 50.4 ps on run 8, now meet.
+- ``make final-sims``, ``scan-in-proof`` and ``handoff`` ran on the flow's
+  result before the ECO (the step list went on after the first route
+  session stopped) and have not run on the ECO's; ``figures`` failed there.

@@ -12,16 +12,19 @@ twelve SRAMs.
 
 ![Routed top of run 9 after its ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run9.png)
 
-The design is **not signed off**. The tile of this revision (run 6, at its
-settled 132.84 x 66.42 um outline) passes the whole of `signoff` (SIGNOFF PASS
-road_tile, 28 checks, run of commit 5f320b8 with `--record`; the same
-database passed 29 checks again beside run 7's ECO). The top of run 7
-([runs/top_run7.rst](runs/top_run7.rst)) is routed to GDS with no route
-violation. Before its ECO it misses setup by 4.5 ps on one input path, hold
-by 13.6 ps at FF, slew at 22 pins and port skew by 8.4 ps. The ECO now
-routes only the nets it changed, but its second route stops on DRT-0218, so
-the top has no finished ECO and no whole sign-off run. Every open item stands
-in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The tile of this revision (run 9, rebuilt
+from synthesis at commit 8c20c7c) passes the whole of `signoff` (SIGNOFF PASS
+road_tile, 29 checks). The top of run 9 ([runs/top_run9.rst](runs/top_run9.rst))
+is routed to GDS and through its ECO. Its whole `signoff` run passes 24
+checks, setup in every mode among them, and fails on one hold path 1.5 ps
+short at FF, on corner-spacing faults that the ECO's held route leaves
+between new wires and held ones (787 in the routing check, 728 DRC markers
+in the windows run), and on stale rows of its pending and crossing lists.
+After `make top-eco-last` (six hold buffers) sign-off's slack, clocks and
+electrical checks meet in every mode and corner. The project's own clock
+report fails on `ring_clk` at the tiles, flat timing on a few paths by 1.2
+to 19.6 ps, and the tile's clock report on one register. Every open item
+stands in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -32,7 +35,9 @@ Figures are from the run named beside them; the run records are in
 with its figure. "tile run" is the whole `signoff run signoff/road_tile.toml
 --record` on run 6's routed tile after `make tile-eco`, at commit 5f320b8
 (SIGNOFF PASS road_tile, 28 checks; report in build/signoff/road_tile,
-recorded in [runs/signoff.csv](runs/signoff.csv)).
+recorded in [runs/signoff.csv](runs/signoff.csv)). Run 9's rebuilt tile
+passes the same 29 checks without `--record` (setup +62.5 ps, hold +7.3 ps,
+6.58 mW; runs/top_run9.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,17 +54,17 @@ recorded in [runs/signoff.csv](runs/signoff.csv)).
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
 | coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
 | RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
-| top setup at 1.0 GHz, SS | no negative slack | -4.5 ps (func and capture, one input path, `hit_keep[1]`) | run 7 without its ECO, `signoff` slack at commit 949a53c |
-| top hold, every corner | no negative slack | -13.6 ps (FF, 55 endpoints into the west tiles), -0.7 ps (TT, bist), met at SS | run 7 without its ECO, `signoff` slack at commit 949a53c |
-| top slew, capacitance | Liberty and SDC limits | 22 pins over at SS (worst 0.389 ns against 0.32 ns), 8 at TT; capacitance met | run 7 without its ECO, `signoff` electrical at commit 949a53c |
-| top IR drop, power | 1.8% | 1.26% (VDD), 1.68% (VSS), `signoff` power passes | run 6 without its ECO, `signoff` ir and power |
-| top DRC, LVS, routing | clean | detailed route 0 violations in 7 passes (39 min); LVS and routing pass; DRC not finished at this writing | run 6, `signoff` lvs, routing |
-| top's own cells | plan 24,000 synthesized, ceiling 30,000 | 23,974 synthesized (`signoff` size passes); 35,703 routed, with about 800 hold buffers (run 5: 5,863) | run 6, `scripts/cell_report.py` |
-| top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2), 53.2% routed | run 6 floorplan; `make top-figures` |
-| top clock | tiles and banks near the mean, port skew 50 ps | clk registers 762 to 1,058 ps at SS (mean 827), tiles within 23 ps, four banks 73 to 102 ps early; port skew 58.4 ps (SS) | run 7 without its ECO, `make top-clock`'s script, `signoff` clocks |
+| top setup at 1.0 GHz, SS | no negative slack | +18.2 ps (every mode) | run 9 after its ECO, `signoff` slack |
+| top hold, every corner | no negative slack | -1.5 ps (FF, 1 endpoint, func, shift, capture); met in every mode and corner after `make top-eco-last` | run 9, `signoff` slack on the ECO's and the last ECO's results |
+| top slew, capacitance | Liberty and SDC limits | met at every pin | run 9 after its ECO, `signoff` electrical |
+| top IR drop, power | 1.8% | 1.03% (VDD), 1.49% (VSS); 142.1 mW in the workload at TT | run 9 after its ECO, `signoff` ir and power |
+| top DRC, LVS, routing | clean | LVS passes; 787 corner-spacing violations in the routing check and 234 M2.S.6 plus 494 M3.S.6 DRC markers in 336 of 1,680 windows, between the ECO's new wires and the wires it held | run 9 after its ECO, `signoff` lvs, routing, drc |
+| top's own cells | plan 24,000 synthesized, ceiling 30,000 | 23,974 synthesized (`signoff` size passes) | run 9, `signoff` size |
+| top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,640 um2) | run 9, `signoff` goals |
+| top clock | tiles and banks near the mean, port skew 50 ps | clk registers 729 to 1,013 ps at SS (mean 811), tiles within 10.3 ps, banks within 40.1 ps; port skew within 50 ps (`signoff` clocks passes); ring_clk's tiles 40.4 to 55.4 ps late at SS and 84.9 to 95.4 ps at FF | run 9 after its ECO, `make top-clock`, `signoff` clocks |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
-| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 6's netlists without the ECO: 32 chains shifted through the TAP, BIST passing and reporting its planted fault, no control output unknown after reset | run 6, `make final-sims` with `TOP_SIGNED` on results/base |
-| flat timing | no negative slack | func setup -29.7 ps (SS), hold -21.2 ps (FF); shift hold -37.7 ps (FF); no driver without parasitics | run 7 without its ECO, `make top-flat`'s script |
+| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 9's netlists before its ECO; not yet run on the ECO's | run 9, `make final-sims` on results/base |
+| flat timing | no negative slack | hold -3.4 ps (FF, func, capture, bist), setup -1.2 ps (SS, bist), shift hold -19.6 ps (FF, acknowledge synchronizers); no driver without parasitics | run 9 after its ECO, before the last ECO, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
@@ -83,50 +88,52 @@ The rows below are written by `make figures` from the project's own scripts
 Closed in this revision:
 
 - Both outlines are settled on the routed figures at the frozen RTL and
-  derived in the specification (Sizes): the tile at 132.84 x 66.42 um routes
-  at 51.8%, the top at 839.21 x 197.37 um at 53.2%, each inside the
-  specification's die-area goal. The specification's IR shares (0.6% tile,
-  1.8% top) and the top's planned size (24,000 cells from synthesis) are up
-  to date.
-- The tile, rebuilt from its floorplan on the current scripts, passes the
-  whole of `signoff` (SIGNOFF PASS road_tile, 28 checks with `--record`, 29
-  in a later run on the same database).
-- The top's clock tree step (runs/top_tree_trials.rst,
-  runs/top_clock_redesign.rst, runs/top_run7.rst): lockups at the tiles'
-  scan inputs on their root clock, clock gates copied at their register
-  groups, the builder's own repeaters, the tiles balanced to the top's
-  registers, and each clock's trunk feed beside the spine's axis rather than
-  on it. Global route ends without overflow and with setup and hold met at
-  its margin, and detailed routing ends clean in 39 minutes. The tiles'
-  registers land within 23 ps of the top's mean on the routed top (run 6:
-  west tiles +40 ps).
-- The ECO's route touches only the nets it changed: every net that kept its
-  wire is held as special boxes of its own shapes while the router runs. On
-  run 7 its first route routed 2,127 nets with 34,845 held (run 6's ECO,
-  routed whole, rewired half the die's nets and lost 21 ps of hold). The
-  ECO as a whole is still open (below).
-- Clock crossings pass with the clock gates' copies named (`signoff`
-  crossings on run 7).
+  derived in the specification (Sizes): the tile at 132.84 x 66.42 um, the
+  top at 839.21 x 197.37 um, each inside the specification's die-area goal.
+- The tile, rebuilt from synthesis on the current scripts (run 9), passes
+  the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks). Its
+  synchronizers' first stages carry the skew that the top's two clock
+  trees give between `clk` and `ring_clk` in shift, so the request
+  synchronizers that flat timing found short by up to 50 ps (runs 7 and 8)
+  now meet.
+- The top's ECO runs to a clean route: each detailed route in a session of
+  its own, with every net that it did not change held as special boxes
+  (the router stopped on DRT-0218 when a net held in one route was freed
+  for a second in the same session). Run 9's ECO routed 19,945 nets in
+  three sessions with no router violation, and `make top-eco-last` mends
+  the last hold misses the same way.
+- The top's timing at sign-off: after the last ECO, setup, hold, slew,
+  capacitance, clock-pin slew and port skew meet in every mode and corner
+  (run 9). IR drop (1.03% VDD, 1.49% VSS against 1.8%), power, LVS,
+  equivalence, gate-level simulation and mutants pass.
+- The top's tree (runs/top_run8.rst, runs/top_run9.rst): banks within 40 ps
+  of the mean (run 7: up to 102 ps early), `clk`'s tiles within 10.3 ps,
+  leaves more than 150 ps off the mean moved by the ECO, synchronizer stages
+  kept free of repair buffers.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's ECO. Its repair reaches setup +10.5 ps and hold +5.5 ps at SS
-  and +5.0 ps at FF with 4 slew misses left, and moves the candidate
-  registers' leaves to within a predicted 3 ps of the mean. The held route
-  then leaves 5 violations after 20 passes, and the route of the nets they
-  name stops on DRT-0218 (a guide not connected to the design). A six-minute
-  test on the tile shows it on every net that was held during a first route
-  and freed for a second, and on none that was held and released with no
-  route between; the cause is not found.
-- Without the ECO: hold -13.6 ps at FF into the west tiles, setup -4.5 ps on
-  one input path, 22 slew misses and port skew 58.4 ps at SS.
-- Banks 6 to 9 and 11 are clocked 73 to 102 ps before the top's mean at SS,
-  where the tree step chose each bank's clock net for its slack.
-- Flat timing (func setup -29.7 ps at SS, func hold -21.2 ps and shift hold
-  -37.7 ps at FF).
-- `make signoff` has not run end to end from a clean checkout, and `make
-  handoff` has not run on run 7. The doc/integration.rst figures are still
-  run 5's.
+- Corner spacing between the ECO's new wires and the wires it holds: 787
+  violations in sign-off's routing check and 728 DRC markers in the windows
+  run (M2.S.6, M3.S.6). The held route does not see them; the cause is not
+  yet found.
+- `ring_clk` at the tiles: 40 to 55 ps after the top's ring registers at
+  SS and 85 to 95 ps at FF (make top-clock), from a balance bias measured on
+  run 8 that run 9 did not repeat; it also makes flat timing's shift hold
+  short by 19.6 ps at the tiles' acknowledge synchronizers.
+- Flat timing otherwise: hold -3.4 ps at FF into tile 2's track inputs and
+  setup -1.2 ps at SS in bist, on the ECO's result; not yet run on the last
+  ECO's.
+- The tile's own clock report: one port register 35.4 ps early at SS
+  against 30 ps.
+- `make top-eco`'s own gate reads clock-pin slew at the slow corner, where
+  sign-off's limit is at the typical corner, and fails on the banks' clock
+  nets that sign-off passes; `make signoff` records that step as failed.
+- `make signoff` has not run end to end from a clean checkout at one
+  commit: run 9 ran its steps one by one in a clean clone while the ECO was
+  mended, and the last ECO ran by hand. The final-netlist simulations,
+  `figures` and `handoff` have not run on the ECO's result, and
+  doc/test.rst still quotes run 5's figures.
 
 ## Tools
 
@@ -143,7 +150,8 @@ PDK file, netlist or layout is committed.
 | `make tile-clock tile-chains` | the tile's clock report at each corner and its chain description |
 | `make top-place top-timing top-ir` | the top through placement, its timing in every mode at a stage (`TOP_TIMING_STAGE`), and an early IR estimate |
 | `make top-final` | the top through clock tree, routing and GDS on the tile's views |
-| `make top-eco` | the scripted ECO on the routed top (clock-pin slew, port registers' clock, buffers without loads, slew, setup and hold against the flow's SDC, every mode), with only the nets it changed routed and the rest held; its result is the top that sign-off and the hand-off read, and it fails on the misses it leaves (`eco_status.txt`) |
+| `make top-eco` | the scripted ECO on the routed top (clock-pin slew, port registers' clock and leaves far from the mean, buffers without loads, slew, setup and hold against the flow's SDC, every mode), each detailed route in a session of its own with only the nets it changed routed and the rest held; it fails on the misses it leaves (`eco_status.txt`) |
+| `make top-eco-last` | a second, small ECO on the ECO's result for the last hold misses (no clock moves, hold margin 5 ps); its result, else the ECO's, is the top that sign-off and the hand-off read |
 | `make top-clock top-flat top-sources top-chains` | the top's clock report, flat timing with every tile copy, the bump feed points against the committed copy, and the top's chain description |
 | `make final-sims` | scan shift through all 32 chains entered through the TAP, BIST pass and fail, and the four-state run, on the final netlists |
 | `make scan-in-proof` | shows on both final databases that every scan input ends only on SI pins, which the scan false paths rest on, and that the script fails on a functional port |
