@@ -133,10 +133,21 @@ clone at commit b96a5ef's sign-off files; 3,052 s for drc)::
   on M2, 533 on M3, 6 on M4) and 234 M2.S.6 plus 494 M3.S.6 markers in the
   336 windows that the deck ran. 705 of the 787 lie between a net that the
   ECO routed and one that it held as special boxes, 78 between nets that
-  its repair did not touch. The held route does not see them; whether the
-  router leaves corner spacing to special shapes unchecked, or the held
-  boxes' ends differ from the real wires', is not yet found. Runs 6 and 7,
-  routed without a held ECO, passed the routing check.
+  its repair did not touch. The held route does not see them. One case
+  read from the final DEF (``_0066_`` held, ``_3929_`` routed by the ECO,
+  at 224.916, 90.009 um on M2)::
+
+      _0066_  M2 ( 224865 90027 ) ( 224901 * )           held, box x 224856..224910
+      _3929_  M2 ( 224937 89991 ) RECT ( -19 -9 -14 9 )  router's patch, x 224918..224923
+
+  The held segment's box is the wire's own (width 18 nm, half-width
+  extension), and the router put a patch on the new wire whose corner lies
+  8 nm across and 18 nm below the held wire's, 19.7 nm apart against the
+  deck's 20 nm (M2.S.6): the router does not hold its patches and wires to
+  corner spacing against special shapes. Runs 6 and 7, routed without a
+  held ECO, passed the routing check. A held route needs a check of its
+  own new shapes against the held ones, and their repair, before the nets
+  are given back.
 - record: the figures differ from run 5's recorded ones (outline, area).
 - passed: lock, size, structure, design, frozen, coverage, grid, bench,
   parasitics, corners, placement, power (142.1 mW in the workload at TT),
