@@ -237,9 +237,9 @@ with its figure, and these touch integration:
 - ``ring_clk`` reaches the tiles' registers 40 to 55 ps after the top's ring
   registers at the slow corner and 85 to 95 ps at the fast corner, against 50
   ps;
-- flat timing: hold -3.4 ps at FF into tile 2's track inputs, setup -1.2 ps
-  at SS in bist, and shift hold -19.6 ps at FF at the tiles' acknowledge
-  synchronizers, on the ECO's result.
+- flat timing on the last ECO's result: hold -3.4 ps at FF into three tile
+  track inputs, setup -0.4 ps at SS in bist, and shift hold -19.6 ps at FF at
+  the tiles' acknowledge synchronizers.
 
 Sign-off's slack, clocks and electrical checks meet in every mode and corner
 on the last ECO's result (``make top-eco-last``).

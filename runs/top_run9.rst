@@ -173,3 +173,9 @@ The project's own scripts on the ECO's result
 - ``make final-sims``, ``scan-in-proof`` and ``handoff`` ran on the flow's
   result before the ECO (the step list went on after the first route
   session stopped) and have not run on the ECO's; ``figures`` failed there.
+
+After the last ECO (``make top-clock`` and ``make top-flat`` on its
+result): the clock report is unchanged; flat timing reads func, capture and
+bist hold -3.4 ps at FF (three tile track inputs), bist setup -0.4 ps at SS,
+shift hold -19.6 ps at FF at the acknowledge synchronizers, and func and
+capture setup +5.3 ps at SS.

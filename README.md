@@ -22,7 +22,7 @@ between new wires and held ones (787 in the routing check, 728 DRC markers
 in the windows run), and on stale rows of its pending and crossing lists.
 After `make top-eco-last` (six hold buffers) sign-off's slack, clocks and
 electrical checks meet in every mode and corner. The project's own clock
-report fails on `ring_clk` at the tiles, flat timing on a few paths by 1.2
+report fails on `ring_clk` at the tiles, flat timing on a few paths by 0.4
 to 19.6 ps, and the tile's clock report on one register. Every open item
 stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -64,7 +64,7 @@ passes the same 29 checks without `--record` (setup +62.5 ps, hold +7.3 ps,
 | top clock | tiles and banks near the mean, port skew 50 ps | clk registers 729 to 1,013 ps at SS (mean 811), tiles within 10.3 ps, banks within 40.1 ps; port skew within 50 ps (`signoff` clocks passes); ring_clk's tiles 40.4 to 55.4 ps late at SS and 84.9 to 95.4 ps at FF | run 9 after its ECO, `make top-clock`, `signoff` clocks |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
 | final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 9's netlists before its ECO; not yet run on the ECO's | run 9, `make final-sims` on results/base |
-| flat timing | no negative slack | hold -3.4 ps (FF, func, capture, bist), setup -1.2 ps (SS, bist), shift hold -19.6 ps (FF, acknowledge synchronizers); no driver without parasitics | run 9 after its ECO, before the last ECO, `make top-flat` |
+| flat timing | no negative slack | hold -3.4 ps (FF, func, capture, bist; 3 endpoints into tiles 2 and 4), setup -0.4 ps (SS, bist), shift hold -19.6 ps (FF, acknowledge synchronizers); func and capture setup +5.3 ps; no driver without parasitics | run 9 after its last ECO, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
@@ -121,9 +121,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   SS and 85 to 95 ps at FF (make top-clock), from a balance bias measured on
   run 8 that run 9 did not repeat; it also makes flat timing's shift hold
   short by 19.6 ps at the tiles' acknowledge synchronizers.
-- Flat timing otherwise: hold -3.4 ps at FF into tile 2's track inputs and
-  setup -1.2 ps at SS in bist, on the ECO's result; not yet run on the last
-  ECO's.
+- Flat timing otherwise, on the last ECO's result: hold -3.4 ps at FF into
+  three tile track inputs and setup -0.4 ps at SS in bist.
 - The tile's own clock report: one port register 35.4 ps early at SS
   against 30 ps.
 - `make top-eco`'s own gate reads clock-pin slew at the slow corner, where
