@@ -179,3 +179,9 @@ result): the clock report is unchanged; flat timing reads func, capture and
 bist hold -3.4 ps at FF (three tile track inputs), bist setup -0.4 ps at SS,
 shift hold -19.6 ps at FF at the acknowledge synchronizers, and func and
 capture setup +5.3 ps at SS.
+
+``make final-sims`` on the last ECO's netlists (with run 9's tile): scan
+shift through all 32 chains entered through the TAP (1,469 to 1,471 flops),
+the tile's 4 chains, the BIST passing (status 0001) and reporting its
+planted fault at bank 5, address 77 (status 1357), and the four-state run,
+all pass.

@@ -63,7 +63,7 @@ passes the same 29 checks without `--record` (setup +62.5 ps, hold +7.3 ps,
 | top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,640 um2) | run 9, `signoff` goals |
 | top clock | tiles and banks near the mean, port skew 50 ps | clk registers 729 to 1,013 ps at SS (mean 811), tiles within 10.3 ps, banks within 40.1 ps; port skew within 50 ps (`signoff` clocks passes); ring_clk's tiles 40.4 to 55.4 ps late at SS and 84.9 to 95.4 ps at FF | run 9 after its ECO, `make top-clock`, `signoff` clocks |
 | scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
-| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 9's netlists before its ECO; not yet run on the ECO's | run 9, `make final-sims` on results/base |
+| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 9's netlists after its last ECO: 32 chains of 1,469 to 1,471 flops shifted through the TAP, BIST passing and reporting its planted fault at bank 5, address 77, no control output unknown after reset | run 9, `make final-sims` on results/eco_last |
 | flat timing | no negative slack | hold -3.4 ps (FF, func, capture, bist; 3 endpoints into tiles 2 and 4), setup -0.4 ps (SS, bist), shift hold -19.6 ps (FF, acknowledge synchronizers); func and capture setup +5.3 ps; no driver without parasitics | run 9 after its last ECO, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
@@ -130,9 +130,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   nets that sign-off passes; `make signoff` records that step as failed.
 - `make signoff` has not run end to end from a clean checkout at one
   commit: run 9 ran its steps one by one in a clean clone while the ECO was
-  mended, and the last ECO ran by hand. The final-netlist simulations,
-  `figures` and `handoff` have not run on the ECO's result, and
-  doc/test.rst still quotes run 5's figures.
+  mended, and the last ECO ran by hand. `figures` and `handoff` have not
+  run on the ECO's result, and doc/test.rst still quotes run 5's figures.
 
 ## Tools
 
