@@ -100,8 +100,9 @@ Closed in this revision:
   its own, with every net that it did not change held as special boxes
   (the router stopped on DRT-0218 when a net held in one route was freed
   for a second in the same session). Run 9's ECO routed 19,945 nets in
-  three sessions with no router violation, and `make top-eco-last` mends
-  the last hold misses the same way.
+  three sessions to no violation that the router reports, and `make
+  top-eco-last` mends the last hold misses the same way. Sign-off's routing
+  and DRC checks then find corner-spacing faults (below).
 - The top's timing at sign-off: after the last ECO, setup, hold, slew,
   capacitance, clock-pin slew and port skew meet in every mode and corner
   (run 9). IR drop (1.03% VDD, 1.49% VSS against 1.8%), power, LVS,
@@ -115,8 +116,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 - Corner spacing between the ECO's new wires and the wires it holds: 787
   violations in sign-off's routing check and 728 DRC markers in the windows
-  run (M2.S.6, M3.S.6). The held route does not see them; the cause is not
-  yet found.
+  run (M2.S.6, M3.S.6), 705 of the 787 between a routed and a held net. In
+  a case read from the final DEF the router's patch on a new wire stands
+  19.7 nm corner to corner from a held wire (deck: 20 nm): the router does
+  not hold its new shapes to corner spacing against special shapes, so the
+  held route needs a check and repair of its own before the nets are given
+  back.
 - `ring_clk` at the tiles: 40 to 55 ps after the top's ring registers at
   SS and 85 to 95 ps at FF (make top-clock), from a balance bias measured on
   run 8 that run 9 did not repeat; it also makes flat timing's shift hold
