@@ -158,7 +158,8 @@ A run of slack, clocks, electrical, crossings and routing on the last ECO's
 result (a scratch copy of the sign-off file naming ``eco_last/6_final.*``,
 same commit): slack, electrical and clocks met in every mode and corner,
 each failing only on its stale pending row; crossings on the same stale
-entry.
+entry; routing on 794 corner-spacing violations (248 on M2, 540 on M3, 6 on
+M4), the ECO's 787 and seven more from the last ECO's route.
 
 The project's own scripts on the ECO's result
 ---------------------------------------------
