@@ -268,10 +268,14 @@ handoff: final top-final top-views top-chains tile-chains
 # the project's own scripts. Each step runs whatever failed before it, and
 # the target fails at the end if any step did.
 # The tile's sign-off run reads only the tile's results, so it runs beside
-# the top's build, on four threads of its own. These lines hold $(MAKE), so
-# make -n signoff runs them too, the tile's sign-off run included.
+# the top's build, on four threads of its own; the top's sign-off run reads
+# only the top's final database and netlists, so it runs beside the own
+# scripts on the top. The figures come last, as their latency figure reads
+# the workload log of the top's sign-off bench. These lines hold $(MAKE),
+# so make -n signoff runs them too, both sign-off runs included.
 SIGNOFF_TILE_STEPS := final tile-eco tile-chains tile-clock
-SIGNOFF_TOP_STEPS := top-final top-eco top-eco-last top-sources top-clock top-flat final-sims scan-in-proof figures handoff
+SIGNOFF_TOP_BUILD := top-final top-eco top-eco-last
+SIGNOFF_TOP_CHECKS := top-sources top-clock top-flat final-sims scan-in-proof handoff
 SIGNOFF_STATUS := build/signoff_status.txt
 signoff:
 	mkdir -p build
@@ -279,10 +283,13 @@ signoff:
 	$(foreach step,$(SIGNOFF_TILE_STEPS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);)
 	( signoff run signoff/road_tile.toml -j 4 > build/signoff_road_tile.log 2>&1; \
 	  echo "signoff road_tile exit $$?" >> $(SIGNOFF_STATUS) ) & \
-	$(foreach step,$(SIGNOFF_TOP_STEPS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);) \
+	$(foreach step,$(SIGNOFF_TOP_BUILD),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);) \
+	( signoff run signoff/road_matcher.toml -j $(NUM_CORES) > build/signoff_road_matcher.log 2>&1; \
+	  echo "signoff road_matcher exit $$?" >> $(SIGNOFF_STATUS) ) & \
+	$(foreach step,$(SIGNOFF_TOP_CHECKS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);) \
 	wait
-	signoff run signoff/road_matcher.toml -j $(NUM_CORES); echo "signoff road_matcher exit $$?" >> $(SIGNOFF_STATUS)
-	cat build/signoff_road_tile.log $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory figures; echo "figures exit $$?" >> $(SIGNOFF_STATUS)
+	cat build/signoff_road_tile.log build/signoff_road_matcher.log $(SIGNOFF_STATUS)
 	! grep -v 'exit 0$$' $(SIGNOFF_STATUS)
 
 # Sign-off checks that CI runs at every landing, mutants and coverage included

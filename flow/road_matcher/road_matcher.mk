@@ -203,18 +203,21 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_WORK)/final.v
 	cat $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt
-	! grep '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt | grep -qv -e '^FAIL setup_ps ' -e '^FAIL hold_ps '
+	! grep '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt | \
+		grep -qv -e '^FAIL setup_ps ' -e '^FAIL hold_ps ' -e '^FAIL slew_violations '
 
-# The ECO's setup and hold misses stand in its eco_status.txt and are the
-# last ECO's to mend (run 9b: hold -1.56 ps at FF after the extraction,
-# where the repair had left +10.7 ps); make top-eco fails on any other
-# miss, and make top-eco-last on any.
+# The ECO's setup, hold and slew misses stand in its eco_status.txt and are
+# the last ECO's to mend (run 9b: hold -1.56 ps at FF after the extraction,
+# where the repair had left +10.7 ps; run 10: one pin at 320.57 ps against
+# 320 ps after the extraction, where the repair with its 15% margin had
+# left none); make top-eco fails on any other miss, and make top-eco-last
+# on any.
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Last violations: a second, small ECO on the ECO's routed result (flow
 # variant eco_last), with the same scripts but no clock moves, no clock-net
-# splits, no slew margin, and the setup and hold margins ECO_LAST_SETUP_MARGIN
-# and ECO_LAST_HOLD_MARGIN.
+# splits, and the slew, setup and hold margins ECO_LAST_SLEW_MARGIN (percent
+# of the limit), ECO_LAST_SETUP_MARGIN and ECO_LAST_HOLD_MARGIN (ps).
 # Run 9's ECO left one hold miss of 1.5 ps at FF in sign-off, where its own
 # two-corner session read the same -1.48 ps. Without misses it adds
 # nothing, and its route sessions then find nothing to route.
@@ -226,10 +229,13 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 TOP_LAST_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco_last
 ECO_LAST_HOLD_MARGIN ?= 15
 ECO_LAST_SETUP_MARGIN ?= 10
-TOP_LAST_VARS := ECO_LAST_HOLD_MARGIN ECO_LAST_SETUP_MARGIN ECO_NEIGHBOUR_REROUTE ECO_ROUTE_END_ITERATION ECO_SESSIONS \
+# A pin just over the limit after the ECO's extraction (run 10: 0.57 ps
+# over 320 ps) is repaired to 5% under it, as the tile's ECO does.
+ECO_LAST_SLEW_MARGIN ?= 5
+TOP_LAST_VARS := ECO_LAST_HOLD_MARGIN ECO_LAST_SETUP_MARGIN ECO_LAST_SLEW_MARGIN ECO_NEIGHBOUR_REROUTE ECO_ROUTE_END_ITERATION ECO_SESSIONS \
 	ECO_CHECK_EDGE
 TOP_LAST_OVERRIDES := ECO_DRC_REPORT= PORT_SKEW_WINDOW=100000 CLOCK_OUTLIER_PS=0 ECO_CLOCK_BALANCE=0 ECO_CLOCK_SLEW_PS=100000 \
-	ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)
+	ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_LAST_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN)
 
 $(TOP_STAMPS)/eco_last: $(TOP_ECO_RESULTS)/6_final.gds FORCE
 	@$(TOP_STAMP) $@ --vars $(TOP_LAST_VARS) --files $(filter-out $(TOP_RESULTS)/%,$(TOP_ECO_FILES)) \
@@ -256,7 +262,14 @@ $(TOP_LAST_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_last
 	cat $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
 	! grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
 
-top-eco-last: $(TOP_LAST_RESULTS)/6_final.gds
+# Where the ECO left no miss at all, there is nothing to mend: the last ECO
+# is not run, and sign-off reads the ECO's result.
+top-eco-last: $(TOP_ECO_RESULTS)/6_final.gds
+	if grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt; then \
+		$(MAKE) --no-print-directory $(TOP_LAST_RESULTS)/6_final.gds; \
+	else \
+		echo "top-eco-last: the ECO left no miss; sign-off reads the ECO's result"; \
+	fi
 
 # The top that sign-off reads: the last ECO's, else the ECO's, else the flow's
 TOP_SIGNED = $(if $(wildcard $(TOP_LAST_RESULTS)/6_final.odb),$(TOP_LAST_RESULTS),$(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS)))
