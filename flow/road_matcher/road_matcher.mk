@@ -132,7 +132,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-timing \
-	top-clock top-flat top-ir top-sources top-picture top-ci-flow top-eco-last
+	top-clock top-flat top-ir top-sources top-picture top-ci-flow top-eco-last top-hold-drift
 top-views: $(TOP_VIEWS)/road_tile.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -298,6 +298,29 @@ top-timing: top-$(TOP_TIMING_STAGE)
 		TIMING_STAGE=$(TOP_TIMING_STAGE) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef TIMING_MODE=$(mode) \
 		TIMING_REPORT=$(TOP_TIMING_DIR)/$(mode)_$(corner).txt &&)) true
 	cat $(foreach corner,$(TOP_TIMING_CORNERS),$(addprefix $(TOP_TIMING_DIR)/,$(addsuffix _$(corner).txt,$(TOP_MODES))))
+
+# Where hold slack moves between global route and the routed top: the hold
+# endpoints at one corner and mode at each stage (scripts/top/hold_endpoints.tcl),
+# and their change split into data path, capture and launch clock
+# (scripts/top/hold_drift.py). A diagnosis, not a gate; it reads the routed
+# top as it stands and builds nothing.
+TOP_DRIFT_DIR := $(TOP_WORK)/hold_drift
+TOP_DRIFT_CORNER ?= fast
+TOP_DRIFT_MODE ?= func
+TOP_DRIFT_SLACK_PS ?= 40
+top-hold-drift:
+	mkdir -p $(TOP_DRIFT_DIR)
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/top/hold_endpoints.tcl CORNERS=$(TOP_DRIFT_CORNER) \
+		RUN_LOG_NAME_STEM=drift_grt_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER) DUMP_ODB=$(TOP_RESULTS)/5_1_grt.odb DUMP_STAGE=grt \
+		DUMP_SDC=constraints/road_matcher/$(TOP_DRIFT_MODE).sdc DUMP_SLACK_PS=$(TOP_DRIFT_SLACK_PS) \
+		DUMP_OUT=$(TOP_DRIFT_DIR)/grt_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).csv
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/top/hold_endpoints.tcl CORNERS=$(TOP_DRIFT_CORNER) \
+		RUN_LOG_NAME_STEM=drift_routed_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER) DUMP_ODB=$(TOP_RESULTS)/6_final.odb DUMP_STAGE=final \
+		DUMP_SPEF=$(TOP_RESULTS)/6_final.spef DUMP_SDC=constraints/road_matcher/$(TOP_DRIFT_MODE).sdc DUMP_SLACK_PS=$(TOP_DRIFT_SLACK_PS) \
+		DUMP_OUT=$(TOP_DRIFT_DIR)/routed_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).csv
+	$(PYTHON_EXE) scripts/top/hold_drift.py $(TOP_DRIFT_DIR)/grt_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).csv \
+		$(TOP_DRIFT_DIR)/routed_$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).csv > $(TOP_DRIFT_DIR)/$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).txt; \
+		status=$$?; cat $(TOP_DRIFT_DIR)/$(TOP_DRIFT_MODE)_$(TOP_DRIFT_CORNER).txt; exit $$status
 
 # Insertion delay and skew of the routed top's trees, one corner a session.
 # A tile's or bank's clock may land at most 50 ps from the mean of the top's
