@@ -152,14 +152,15 @@ PDK file, netlist or layout is committed.
 | `make tile-clock tile-chains` | the tile's clock report at each corner and its chain description |
 | `make top-place top-timing top-ir` | the top through placement, its timing in every mode at a stage (`TOP_TIMING_STAGE`), and an early IR estimate |
 | `make top-final` | the top through clock tree, routing and GDS on the tile's views |
-| `make top-eco` | the scripted ECO on the routed top (the tiles' trunk delay stages on the routed arrivals, clock-pin slew, port registers' clock and leaves far from the mean, buffers without loads, slew, setup and hold against the flow's SDC, every mode), each detailed route in a session of its own with only the nets it changed routed and the rest held, then a repair session with nothing held and the router's checker; it fails on the misses it leaves (`eco_status.txt`) other than setup and hold, which are the last ECO's |
-| `make top-eco-last` | a second, small ECO on the ECO's result for the last setup and hold misses (no clock moves, hold margin 15 ps, setup margin 10 ps, for the difference that flat timing reads); its result, else the ECO's, is the top that sign-off and the hand-off read |
+| `make top-eco` | the scripted ECO on the routed top (the tiles' trunk delay stages on the routed arrivals, clock-pin slew, port registers' clock and leaves far from the mean, buffers without loads, slew, setup and hold against the flow's SDC, every mode), each detailed route in a session of its own with only the nets it changed routed and the rest held, then a repair session with nothing held and the router's checker; it fails on the misses it leaves (`eco_status.txt`) other than setup, hold and slew, which are the last ECO's |
+| `make top-eco-last` | a second, small ECO on the ECO's result for the last setup, hold and slew misses (no clock moves, hold margin 15 ps, setup margin 10 ps, for the difference that flat timing reads, slew 5% under the limit); not run when the ECO left no miss; its result, else the ECO's, is the top that sign-off and the hand-off read |
 | `make top-clock top-flat top-sources top-chains` | the top's clock report, flat timing with every tile copy, the bump feed points against the committed copy, and the top's chain description |
 | `make final-sims` | scan shift through all 32 chains entered through the TAP, BIST pass and fail, and the four-state run, on the final netlists |
 | `make scan-in-proof` | shows on both final databases that every scan input ends only on SI pins, which the scan false paths rest on, and that the script fails on a functional port |
 | `make figures` | the project's own figures of both levels into the table above |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and chain descriptions of both levels into build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, the project's scripts, and `signoff run` at both levels |
+| `make top-hold-drift` | a diagnosis: the top's hold endpoints at one corner and mode (`TOP_DRIFT_CORNER`, `TOP_DRIFT_MODE`) at global route and routed, with each endpoint's slack change split into data path, capture clock and launch clock |
+| `make signoff` | every level from a clean checkout to GDS, the project's scripts, and `signoff run` at both levels: the tile's sign-off beside the top's build, the top's sign-off beside the own scripts on the top, and the figures last, as their latency figure reads the top's sign-off bench |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases |
 
 `build/` holds every result and is made by the Makefile. Each stage reruns when
