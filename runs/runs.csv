@@ -37,3 +37,5 @@ eco_repair_run9,road_matcher,eco,933e60f,7,,,,,,,0,repair session with nothing h
 tile_run10,road_tile,final,e498b58,7,29929,4419.9,71.1,0,7.2,0,0,tile from a clean clone with 124 ps hold uncertainty at the synchronizers' first stages and 56 port-register clock buffers: 2650 hold buffers at the tree and 384 at global route; routed clean in 38.0 min; ECO changed nothing; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.6 ps SS)
 top_run9b_eco,road_matcher,eco,075947e,7,39189,6645.7,20.9,0,-1.6,,0,run 9's routed tile and top through this revision's ECO: ring_clk's two trunk stages off; 3209 cells added; 9 sessions (3 held routes; 2 repairs stopped on DRT-1231 and their cells' nets routed held; 1 repair clean; the checker clean); 1 h 55 min; signoff: 29 passed, failed only slack (hold -1.6 ps FF, 2 endpoints); routing and drc pass; make top-clock fails ring_clk at FF (+58.4 ps); make top-flat hold -2.9 ps FF
 top_run10_routed,road_matcher,route,20673b5,7,,,6.8,,-13.0,0,0,run 10's top from a clean clone on run 10's tile: balance without bias (1 stage on clk and on ring_clk); 4722 hold buffers at the tree and 348 at global route; 0 overflow; setup -6.6 ps at global route; routed clean in 41.7 min; before the ECO setup +6.8 ps SS, hold -11.1 SS and -13.0 FF; the ECO's trunk balance kept both stages (ring_clk tiles at worst +46.1 ps)
+tile_run11,road_tile,final,154fb57,7,,4419.9,70.1,0,6.1,0,0,make signoff from a clean clone on another machine: same scripts as run 10; routed clean in 51.0 min; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.5 ps SS)
+top_run11_routed,road_matcher,route,154fb57,7,,,-5.9,,-23.7,0,0,make signoff from a clean clone: 4047 hold buffers at the tree and 303 at global route (hold +10 ps there); 0 overflow; routed clean in 53.7 min; before the ECO setup -5.9 ps SS, hold -15.1 SS and -23.7 FF: global route's estimate puts the register clocks 38 ps (FF) to 59 ps (SS) late on average with 36 to 56 ps of spread (runs/top_run11.rst)

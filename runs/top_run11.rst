@@ -1,0 +1,144 @@
+Run 11: make signoff from a clean clone, and where the routed top loses its hold margin
+=======================================================================================
+
+Run 11 is ``make signoff`` in a clean clone whose ``build/`` began empty, at
+commit 154fb57 (the sign-off runs beside the own scripts, the ECO's slew
+gate), on eight threads a flow step. The machine had been replaced since
+run 10, so every stage ran from synthesis. The clone was brought to
+f779287 while the top was in global route; that commit added a diagnosis
+target and changed no file that a running or later step of the run reads
+(the ECO's scripts, constraints and stamps are those of 154fb57).
+
+Times (UTC, 26 December)
+------------------------
+
+==============================================  ==============  ========
+step                                            from, to        time
+==============================================  ==============  ========
+tile: synthesis to GDS, ECO, chains, clock      18:04 to 19:20  1 h 16
+  of which detailed route                                       51.0 min
+tile: ``signoff run`` (beside the top's build)  19:20 to 19:53  33 min
+top: synthesis to placement                     19:21 to 19:30  9 min
+top: tree step                                  19:30 to 20:15  44.8 min
+top: global route                               20:15 to 20:25  10.4 min
+top: detailed route                             20:25 to 21:19  53.7 min
+top: fill, extraction, GDS                      21:19 to 21:30  11 min
+top: ECO                                        from 21:30      (below)
+==============================================  ==============  ========
+
+The tile
+--------
+
+Same scripts as run 10's tile; the result differs from run 10's by a few
+picoseconds (the run is repeatable at a fixed thread count on one
+machine, and this is another machine). ``signoff run
+signoff/road_tile.toml -j 4`` inside ``make signoff``::
+
+    SIGNOFF PASS road_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+with setup +70.1 ps, hold +6.1 ps, 6.58 mW, cell area 4,419.9 um2, die
+8,823.2 um2. ``make tile-clock`` passes: ``clk`` 4,605 registers, 314.9 ps
+mean insertion, 53.3 ps skew, port registers -22.5 ps from the mean at SS
+(limit 30 ps); ``ring_clk`` 388 registers, 17.8 ps skew, port registers
+-11.9 ps.
+
+The top to the routed database
+------------------------------
+
+The tree step balanced the register tree to a mean late arrival of 896.9
+ps and inserted 4,047 hold buffers (run 10: 4,722); global route ended
+without overflow (788,500 um), mended 7 setup endpoints and inserted 303
+hold buffers. Detailed routing ended clean (0 violations, 717,838 um). The
+ECO's first session read the routed top (``eco.txt``)::
+
+    before slow setup -5.86 ps hold -15.07 ps
+    before fast setup 156.72 ps hold -23.68 ps
+    before slew violations 17 capacitance 0
+
+Global route had left hold at +10 ps (its margin), so the routed top lost
+up to 34 ps of hold at FF between the estimate and the extraction.
+
+Where the hold margin goes (``make top-hold-drift``)
+----------------------------------------------------
+
+``scripts/top/hold_endpoints.tcl`` wrote every hold endpoint under 40 ps
+in func mode, at global route (``estimate_parasitics -global_routing``) and
+on the routed top (its SPEF), one corner a session, and
+``scripts/top/hold_drift.py`` split each endpoint's change. The same pair
+was first run on run 11's tile (global route against routed, FF): slack
+moved -9.1 to +9.2 ps there, clocks 8 to 19 ps earlier, data 2.5 ps faster
+at the median.
+
+On the top, for the 9,350 endpoints in both tables at FF (ps):
+
+==================  ======  ======  ======  ======  ======
+change              min     p10     median  p90     max
+==================  ======  ======  ======  ======  ======
+slack               -40.2   -3.0    -0.6    +1.8    +56.9
+data path           -475.1  -6.9    -5.2    -3.4    +435.0
+capture clock       -67.1   -43.4   -37.5   -33.8   -10.3
+launch clock        -443.8  -34.5   -28.8   -25.6   +405.5
+==================  ======  ======  ======  ======  ======
+
+(the extremes of data path and launch clock are endpoints whose worst
+path changed its start). At SS, for 525 endpoints, the clocks arrive 58.8
+(capture) and 64.9 ps (launch) earlier at the median and slack moves -32.2
+to +17.4 ps. The worst endpoints after routing:
+
+- at FF, top scan inputs between registers on different leaves, such as
+  ``u_cand_output.cand_data[50]/SI`` from ``cand_data[16]`` (-23.7 ps, 36.0
+  ps lost: the launch clock came 55.9 ps earlier, the capture clock 28.7
+  ps), and the spine's broadcast registers from the reader (-10.8 ps);
+- at both corners, scan inputs from the ports, such as
+  ``u_rank_merge/g_land[5].g_entry[4].stored_entry[48]/SI`` from
+  ``scan_in[24]`` (-14.5 ps at SS, 32.2 ps lost): the ports' budgets
+  follow the tree's mean arrival, and the capture clock moved less than
+  the budget did;
+- at SS, the merge's landing registers from tile 1's ``rank_mask`` pins
+  (-3.5 ps, about 20 ps lost: the tile's pin clock moved 65 ps, the
+  landing registers' 55 ps).
+
+The routed clock is faster than global route's estimate everywhere, by
+different amounts on different branches. Per clock net, the wire
+capacitance of the routed top's extraction is 74% of the estimate's over
+all 2,893 clock nets, and 46% to 109% on the largest ones (the trunks and
+leaf nets of 20 to 34 fF estimated); for a fifth of the signal nets it is
+86% (89% on nets over 1 fF, 61% on shorter ones). Global route's wire is
+10% longer than the routed wire over the die (788,500 against 717,838 um).
+
+The register clock pins' late arrival, routed less estimated, over 8,011
+pins, with the layers' capacitance scaled in the estimate
+(``set_layer_rc`` on M2 to M7 from the platform's values, resistance kept):
+
+==============  ===========================  ===========================
+capacitance     FF: mean, sd, p1 to p99      SS: mean, sd, p1 to p99
+==============  ===========================  ===========================
+platform's      -37.6, 5.5, -53.3 to -16.8   -58.7, 8.1, -78.6 to -22.5
+x 0.75          -13.4, 4.4, -23.7 to +1.7    -18.8, 6.1, -34.1 to +2.0
+x 0.70          -8.6, 4.6, -18.9 to +8.2     -10.6, 6.4, -26.0 to +12.6
+x 0.65          -3.7, 4.9, -13.5 to +15.1    -2.5, 6.9, -17.0 to +23.3
+==============  ===========================  ===========================
+
+So the estimate that the tree step and global route repair against
+places the clock 38 ps (FF) to 59 ps (SS) late on average, with a spread
+of 36 to 56 ps between pins. Scaled to the extraction, the mean error
+falls to about 10 ps and the spread to 27 to 39 ps: a calibration removes
+the offset that hurts the port scan inputs and most of the difference
+between branches, but not all of it. It has not been tried in a build;
+it is the next change to the top's global route, judged there by the
+same two tables before and after routing.
+
+The ECO
+-------
+
+The ECO kept each clock's trunk delay stage (``clk``: worst tile -33.5 ps
+from the top's mean, -79.1 ps without it; ``ring_clk``: +40.6 ps, -69.1 ps
+without it), moved three register-tree cells whose 16 or 17 registers lay
++182.4, -34.3 and +168.3 ps from the mean of 870.4 ps, removed 6 buffers
+without loads, added 2,795 cells, and read after its repair::
+
+    repaired slow setup 19.10 ps hold 20.61 ps
+    repaired fast setup 161.18 ps hold 12.07 ps
+    repaired slew violations 0 capacitance 0
+
+Its first route session began at 21:34.

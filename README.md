@@ -12,20 +12,20 @@ twelve SRAMs.
 
 ![Routed top of run 9 after its ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run9.png)
 
-The design is **not signed off**. This revision's tile (run 10, built from
-a clean clone at commit e498b58, [runs/top_run10.rst](runs/top_run10.rst))
-passes the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks) and the
-project's own tile clock report. This revision's top (run 10) is routed
-clean and was in its ECO when this revision landed. Run
-9b ([runs/top_run9b.rst](runs/top_run9b.rst)) ran this revision's ECO on
-run 9's routed tile and top, and its whole `signoff` run passes 29 checks,
-routing and DRC among them (the corner-spacing faults of run 9 are gone),
-and fails only on one hold path 1.6 ps short at FF, which the last ECO
-(`make top-eco-last`) is there to mend and which has not run on run 9b.
-The project's own clock report fails on `ring_clk` at the tiles at FF (48.5
-to 58.4 ps against 50), and flat timing on four hold paths at FF (-2.9 ps at
-worst). Every open item stands in [signoff/pending](signoff/pending) with its
-figure.
+The design is **not signed off**. Run 11 ([runs/top_run11.rst](runs/top_run11.rst))
+is `make signoff` from a clean clone at commit 154fb57: its tile passes the
+whole of `signoff` (SIGNOFF PASS road_tile, 29 checks, setup +70.1 ps, hold
++6.1 ps) and the project's own tile clock report, and its top is routed
+clean; the top's ECO was running when this revision landed, so its last
+ECO, the top's sign-off and the own scripts on the top have not run. Run
+9b ([runs/top_run9b.rst](runs/top_run9b.rst)) is the latest top that went
+through `signoff`: 29 checks pass, routing and DRC among them, and it fails
+only on one hold path 1.6 ps short at FF, which the last ECO (`make
+top-eco-last`) is there to mend and which did not run on run 9b. The
+project's own clock report fails there on `ring_clk` at the tiles at FF
+(48.5 to 58.4 ps against 50), and flat timing on four hold paths at FF
+(-2.9 ps at worst). Every open item stands in [signoff/pending](signoff/pending)
+with its figure.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -119,10 +119,18 @@ Closed in this revision:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top of this revision (run 10) is routed clean (setup +6.8 ps at SS,
-  hold -11.1 ps at SS and -13.0 ps at FF before its ECO), and its ECO was
-  running in `make signoff` when this revision landed; its last ECO,
-  sign-off and own scripts have not run.
+- The top of run 11 is routed clean (setup -5.9 ps at SS, hold -15.1 ps at
+  SS and -23.7 ps at FF before its ECO), and its ECO was running in `make
+  signoff` when this revision landed; its last ECO, sign-off and own
+  scripts have not run.
+- The routed top loses up to 34 ps of the hold that global route left
+  (runs/top_run11.rst): global route's estimate puts the register clock
+  pins 38 ps (FF) to 59 ps (SS) later than the extraction, by different
+  amounts on different branches (36 to 56 ps between the 1st and 99th
+  percentile), with clock-net wire capacitance estimated 35% over the
+  extraction's. The worst losses are scan inputs between leaves and from
+  the ports. Scaling the estimate's layer capacitance by 0.7 brings the
+  mean within about 10 ps; it has not been tried in a build.
 - Hold at FF on run 9b after its ECO: -1.6 ps on one top scan input in
   sign-off, and -2.9 ps on three tile track inputs and that scan input in
   flat timing. The last ECO's margins (15 ps hold, 10 ps setup) are set for
@@ -133,8 +141,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   tree, and with its delay stages off the two corners lie about 70 ps
   apart, so stages alone cannot hold both within 50 ps.
 - `make signoff` has not run end to end from a clean checkout at one
-  commit: run 10 was started so, and its top's later steps remain.
-  `figures` and `handoff` have not run on the ECO's result, and
+  commit: run 11 was started so and reached the top's ECO (tile 1 h 16
+  min, its sign-off 33 min beside the top, the top to GDS 2 h 9 min).
+  `figures` and `handoff` have not run on an ECO's result, and
   doc/test.rst still quotes run 5's figures.
 
 ## Tools
