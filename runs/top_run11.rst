@@ -119,8 +119,16 @@ x 0.70          -8.6, 4.6, -18.9 to +8.2     -10.6, 6.4, -26.0 to +12.6
 x 0.65          -3.7, 4.9, -13.5 to +15.1    -2.5, 6.9, -17.0 to +23.3
 ==============  ===========================  ===========================
 
-So the estimate that the tree step and global route repair against
-places the clock 38 ps (FF) to 59 ps (SS) late on average, with a spread
+The tree step's own estimate (placement, clock wires on M5, as
+``post_cts.tcl`` sets it) is nearer: at SS the routed register clock pins
+come 25.9 ps earlier than it on average (-61.9 to +3.5 ps), the banks'
+clock pins 30.4 ps, the tiles' ``clk`` pins 22.3 to 37.6 ps and their
+``ring_clk`` pins 25.0 to 42.8 ps. The tree step balanced the tiles' pins
+within 3 ps of each other; routed, they spread over 13.5 ps (``clk``)
+and 21.0 ps (``ring_clk``), the east tiles' ``ring_clk`` pins earliest.
+
+So global route's estimate, which its hold repair works against, places
+the clock 38 ps (FF) to 59 ps (SS) late on average, with a spread
 of 36 to 56 ps between pins. Scaled to the extraction, the mean error
 falls to about 10 ps and the spread to 27 to 39 ps: a calibration removes
 the offset that hurts the port scan inputs and most of the difference
