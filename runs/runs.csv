@@ -39,3 +39,4 @@ top_run9b_eco,road_matcher,eco,075947e,7,39189,6645.7,20.9,0,-1.6,,0,run 9's rou
 top_run10_routed,road_matcher,route,20673b5,7,,,6.8,,-13.0,0,0,run 10's top from a clean clone on run 10's tile: balance without bias (1 stage on clk and on ring_clk); 4722 hold buffers at the tree and 348 at global route; 0 overflow; setup -6.6 ps at global route; routed clean in 41.7 min; before the ECO setup +6.8 ps SS, hold -11.1 SS and -13.0 FF; the ECO's trunk balance kept both stages (ring_clk tiles at worst +46.1 ps)
 tile_run11,road_tile,final,154fb57,7,,4419.9,70.1,0,6.1,0,0,make signoff from a clean clone on another machine: same scripts as run 10; routed clean in 51.0 min; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.5 ps SS)
 top_run11_routed,road_matcher,route,154fb57,7,,,-5.9,,-23.7,0,0,make signoff from a clean clone: 4047 hold buffers at the tree and 303 at global route (hold +10 ps there); 0 overflow; routed clean in 53.7 min; before the ECO setup -5.9 ps SS, hold -15.1 SS and -23.7 FF: global route's estimate puts the register clocks 38 ps (FF) to 59 ps (SS) late on average with 36 to 56 ps of spread (runs/top_run11.rst)
+top_run11_eco,road_matcher,eco,154fb57,7,,,-4.4,,-34.2,,0,ECO on run 11's routed top: trunk stages kept; 3 register-tree cells moved (leaves +182.4/-34.3/+168.3 ps from the mean); 2795 cells added; repair read setup +19.1 SS and hold +12.1 FF; 19021 nets routed in 4 sessions (route clean; checker clean); after extraction setup -4.4 hold -34.2 slew 1: the worst are u_reader/bc_hit scan inputs on the moved leaves (clocks moved 20 ps further apart than estimated); last ECO not finished

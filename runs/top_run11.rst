@@ -149,4 +149,43 @@ without loads, added 2,795 cells, and read after its repair::
     repaired fast setup 161.18 ps hold 12.07 ps
     repaired slew violations 0 capacitance 0
 
-Its first route session began at 21:34.
+Its sessions: a held route of 19,021 freed nets (19,013 of them nets of
+the new and changed cells or of cells within 0.5 um of them; 8 clock
+nets, all of the three moved cells), 21:34 to 22:39, 36 violations left;
+a held route of their nets (to 22:46); a repair session with nothing
+held (1 violation to 0, to 23:04); the router's checker, clean (23:12).
+After fill and extraction (``eco_status.txt``, 23:14; GDS at 23:26, 1 h
+56 min after the ECO began)::
+
+    FAIL setup_ps -4.36
+    FAIL hold_ps -34.20
+    FAIL slew_violations 1
+    PASS capacitance_violations 0
+    INFO clock_nets_over_slew_slow 12
+    PASS route clean
+    PASS clock_nets_over_slew_typical 0
+
+The repair had read hold +12.1 ps at FF and setup +19.1 ps at SS; the
+extraction took 46 ps of hold and 23 ps of setup back. ``make top-eco``
+passed on its new gate (setup, hold and slew left to the last ECO), and
+the last ECO was in its first session when this record was written.
+
+The same tables on the routed top before and after the ECO (func, FF;
+9,545 endpoints in both) show where: slack moved by +0.1 ps at the median
+and the clocks by -0.1 ps, but the seven worst endpoints after the ECO
+are ``u_reader/bc_hit`` scan inputs (``bc_hit[40]/SI`` from ``bc_hit[35]``,
+-21.1 ps, 41.6 ps lost), whose capture registers' clock moved -92.8 ps
+and launch registers' -72.6 ps: the ECO's clock moves of the leaves that
+lay 182.4 and 168.3 ps after the mean. Their registers were timed in the
+repair on estimated parasitics of the moved clock nets, and the routed
+nets moved the two groups 20 ps further apart than the estimate did,
+while the data path between them lost 30.6 ps. At SS the same three paths
+are the worst (-8.0 ps).
+
+So the largest hold loss through the ECO comes from its own clock moves,
+not from the nets that it rerouted around new cells: moving a leaf and
+repairing hold against the moved leaf in one pass leaves the repair to an
+estimate of the new clock wire. Two changes follow, neither tried yet:
+the tree step should not leave leaves 170 to 180 ps after the mean (the
+cause, in the tree), and where the ECO still moves a clock, it should
+route and extract that move before it repairs hold.
