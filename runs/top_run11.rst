@@ -188,4 +188,8 @@ repairing hold against the moved leaf in one pass leaves the repair to an
 estimate of the new clock wire. Two changes follow, neither tried yet:
 the tree step should not leave leaves 170 to 180 ps after the mean (the
 cause, in the tree), and where the ECO still moves a clock, it should
-route and extract that move before it repairs hold.
+route and extract that move before it repairs hold. The tree step's own
+estimate already had them: 43 register clock pins more than 100 ps after
+the mean of 888.0 ps at SS, the reader's ``bc_hit`` registers up to
++194.4 ps (routed: 53 pins, up to +208.0 ps). No step of ``post_cts.tcl``
+delays them on purpose; which branch carries them has not been traced.
