@@ -167,8 +167,18 @@ After fill and extraction (``eco_status.txt``, 23:14; GDS at 23:26, 1 h
 
 The repair had read hold +12.1 ps at FF and setup +19.1 ps at SS; the
 extraction took 46 ps of hold and 23 ps of setup back. ``make top-eco``
-passed on its new gate (setup, hold and slew left to the last ECO), and
-the last ECO was in its first session when this record was written.
+passed on its new gate (setup, hold and slew left to the last ECO). The
+last ECO's first session read the same routed result, with the ECO's
+6_final.spef at each corner, as::
+
+    before slow setup -4.36 ps hold -7.96 ps
+    before fast setup 161.02 ps hold -21.12 ps
+    before slew violations 1 capacitance 0
+
+Hold at FF there (-21.1 ps, as the func table below) is 13 ps better than
+the ECO's own verdict read it (-34.2 ps) on the same wires; the two
+sessions' readings have not been reconciled. The last ECO was in its
+repair when this record was written.
 
 The same tables on the routed top before and after the ECO (func, FF;
 9,545 endpoints in both) show where: slack moved by +0.1 ps at the median
