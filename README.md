@@ -121,8 +121,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top of run 11 is routed clean (setup -5.9 ps at SS, hold -15.1 ps at
   SS and -23.7 ps at FF before its ECO). Its ECO routed clean and ended at
-  setup -4.4 ps and hold -34.2 ps after extraction, where its repair had
-  read +19.1 and +12.1 ps: the worst loss is at registers whose leaves the
+  setup -4.4 ps and hold -34.2 ps after extraction (-21.1 ps as the last
+  ECO's session reads the same result; not reconciled), where its repair
+  had read +19.1 and +12.1 ps: the worst loss is at registers whose leaves the
   ECO moved (182 and 168 ps after the mean), timed in the repair on an
   estimate of the moved clock wires (runs/top_run11.rst). Its last ECO,
   sign-off and own scripts had not run when this revision landed.
