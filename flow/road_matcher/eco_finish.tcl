@@ -29,6 +29,20 @@ set ::eco::report [open $::env(REPORTS_DIR)/eco_finish.txt w]
 eco::note "route sessions' verdict: $route_verdict"
 
 eco::finish
+
+# The SDC's port budgets read the clocks' mean arrival when it is sourced
+# (at_mean_arrival), so the reading above holds the budgets of the route
+# sessions' unextracted wires: run 11's ECO read hold -34.20 ps at FF on the
+# ring ports' registers, where a session that read the same database and
+# SPEF before the SDC, as sign-off does, read -21.12 ps. The verdict takes
+# the constraints read again on the extracted wires.
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+eco::note "constraints read again on the extracted wires"
+eco::timing_summary routed
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -format end -digits 2
+report_checks -path_delay min -group_path_count 5 -format end -digits 2
 close $::eco::report
 
 set setup [sta::worst_slack -max]
