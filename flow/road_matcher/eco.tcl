@@ -226,6 +226,17 @@ for {set round 0} {$round < 8} {incr round} {
 eco::note "buffers without loads removed: $dangling"
 
 eco::repair
+
+# Slew that repair_design leaves (slew_drivers.tcl): each driver still over
+# its limit is sized up, and hold is repaired again where that shortened a
+# path below the margin.
+source $::env(TOP_FLOW_DIR)/slew_drivers.tcl
+set slew_resized [repair_slew_drivers $::env(ECO_SLEW_MARGIN) $::env(DONT_USE_CELLS)]
+eco::note "drivers sized up for slew: $slew_resized"
+if {$slew_resized > 0 && [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco::timing_summary "slew drivers"
+}
 eco::legalize
 eco::reroute
 

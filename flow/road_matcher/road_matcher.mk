@@ -156,7 +156,7 @@ ECO_SESSIONS := $(shell sed -n 's/^export ECO_SESSIONS *= *//p' $(TOP_CONFIG))
 TOP_ECO_VARS := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP STRAP_GAP ECO_NEIGHBOUR_REROUTE \
 	PORT_SKEW_WINDOW PORT_SKEW_REACH PORT_SKEW_LEAD CLOCK_OUTLIER_PS ECO_CLOCK_BALANCE ECO_ROUTE_END_ITERATION ECO_SESSIONS \
 	ECO_CHECK_EDGE
-TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/road_matcher/off_macros.tcl flow/common/eco.tcl flow/common/held_wires.tcl flow/road_matcher/eco_route.tcl flow/road_matcher/eco_repair.tcl flow/road_matcher/eco_check.tcl flow/road_matcher/eco_finish.tcl flow/road_matcher/eco_clock_slew.tcl flow/road_matcher/clock_slew.tcl flow/road_matcher/port_skew.tcl flow/road_matcher/split_groups.tcl flow/road_matcher/clock_balance.tcl scripts/common/tile_latency.tcl $(wildcard constraints/road_matcher/*.sdc) \
+TOP_ECO_FILES := flow/road_matcher/eco.tcl flow/road_matcher/strap_trim.tcl flow/road_matcher/off_macros.tcl flow/common/eco.tcl flow/common/held_wires.tcl flow/road_matcher/eco_route.tcl flow/road_matcher/eco_repair.tcl flow/road_matcher/eco_check.tcl flow/road_matcher/eco_finish.tcl flow/road_matcher/slew_drivers.tcl flow/road_matcher/eco_clock_slew.tcl flow/road_matcher/clock_slew.tcl flow/road_matcher/port_skew.tcl flow/road_matcher/split_groups.tcl flow/road_matcher/clock_balance.tcl scripts/common/tile_latency.tcl $(wildcard constraints/road_matcher/*.sdc) \
 	$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_REPORTS)/5_route_drc.rpt
 
 # The sessions of an ECO variant (1) with its results (2), each in a process
