@@ -115,7 +115,9 @@ proc clock_of {iterm} {
 }
 
 # Scan loads of a net, through buffers and inverters, each with the number
-# of inverters on the way
+# of inverters on the way. The search stops at 1,024 nets: on run 11's top a
+# synchronizer's output reached its scan load through 11 hold buffers while
+# its functional buffer tree filled the earlier limit of 64.
 proc scan_loads {net} {
   global in_port out_port
   set found {}
@@ -151,12 +153,12 @@ proc scan_loads {net} {
         }
       } elseif {[regexp {^D[HL]Lx} $master_name]} {
         lappend found [list lockup $iterm $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master_name] && [dict size $seen] < 64} {
+      } elseif {[regexp {^(BUF|HB)} $master_name] && [dict size $seen] < 1024} {
         set next [[output_iterm $inst] getNet]
         if {$next ne "NULL"} {
           lappend queue [list $next $inversions]
         }
-      } elseif {[regexp {^(INV|CKINV)} $master_name] && [dict size $seen] < 64} {
+      } elseif {[regexp {^(INV|CKINV)} $master_name] && [dict size $seen] < 1024} {
         set next [[output_iterm $inst] getNet]
         if {$next ne "NULL"} {
           lappend queue [list $next [expr {$inversions + 1}]]
