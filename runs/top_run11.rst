@@ -203,3 +203,70 @@ estimate already had them: 43 register clock pins more than 100 ps after
 the mean of 888.0 ps at SS, the reader's ``bc_hit`` registers up to
 +194.4 ps (routed: 53 pins, up to +208.0 ps). No step of ``post_cts.tcl``
 delays them on purpose; which branch carries them has not been traced.
+
+Before the last ECO: three defects found on the ECO's result
+------------------------------------------------------------
+
+The ECO's result was read again in scratch sessions before the last ECO
+ran again, and three faults turned up, each now fixed in the scripts:
+
+- The ECO's verdict read hold -34.2 ps at FF, the last ECO's session
+  -21.1 ps, on the same database and SPEF. The SDC's port budgets take the
+  clocks' mean arrival when the file is sourced (``at_mean_arrival``), and
+  ``eco_finish.tcl`` sourced it before the extraction was read, so the ring
+  ports' budgets held the route sessions' unextracted arrivals. Read in that
+  order, a scratch session gives -34.20 ps; with the SDC read again after
+  the SPEF, -21.12 ps, as sign-off's order does. The verdict now reads the
+  SDC again after the extraction (2b1fba2).
+- One slew miss survives every repair: ``place14533/Y``, a BUFx2 that drives
+  48.4 fF (45.8 fF of wire) to three tiles' ``trk_phi[6]``, at 321.87 ps
+  against 320 ps. With the routed SPEF loaded and no estimate,
+  ``repair_design`` times the nets that it considers without their wires
+  (EST-0027), sees nothing to mend and leaves it; the last ECO's first
+  session did the same. The ECO now sizes up each driver still over its
+  limit to the smallest cell of its family that brings it within the
+  margin (``slew_drivers.tcl``): on this database BUFx2 to BUFx3, 212.6 ps,
+  with setup and hold unchanged (2fe1848).
+- The tree step left the CLK pin of one copied clock gate,
+  ``u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5``, on no net
+  (already so in 4_1_pre_repair_hold_setup.odb, so inside the tree
+  builder's run or the PRE_CTS hook; the cause is not traced). Its
+  registers ``index_q[3]`` and ``index_q[4]`` were unclocked, and the
+  workload bench fails on the final netlist (event 240 differs from the
+  model, in sign-off's power check). No timing report showed it: they were
+  among 15 unconstrained endpoints. The chain tracer stopped on it. The
+  ECO now joins such a pin to the clock net of the nearest copy of the same
+  gate (``clknet_leaf_131_clk_core_root_net``, 3.9 um away); a fresh
+  session then times the two registers (hold +31.3 ps at FF) and finds 5
+  unconstrained endpoints, the known asynchronous ones (58c3949). Sign-off's
+  frozen check excepts the two registers, whose clock input changed, with
+  that reason (5991e62).
+
+The chain tracer also gave up on chain 11, whose synchronizer output
+``u_test_control.u_mode_sync.q`` reaches its next flop through 11 hold
+buffers while its functional buffer tree filled the search limit of 64
+nets; the limit is now 1,024 (58c3949).
+
+The own checks were tried on the ECO's result in a scratch clone
+(``make top-clock``, ``top-sources``, ``top-flat``): the clock report passes
+(``clk``: tiles -37.2 to -20.3 ps and banks -23.4 to +29.0 ps from the mean
+at SS; ``ring_clk``: tiles -23.8 to -3.9 ps), and flat timing reads the
+ECO's own misses (setup -4.4 ps, hold -8.0 ps at SS and -21.1 ps at FF),
+which are the last ECO's to mend.
+
+Run 11 was then resumed in its clone at bcaa79a (01:07), with the frozen
+exception of 5991e62 pulled in before the top's sign-off: the tile and the
+top through routing kept their databases (their stamps matched), and the
+ECO, the last ECO, both sign-off runs and the own scripts run again. The
+tile's sign-off in it passed again (SIGNOFF PASS road_tile, 29 checks,
+setup +70.1 ps, hold +6.1 ps, IR drop 0.31% on VDD, 6.58 mW), and
+``signoff run signoff/road_tile.toml --release`` on the same tile at
+5991e62 passed as well (SIGNOFF PASS road_tile, 29 checks, release bars
+applied, record within 2%).
+
+The ECO's route sessions took longer than in the first pass: the first
+held route 1 h 28 min (with the scratch checks beside it), and two repair
+sessions stopped on DRT-1231 (a pin without access point, on
+``u_event_table/g_slot[6].words_q[22]`` and
+``u_rank_merge/g_land[1].g_entry[3].stored_entry[11]``), each followed by a
+held route of that cell's nets (40 and 41) and another repair.

@@ -174,6 +174,7 @@ PDK file, netlist or layout is committed.
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and chain descriptions of both levels into build/handoff |
 | `make top-hold-drift` | a diagnosis: the top's hold endpoints at one corner and mode (`TOP_DRIFT_CORNER`, `TOP_DRIFT_MODE`) at global route and routed, with each endpoint's slack change split into data path, capture clock and launch clock |
 | `make signoff` | every level from a clean checkout to GDS, the project's scripts, and `signoff run` at both levels: the tile's sign-off beside the top's build, the top's sign-off beside the own scripts on the top, and the figures last, as their latency figure reads the top's sign-off bench |
+| `python3 scripts/chain_table.py TOP.chains TILE.chains` | the chain tables of doc/test.rst from the two chain descriptions; `tests/chain_table_test.sh` shows it on a good pair and refusing two bad ones |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases |
 
 `build/` holds every result and is made by the Makefile. Each stage reruns when
