@@ -13,19 +13,19 @@ twelve SRAMs.
 ![Routed top of run 9 after its ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run9.png)
 
 The design is **not signed off**. Run 11 ([runs/top_run11.rst](runs/top_run11.rst))
-is `make signoff` from a clean clone at commit 154fb57: its tile passes the
-whole of `signoff` (SIGNOFF PASS road_tile, 29 checks, setup +70.1 ps, hold
-+6.1 ps) and the project's own tile clock report, and its top is routed
-clean; the top's ECO was running when this revision landed, so its last
-ECO, the top's sign-off and the own scripts on the top have not run. Run
-9b ([runs/top_run9b.rst](runs/top_run9b.rst)) is the latest top that went
-through `signoff`: 29 checks pass, routing and DRC among them, and it fails
-only on one hold path 1.6 ps short at FF, which the last ECO (`make
-top-eco-last`) is there to mend and which did not run on run 9b. The
-project's own clock report fails there on `ring_clk` at the tiles at FF
-(48.5 to 58.4 ps against 50), and flat timing on four hold paths at FF
-(-2.9 ps at worst). Every open item stands in [signoff/pending](signoff/pending)
-with its figure.
+is `make signoff` from a clean clone, begun at commit 154fb57 and resumed at
+bcaa79a once three faults of the top's ECO result were found and fixed (the
+ECO's verdict read its constraints before the extraction, one slew miss that
+`repair_design` cannot see, and a copied clock gate that the tree step left
+without a clock). Its tile passes the whole of `signoff` (SIGNOFF PASS
+road_tile, 29 checks, setup +70.1 ps, hold +6.1 ps) and its release run
+(`signoff run signoff/road_tile.toml --release`, at 5991e62), and the
+project's own tile clock report. The top's ECO was running again when this
+revision landed, so the top's last ECO, sign-off and own scripts on run 11
+have not run. Run 9b ([runs/top_run9b.rst](runs/top_run9b.rst)) is the latest
+top that went through `signoff`: 29 checks pass, routing and DRC among them,
+and it fails only on one hold path 1.6 ps short at FF. Every open item
+stands in [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
