@@ -120,13 +120,13 @@ Closed in this revision:
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top of run 11 is routed clean (setup -5.9 ps at SS, hold -15.1 ps at
-  SS and -23.7 ps at FF before its ECO). Its ECO routed clean and ended at
-  setup -4.4 ps and hold -34.2 ps after extraction (-21.1 ps as the last
-  ECO's session reads the same result; not reconciled), where its repair
-  had read +19.1 and +12.1 ps: the worst loss is at registers whose leaves the
-  ECO moved (182 and 168 ps after the mean), timed in the repair on an
-  estimate of the moved clock wires (runs/top_run11.rst). Its last ECO,
-  sign-off and own scripts had not run when this revision landed.
+  SS and -23.7 ps at FF before its ECO). Its first ECO routed clean and
+  ended at setup -4.4 ps and hold -21.1 ps at FF after extraction (its
+  verdict had read -34.2 ps with the port budgets taken before the
+  extraction, now fixed), where its repair had read +19.1 and +12.1 ps: the
+  worst loss is at registers whose leaves the ECO moved (182 and 168 ps
+  after the mean), timed in the repair on an estimate of the moved clock
+  wires (runs/top_run11.rst).
 - The routed top loses up to 34 ps of the hold that global route left
   (runs/top_run11.rst): global route's estimate puts the register clock
   pins 38 ps (FF) to 59 ps (SS) later than the extraction, by different
