@@ -40,3 +40,6 @@ top_run10_routed,road_matcher,route,20673b5,7,,,6.8,,-13.0,0,0,run 10's top from
 tile_run11,road_tile,final,154fb57,7,,4419.9,70.1,0,6.1,0,0,make signoff from a clean clone on another machine: same scripts as run 10; routed clean in 51.0 min; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.5 ps SS)
 top_run11_routed,road_matcher,route,154fb57,7,,,-5.9,,-23.7,0,0,make signoff from a clean clone: 4047 hold buffers at the tree and 303 at global route (hold +10 ps there); 0 overflow; routed clean in 53.7 min; before the ECO setup -5.9 ps SS, hold -15.1 SS and -23.7 FF: global route's estimate puts the register clocks 38 ps (FF) to 59 ps (SS) late on average with 36 to 56 ps of spread (runs/top_run11.rst)
 top_run11_eco,road_matcher,eco,154fb57,7,,,-4.4,,-34.2,,0,ECO on run 11's routed top: trunk stages kept; 3 register-tree cells moved (leaves +182.4/-34.3/+168.3 ps from the mean); 2795 cells added; repair read setup +19.1 SS and hold +12.1 FF; 19021 nets routed in 4 sessions (route clean; checker clean); after extraction setup -4.4 hold -34.2 slew 1: the worst are u_reader/bc_hit scan inputs on the moved leaves (clocks moved 20 ps further apart than estimated); last ECO not finished
+tile_run11_release,road_tile,final,5991e62,7,,4419.9,70.1,0,6.1,0,0,signoff run --release on run 11's tile (its databases built at 154fb57): SIGNOFF PASS road_tile 29 checks with the release bars; record within 2%; IR drop 0.31% VDD; 6.58 mW
+top_run11d_eco,road_matcher,eco,bcaa79a,7,,,1.0,,-22.2,,0,ECO again on run 11's routed top: verdict reads the SDC after the extraction; the unclocked copy of a binner clock gate joined to its neighbours' leaf; 2798 cells added; 19038 nets routed in 8 sessions (2 repairs stopped on DRT-1231); 3 h 27 min beside other runs; after extraction setup +1.0 SS hold -9.3 SS/-22.2 FF (first reading -29.7 before the SDC was read again); slew 1 (place14533)
+top_run11d_last,road_matcher,eco_last,bcaa79a,7,,,21.3,,9.6,,0,last ECO on the ECO's result: 40 cells added and 2 resized (place14533 BUFx2 to BUFx3 for slew, 321.9 to 212.6 ps); 480 nets routed in 3 sessions, clean; after extraction setup +21.3 SS, hold +9.6 SS/+11.6 FF, no slew miss; eco_status all PASS

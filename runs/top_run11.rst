@@ -270,3 +270,49 @@ sessions stopped on DRT-1231 (a pin without access point, on
 ``u_event_table/g_slot[6].words_q[22]`` and
 ``u_rank_merge/g_land[1].g_entry[3].stored_entry[11]``), each followed by a
 held route of that cell's nets (40 and 41) and another repair.
+
+The ECO and the last ECO again
+------------------------------
+
+The ECO ran from 01:08 to 04:35 (3 h 27 min, beside the tile's sign-off
+and the scratch checks). Its repair read the same as the first pass
+(setup +19.1 ps at SS, hold +12.1 ps at FF), it joined the unclocked gate
+and added 2,798 cells, and 19,038 nets were routed in eight sessions. Its
+verdict after fill and extraction (``eco_finish.txt``) shows the reading
+before and after the constraints are read again::
+
+    routed fast setup 159.61 ps hold -29.72 ps
+    constraints read again on the extracted wires
+    routed slow setup 0.99 ps hold -9.30 ps
+    routed fast setup 159.61 ps hold -22.16 ps
+    routed slew violations 1 capacitance 0
+
+The slew miss is ``place14533/Y`` again: the new slew step in the ECO's own
+session found nothing to size, since that pin reads under the limit until
+the routed wire is extracted.
+
+The last ECO (04:36 to about 05:50) read the same -22.16 ps, repaired to
+hold +16.6 ps at SS and +6.2 ps at FF (``RSZ-0064``: not every endpoint
+reached the 15 ps margin) and setup +21.5 ps, sized ``place14533`` from
+BUFx2 to BUFx3 (212.6 ps), added 40 cells, and routed 480 nets in three
+sessions (held route, repair, checker, all clean). After fill and
+extraction::
+
+    PASS setup_ps 21.30
+    PASS hold_ps 9.63
+    PASS slew_violations 0
+    PASS capacitance_violations 0
+    INFO clock_nets_over_slew_slow 12
+    PASS route clean
+    PASS clock_nets_over_slew_typical 0
+
+Hold at FF came out at +11.6 ps, 5.3 ps better than the repair had read;
+the worst hold is at SS (+9.6 ps).
+
+==================  ===========  ============  ============  =====
+result              setup SS     hold SS       hold FF       slew
+==================  ===========  ============  ============  =====
+routed top          -5.86 ps     -15.07 ps     -23.68 ps     17
+ECO                 +0.99 ps     -9.30 ps      -22.16 ps     1
+last ECO            +21.30 ps    +9.63 ps      +11.55 ps     0
+==================  ===========  ============  ============  =====
