@@ -10,7 +10,7 @@ in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as
 eight copies of one hardened tile (`road_tile`) and a top (`road_matcher`) with
 twelve SRAMs.
 
-![Routed top of run 9 after its ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run9.png)
+![Routed top of run 11 after its last ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run11.png)
 
 The design is **not signed off**. Run 11 ([runs/top_run11.rst](runs/top_run11.rst))
 is `make signoff` from a clean clone, begun at commit 154fb57 and resumed at
