@@ -5,8 +5,9 @@ These notes are for the team that places ``road_matcher`` in the trigger ASIC.
 The block is hardened as one macro with its own power grid up to M9, its bumps on
 a 50 um array, and its ports on two edges. It holds eight copies of the hardened
 tile ``road_tile`` and twelve ``fakeram_256x64`` banks. Figures below are from
-run 9 after its ECO (runs/top_run9.rst) unless another run is named, and the
-hand-off LEF of a release is the authority on its own outline and pin positions.
+run 11 after its ECO and last ECO (runs/top_run11.rst) unless another run is
+named, and the hand-off LEF of a release is the authority on its own outline and
+pin positions.
 
 Outline and pins
 ----------------
@@ -21,7 +22,7 @@ its supply mesh.
 The stream ports sit on the west edge in the lane order of the link block beside
 it, with the candidate registers next to the pins. The ring, the TAP, the scan
 chains, the clocks and the resets sit on the south edge. Pin order is set by
-``flow/road_matcher/pins.tcl``, and positions are those of run 9's final DEF.
+``flow/road_matcher/pins.tcl``, and positions are those of run 11's final DEF.
 
 =================  ====================================================  =====  ===========  ===================================================
 interface          ports                                                 pins   edge, layer  order
@@ -78,38 +79,38 @@ Clocks
 
 Each clock enters at its own south pin and has its own tree. The insertion is
 measured from the pin to the clock pins of the top's own registers, by ``make
-top-clock`` on run 9 after its ECO (``build/road_matcher/clock/slow.txt`` and
-``fast.txt``):
+top-clock`` on run 11 (``build/road_matcher/clock/slow.txt`` and ``fast.txt``):
 
 ============  ======  =========  ===========================  ==========  ========
 clock         corner  registers  insertion, min to max (ps)   mean (ps)   skew
 ============  ======  =========  ===========================  ==========  ========
-``clk``       slow    7,723      728.7 to 1,013.3             811.2       284.5
-``clk``       fast    7,723      426.4 to 562.6               472.8       136.2
-``ring_clk``  slow    185        752.1 to 907.3               770.7       155.2
-``ring_clk``  fast    185        415.9 to 448.0               425.6       32.1
-``tck``       slow    77         110.8 to 137.3               116.6       26.5
-``tck``       fast    77         65.5 to 75.4                 72.0        9.9
+``clk``       slow    7,723      735.5 to 1,001.4             815.9       265.9
+``clk``       fast    7,723      433.4 to 555.3               475.9       121.9
+``ring_clk``  slow    186        714.9 to 1,094.9             755.1       380.0
+``ring_clk``  fast    186        395.7 to 598.9               426.0       203.2
+``tck``       slow    77         114.9 to 139.2               116.3       24.3
+``tck``       fast    77         66.1 to 74.9                 67.2        8.8
 ============  ======  =========  ===========================  ==========  ========
 
-The tiles' registers on ``clk`` sit within 10.3 ps of the top's mean at the slow
-corner (pins at 491 to 576 ps, 236 to 314 ps inside) and within 31.3 ps at the
-fast corner, and the banks' clock pins within 40.1 ps at the slow corner. On
-``ring_clk`` the tiles' registers sit 40.4 to 55.4 ps after the top's ring
-registers at the slow corner and 84.9 to 95.4 ps at the fast corner, over the
-50 ps that they are allowed (see `Open items`_). The same session counted no
-driver without parasitics.
+Offsets are counted from each clock's mean in the table and are negative where
+the registers are earlier. On ``clk`` the tiles' registers lie -35.8 to -18.8 ps
+from the mean at the slow corner (pins at 467.7 to 552.3 ps, 240.7 to 317.5 ps
+inside) and +3.8 to +18.4 ps at the fast corner. The banks' clock pins lie
+-23.2 to +29.4 ps from it at the slow corner and -21.2 to +7.8 ps at the fast
+corner. On ``ring_clk`` the tiles' registers lie -21.3 to -1.3 ps from the mean
+of the top's ring registers at the slow corner and +33.4 to +46.5 ps at the
+fast corner, within the 50 ps that they are allowed. The same session counted
+no driver without parasitics.
 
 Supply
 ------
 
 The bumps stand on a 50 um array over the whole die, centred at (25 + 50i, 25 +
 50j) um, with VDD where i + j is even and VSS where it is odd, so each rail has
-one bump per 5,000 um2. Run 5's die holds 16 x 4 sites, 32 bumps of each rail,
-and the next build's outline 17 x 4, 34 of each. Each pad is 16 um wide and
-lands on the M9 straps of its own rail below it. The feed points that sign-off
-uses for static IR drop are in ``signoff/road_matcher.sources.toml`` (``make
-top-sources``).
+one bump per 5,000 um2. The die holds 17 x 4 sites, 34 bumps of each rail. Each
+pad is 16 um wide and lands on the M9 straps of its own rail below it. The feed
+points that sign-off uses for static IR drop are in
+``signoff/road_matcher.sources.toml`` (``make top-sources``).
 
 =======  ==============================================  =========================
 layer    shape                                           joins
@@ -127,16 +128,17 @@ M1 to M7 cover the top's own rows. The tile has its own grid up to M7, and its
 M7 straps are its supply pins, which the top's M8 mesh reaches directly.
 
 Power in the full-occupancy workload of the top-level testbench (``signoff``
-power, run ``test=workload``, typical corner) is 142.1 mW for the block on run
-9 after its ECO, each tile counted with the 6.58 mW of its own sign-off run.
-The specification's static drop limit of 3% applies at 1.25 times the
-workload's power, which is 2.4% at the workload's power; the drops of the two
-levels add, so the limit is shared as 0.6% in the tile and 1.8% in the top.
-Run 9 dropped 1.03% on VDD (at ``u_bank_4/u_sram_clkbuf``) and 1.49% on VSS
-in the top, fed at the bump points of ``signoff/road_matcher.sources.toml``,
-and the routed tile 0.32% (run 6's tile run). The banks' power comes from
-their Liberty, which is a single typical view, so the block's figure is an
-estimate for the banks' share (the plan takes 3 mW a bank).
+power, run ``test=workload``, typical corner) is 142.1 mW for the block on
+run 11, each tile counted with the 6.58 mW of its own sign-off run. The
+specification's static drop limit of 3% applies at 1.25 times the workload's
+power, which is 2.4% at the workload's power. The drops of the two levels add,
+so the limit is shared as 0.6% in the tile and 1.8% in the top. Run 11 drops
+1.29% on VDD (worst at ``delaybuf_27_clk``, 192.7 um, 124.5 um) and 1.75% on
+VSS (worst at ``delaybuf_48_clk``, 188.0 um, 72.9 um) in the top, fed at the
+bump points of ``signoff/road_matcher.sources.toml``, and the routed tile
+0.31%. The VSS figure leaves 0.05 points of the top's share. The banks' power
+comes from their Liberty, which is a single typical view, so the block's
+figure is an estimate for the banks' share (the plan takes 3 mW a bank).
 
 Hand-off views
 --------------
@@ -186,9 +188,9 @@ M7, between the tile's own M7 supply straps. All 297 signal pins lie on the
 spine-facing edge in the spine's bit order (``flow/road_tile/pin_order.txt``).
 The Liberty is written from the routed tile with its SPEF, and the latency from
 the tile's ``clk`` and ``ring_clk`` pins to its registers is carried as the
-clock pins' ``max_clock_tree_path``, which the top's tree balances against: 314.3
-ps mean on ``clk`` at the slow corner and 175.4 ps at the fast corner (``make
-tile-clock`` on run 9's tile). The abstract is enough to place and time the top. For flat timing
+clock pins' ``max_clock_tree_path``, which the top's tree balances against: 314.9
+ps mean on ``clk`` at the slow corner and 176.3 ps at the fast corner (``make
+tile-clock`` on run 11's tile). The abstract is enough to place and time the top. For flat timing
 with every tile copy, or for the final-netlist simulations, use the tile's
 netlist and SPEF instead (``make top-flat``, ``make final-sims``).
 
@@ -228,33 +230,24 @@ chains, timing and run times are in :doc:`test`.
 Open items
 ----------
 
-The design is not signed off. Every sign-off miss stands in ``signoff/pending``
-with its figure, and these touch integration:
+The design is not signed off. On run 11 the top passes every check of
+``signoff`` but ``record``, whose count of excepted endpoints (5,409) differs
+from the recorded run 9b (5,402) and must be recorded again, and the tile
+passes all of them. The clock report passes at both corners, flat timing with
+every tile copy meets in every mode at both corners (hold +3.6 ps at SS and
++6.3 ps at FF at worst), and the final-netlist simulations pass (the tile and
+top scan runs, the BIST with and without its planted fault, and the check that
+every control output is known after reset). For integration, note that:
 
-- corner spacing between the ECO's new wires and the wires that it held (787
-  in sign-off's routing check, 728 DRC markers in the windows run): the
-  layout is not DRC clean;
-- ``ring_clk`` reaches the tiles' registers 40 to 55 ps after the top's ring
-  registers at the slow corner and 85 to 95 ps at the fast corner, against 50
-  ps;
-- flat timing on the last ECO's result: hold -3.4 ps at FF into three tile
-  track inputs, setup -0.4 ps at SS in bist, and shift hold -19.6 ps at FF at
-  the tiles' acknowledge synchronizers.
-
-Sign-off's slack, clocks and electrical checks meet in every mode and corner
-on the last ECO's result (``make top-eco-last``).
+- the top's static drop on VSS (1.75%) leaves 0.05 points of its 1.8% share;
+- release 1.0 is not cut, because the top's release run has not been made.
 
 Beyond those, for the views themselves:
 
-- ``make handoff`` has run on run 9's flow result before its ECO only, so the
-  top's abstract of the ECO's result has not been written or read back, and
-  the clock and outline figures above come from the build files.
+- ``make handoff`` on run 11 wrote every view of both levels and read each
+  back in the tool that uses it (``build/handoff/MANIFEST.txt``, commit
+  7da2085).
 - Parasitics exist at one extraction corner only, the flow's own. Sign-off
   extracts its own at each corner.
 - The banks' timing and power rest on a typical-only Liberty and are estimates
   at the slow and fast corners.
-- The tile's chain description is traced from its placed database. The routed
-  tile keeps the chain order, which the final-netlist scan run confirms, but
-  the description names the clock nets from before the tree was built, and the
-  one flop that the tile's ECO changed (``u_config.u_ack_sync.meta``, now
-  ``SDFHx1_ASAP7_75t_L``) under its placed cell, ``SDFHx1_ASAP7_75t_R``.

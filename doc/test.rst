@@ -6,7 +6,7 @@ March C- BIST over its twelve SRAM banks. The TAP has no boundary register. It
 sets the two test modes from its ``TEST_CTRL`` register, starts the BIST and
 reads the BIST's result. Every flop on ``clk`` and ``ring_clk`` is scanned. The
 77 flops on ``tck`` (the TAP and the BIST status that it reads, counted by
-``make top-clock`` on run 5) are not, and neither are the banks, which March C-
+``make top-clock`` on run 11) are not, and neither are the banks, which March C-
 covers. This page gives the tester everything that it drives and reads. The
 bit-level behaviour at the ports is specified in :doc:`interface`, and the
 figures below name the RTL file or the run that gives them.
@@ -125,78 +125,81 @@ At the pins, from ``constraints/road_matcher/scan.sdc`` in the ``shift`` mode:
 ``scan_in`` may change up to 4 ns (40% of the shift period) after a rising edge
 of ``clk``, and ``scan_out`` is valid in the last 4 ns before the next one. Both
 count from the clock's mean arrival at the registers, which follows the ``clk``
-pin by 867.6 ps at the slow corner and 506.6 ps at the fast corner (run 5 after
-its ECO, ``make top-clock``).
+pin by 815.9 ps at the slow corner and 475.9 ps at the fast corner (run 11,
+``make top-clock``).
 
 Chains
 ~~~~~~
 
 Each of the 32 chains runs from ``scan_in[c]`` to ``scan_out[c]``. It starts with
 a segment of the top's own flops, ordered by placement, and ends with chain ``c
-mod 4`` of tile ``u_tile_(c div 4)``, shown as tile, chain in the table. Lockup latches (``DLLx1``) sit wherever a
+mod 4`` of tile ``u_tile_(c div 4)``, shown as tile, chain in the table. Lockup latches (``DLLx1``, one sized up to ``DLLx2`` by the flow) sit wherever a
 chain changes clock branch or clock, and ahead of each tile. A lockup latch takes
 no shift cycle. Every scan flop passes its data on from ``QN``, so a chain
 inverts once for each flop: a chain of odd length delivers the complement of the
 bits shifted in.
 
-The top chains below are from the description that ``make top-chains`` traced
-from run 5's final database after its ECO (``build/sims/road_matcher.chains``),
-and ``make final-sims`` shifted a flush and a random pattern through all 32 on
-run 5's netlists and measured the same lengths. The top segment's units are
-those that hold most of its flops.
+The first table is from the description that ``make top-chains`` traced from
+run 11's final database (``build/sims/road_matcher.chains``), and ``make
+final-sims`` shifted a flush and a random pattern through all 32 chains of run
+11's netlists and measured the same lengths. Its units are those that hold most
+of the top segment's flops, and its lockup counts are the top's own. The second
+table is from the description that ``make tile-chains`` traced from run 11's
+final tile database (``build/road_tile/road_tile.chains``), which holds for
+every copy, and the tile's own scan run measured the same lengths.
+``scripts/chain_table.py`` writes both tables and the totals from the two
+descriptions.
 
-=====  =============  ==============  ===========  ==============================  =========  ======  =======
-chain  in             out             top flops    top segment, main units         tile, ch.  length  lockups
-=====  =============  ==============  ===========  ==============================  =========  ======  =======
-0      scan_in[0]     scan_out[0]     241          hit_input, track_input          0, 0       1,469   3
-1      scan_in[1]     scan_out[1]     242          hit_input, binner               0, 1       1,471   5
-2      scan_in[2]     scan_out[2]     242          binner, reader                  0, 2       1,471   7
-3      scan_in[3]     scan_out[3]     242          binner                          0, 3       1,471   8
-4      scan_in[4]     scan_out[4]     242          binner, track_input             1, 0       1,470   7
-5      scan_in[5]     scan_out[5]     241          binner, event_table             1, 1       1,470   6
-6      scan_in[6]     scan_out[6]     242          binner, event_table             1, 2       1,471   10
-7      scan_in[7]     scan_out[7]     242          binner, event_table             1, 3       1,471   7
-8      scan_in[8]     scan_out[8]     242          event_table, binner             2, 0       1,470   5
-9      scan_in[9]     scan_out[9]     242          event_table                     2, 1       1,471   5
-10     scan_in[10]    scan_out[10]    241          event_table, reader             2, 2       1,470   3
-11     scan_in[11]    scan_out[11]    242          binner, reader, march_bist      2, 3       1,471   7
-12     scan_in[12]    scan_out[12]    242          binner, reader, march_bist      3, 0       1,470   4
-13     scan_in[13]    scan_out[13]    242          binner, reader, track_loader    3, 1       1,471   6
-14     scan_in[14]    scan_out[14]    242          binner, status counters         3, 2       1,471   6
-15     scan_in[15]    scan_out[15]    242          ring_node, status counters      3, 3       1,471   4
-16     scan_in[16]    scan_out[16]    241          spine stages, rank_merge        4, 0       1,469   2
-17     scan_in[17]    scan_out[17]    242          rank_merge, spine stages        4, 1       1,471   3
-18     scan_in[18]    scan_out[18]    242          rank_merge                      4, 2       1,471   6
-19     scan_in[19]    scan_out[19]    242          rank_merge, ring_node           4, 3       1,471   5
-20     scan_in[20]    scan_out[20]    242          rank_merge                      5, 0       1,470   6
-21     scan_in[21]    scan_out[21]    241          rank_merge                      5, 1       1,470   6
-22     scan_in[22]    scan_out[22]    242          rank_merge                      5, 2       1,471   6
-23     scan_in[23]    scan_out[23]    242          rank_merge                      5, 3       1,471   6
-24     scan_in[24]    scan_out[24]    242          rank_merge, spine stages        6, 0       1,470   5
-25     scan_in[25]    scan_out[25]    242          rank_merge, spine stages        6, 1       1,471   5
-26     scan_in[26]    scan_out[26]    241          rank_merge                      6, 2       1,470   6
-27     scan_in[27]    scan_out[27]    242          rank_merge                      6, 3       1,471   6
-28     scan_in[28]    scan_out[28]    242          rank_merge                      7, 0       1,470   6
-29     scan_in[29]    scan_out[29]    242          rank_merge                      7, 1       1,471   6
-30     scan_in[30]    scan_out[30]    242          spine stages                    7, 2       1,471   2
-31     scan_in[31]    scan_out[31]    242          spine stages                    7, 3       1,471   1
-=====  =============  ==============  ===========  ==============================  =========  ======  =======
+.. Generated by scripts/chain_table.py from build/sims/road_matcher.chains and build/road_tile/road_tile.chains
 
-The lockup counts are the top's own. The tile chains are from the description
-that ``make tile-chains`` traced from the tile's placed database
-(``build/road_tile/road_tile.chains``), the same in every copy:
+=====  ===========  ============  =========  ================================================  =========  ======  =======
+chain  in           out           top flops  top segment, main units                           tile, ch.  length  lockups
+=====  ===========  ============  =========  ================================================  =========  ======  =======
+0      scan_in[0]   scan_out[0]   241        hit_input, track_input, cand_output               0, 0       1,469   3
+1      scan_in[1]   scan_out[1]   242        hit_input, binner, track_input                    0, 1       1,471   5
+2      scan_in[2]   scan_out[2]   242        binner, reader                                    0, 2       1,471   7
+3      scan_in[3]   scan_out[3]   242        binner                                            0, 3       1,471   8
+4      scan_in[4]   scan_out[4]   242        binner, track_input                               1, 0       1,470   7
+5      scan_in[5]   scan_out[5]   241        binner, event_table, track_loader                 1, 1       1,470   6
+6      scan_in[6]   scan_out[6]   242        binner, event_table                               1, 2       1,471   7
+7      scan_in[7]   scan_out[7]   242        event_table, binner                               1, 3       1,471   9
+8      scan_in[8]   scan_out[8]   242        event_table, reader, binner                       2, 0       1,470   6
+9      scan_in[9]   scan_out[9]   242        event_table                                       2, 1       1,471   4
+10     scan_in[10]  scan_out[10]  241        event_table                                       2, 2       1,470   4
+11     scan_in[11]  scan_out[11]  242        binner, reader, march_bist                        2, 3       1,471   6
+12     scan_in[12]  scan_out[12]  242        binner, march_bist, reader                        3, 0       1,470   5
+13     scan_in[13]  scan_out[13]  242        binner, reader                                    3, 1       1,471   7
+14     scan_in[14]  scan_out[14]  242        binner, ring_node, reader                         3, 2       1,471   6
+15     scan_in[15]  scan_out[15]  242        ring_node, status_counters                        3, 3       1,471   4
+16     scan_in[16]  scan_out[16]  241        spine_stage, rank_merge, ring_node, track_loader  4, 0       1,469   2
+17     scan_in[17]  scan_out[17]  242        rank_merge, spine_stage                           4, 1       1,471   4
+18     scan_in[18]  scan_out[18]  242        rank_merge                                        4, 2       1,471   6
+19     scan_in[19]  scan_out[19]  242        rank_merge, ring_node                             4, 3       1,471   4
+20     scan_in[20]  scan_out[20]  242        rank_merge                                        5, 0       1,470   6
+21     scan_in[21]  scan_out[21]  241        rank_merge                                        5, 1       1,470   6
+22     scan_in[22]  scan_out[22]  242        rank_merge                                        5, 2       1,471   6
+23     scan_in[23]  scan_out[23]  242        rank_merge                                        5, 3       1,471   6
+24     scan_in[24]  scan_out[24]  242        rank_merge                                        6, 0       1,470   6
+25     scan_in[25]  scan_out[25]  242        rank_merge                                        6, 1       1,471   6
+26     scan_in[26]  scan_out[26]  241        rank_merge, spine_stage                           6, 2       1,470   4
+27     scan_in[27]  scan_out[27]  242        rank_merge                                        6, 3       1,471   6
+28     scan_in[28]  scan_out[28]  242        rank_merge                                        7, 0       1,470   6
+29     scan_in[29]  scan_out[29]  242        rank_merge                                        7, 1       1,471   6
+30     scan_in[30]  scan_out[30]  242        spine_stage, rank_merge                           7, 2       1,471   2
+31     scan_in[31]  scan_out[31]  242        spine_stage                                       7, 3       1,471   1
+=====  ===========  ============  =========  ================================================  =========  ======  =======
 
-===========  ======  =======  ===================================================
-tile chain   length  lockups  main units
-===========  ======  =======  ===================================================
-0            1,228   19       layer_accum, track_store, track_ranker
-1            1,229   24       track_store
-2            1,229   20       tile_config, track_store, hit_decode, window_calc
-3            1,229   15       track_store, hit_decode, tile_config
-===========  ======  =======  ===================================================
+==========  ======  =======  =================================================
+tile chain  length  lockups  main units
+==========  ======  =======  =================================================
+0           1,228   21       layer_accum, track_store, track_ranker
+1           1,229   22       track_store
+2           1,229   20       tile_config, track_store, hit_decode, window_calc
+3           1,229   15       track_store, hit_decode, tile_config
+==========  ======  =======  =================================================
 
 In all, the chains hold 47,058 scan flops (7,738 of the top's own and 4,915 in
-each tile), 170 lockup latches in the top and 78 in each tile. The longest chain
+each tile), 171 lockup latches in the top and 78 in each tile. The longest chain
 sets the shift: a load (and the unload of the previous pattern) takes 1,471
 cycles, 14.71 us at 100 MHz. The lengths are within 0.14% of each other, against
 the specification's 2%.
@@ -267,7 +270,7 @@ Worked example
 ~~~~~~~~~~~~~~
 
 The final-netlist BIST run of ``make final-sims`` plants bit 13 of bank 5,
-address 77, stuck at 1, and reads (run 5's netlists, ``build/sims/bist_fault``)::
+address 77, stuck at 1, and reads (run 11's netlists, ``build/sims/bist_fault``)::
 
     bist: status 1357 after 4 polls: done 1 fail 1 bank 5 address 77
 

@@ -316,3 +316,53 @@ routed top          -5.86 ps     -15.07 ps     -23.68 ps     17
 ECO                 +0.99 ps     -9.30 ps      -22.16 ps     1
 last ECO            +21.30 ps    +9.63 ps      +11.55 ps     0
 ==================  ===========  ============  ============  =====
+
+Sign-off and the own scripts on the last ECO's top
+--------------------------------------------------
+
+``make signoff``'s own ``signoff run signoff/road_matcher.toml -j 8`` (at
+5991e62) failed within eight minutes on two stale entries, and was stopped
+(``signoff road_matcher exit 143`` in its status file)::
+
+    FAIL  slack        78 of 79 items passed
+            fail pending/*: nothing fails under the pending row road_matcher:slack: remove the row
+    FAIL  crossings    18 of 21 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: scan_lockup_19_3 (ring_clk) to u_tile_4.scan_in[3] (clk)
+
+Run 11's stitch hangs a ring-clock lockup latch ahead of tile 4's chain 3,
+which run 9's did not; the entry that run 9 had removed is back. The same
+run made again at 7da2085 (06:04 to 07:07)::
+
+    FAIL  record       16 of 17 items passed
+            fail excepted_endpoints: 5409, recorded as 5402 (within 0.02)
+    SIGNOFF FAIL road_matcher (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Every other check passes: slack (setup +21.3 ps, hold +9.6 ps at SS and
++11.6 ps at FF), clocks (port skew 55.0 ps is within the check's bar),
+electrical, crossings, IR drop (1.75% on VSS, 1.29% on VDD), power
+(142.1 mW), routing (0 violations), DRC (336 of 1,680 windows), LVS,
+equivalence, rtl, gate-level simulation, structure, frozen, mutants
+(96.7%, control 95%) and goals. The record holds run 9b's figures, and the
+count of excepted endpoints has no tolerance; the other figures lie within
+2%.
+
+The own scripts, in ``make signoff`` at 5991e62 and later 7da2085 (they are
+sub-makes, so they read the scripts of the commit checked out when each
+began):
+
+=================  ======  ===============================================
+script             exit    result
+=================  ======  ===============================================
+top-sources        0       bump feed points equal the committed copy
+top-clock          0       clk tiles -35.8 to -18.8 ps (SS), +3.8 to
+                           +18.4 ps (FF); ring_clk tiles -21.3 to -1.3 ps
+                           (SS), +33.4 to +46.5 ps (FF); banks -23.2 to
+                           +29.4 ps (SS)
+top-flat           0       every mode, both corners: setup +26.0 ps (SS),
+                           hold +3.6 ps (SS), +6.3 ps (FF)
+final-sims         0       32 chains through the TAP; BIST 0x0001 and
+                           0x1357 (bank 5, address 77); no unknown output
+scan-in-proof      0       every scan input ends on SI pins only
+handoff            0       every view written and read back (7da2085)
+figures            0       README figures table
+=================  ======  ===============================================

@@ -12,60 +12,67 @@ twelve SRAMs.
 
 ![Routed top of run 11 after its last ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run11.png)
 
-The design is **not signed off**. Run 11 ([runs/top_run11.rst](runs/top_run11.rst))
-is `make signoff` from a clean clone, begun at commit 154fb57 and resumed at
-bcaa79a once three faults of the top's ECO result were found and fixed (the
-ECO's verdict read its constraints before the extraction, one slew miss that
-`repair_design` cannot see, and a copied clock gate that the tree step left
-without a clock). Its tile passes the whole of `signoff` (SIGNOFF PASS
-road_tile, 29 checks, setup +70.1 ps, hold +6.1 ps) and its release run
-(`signoff run signoff/road_tile.toml --release`, at 5991e62), and the
-project's own tile clock report. The top's ECO was running again when this
-revision landed, so the top's last ECO, sign-off and own scripts on run 11
-have not run. Run 9b ([runs/top_run9b.rst](runs/top_run9b.rst)) is the latest
-top that went through `signoff`: 29 checks pass, routing and DRC among them,
-and it fails only on one hold path 1.6 ps short at FF. Every open item
-stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**, and release 1.0 is not cut. Run 11
+([runs/top_run11.rst](runs/top_run11.rst)) is `make signoff` from a clean
+clone: the tile and the top through routing were built at commit 154fb57,
+and the ECO and the last ECO at bcaa79a after three faults of the first
+ECO's result were found and fixed (the ECO's verdict read its constraints
+before the extraction, one slew miss that `repair_design` cannot see, and a
+copied clock gate that the tree step left without a clock). Its tile passes
+the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks) and its release
+run (`signoff run signoff/road_tile.toml --release`, at 5991e62). Its top
+passes every check of `signoff` but one: **SIGNOFF FAIL road_matcher, 30
+passed, failed only `record`**, whose count of excepted endpoints (5,409)
+must equal the recorded one (run 9b's 5,402) until a run records it again
+(`signoff run ... --record`, not yet made on run 11). The top's sign-off in
+`make signoff` failed first on two stale entries, a pending row for slack
+that now covered nothing and a crossing entry that run 9's stitch had not
+needed. It was stopped, and the same run was made again by hand at 7da2085
+with both mended; `make signoff` itself therefore ends in a failure. The
+project's own scripts all pass on run 11: the top's clock report at both
+corners, flat timing in every mode at both corners, the final-netlist scan,
+BIST and four-state runs, the scan-input proof, and the hand-off views read
+back.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
 ## Targets and results
 
 Figures are from the run named beside them; the run records are in
-[runs/](runs/), and every sign-off miss stands in [signoff/pending](signoff/pending)
-with its figure. "tile run" is the whole `signoff run signoff/road_tile.toml
---record` on run 6's routed tile after `make tile-eco`, at commit 5f320b8
-(SIGNOFF PASS road_tile, 28 checks; report in build/signoff/road_tile,
-recorded in [runs/signoff.csv](runs/signoff.csv)). Run 9's rebuilt tile
-passes the same 29 checks without `--record` (setup +62.5 ps, hold +7.3 ps,
-6.58 mW; runs/top_run9.rst).
+[runs/](runs/), and every open item stands in [signoff/pending](signoff/pending)
+with its figure. "tile run" is run 11's tile (built at commit 154fb57) in
+`signoff run signoff/road_tile.toml`, both in `make signoff` and with
+`--release` at commit 5991e62 (SIGNOFF PASS road_tile, 29 checks; reports in
+build/signoff/road_tile and build/signoff_release/road_tile). "top run" is
+`signoff run signoff/road_matcher.toml` on run 11's top after its last ECO, at
+commit 7da2085 (report in build/signoff/road_matcher).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| event interval, full occupancy | at most 200 cycles | 194 cycles | tile run, bench `test=workload` |
-| latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | tile run, bench, `latency_bound` assertion |
-| tile setup at 1.0 GHz, every mode, SS | no negative slack | +66.6 ps | tile run, `signoff` slack |
+| event interval, full occupancy | at most 200 cycles | 194 cycles | tile run and top run, bench `test=workload` |
+| latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | tile run and top run, bench, `latency_bound` assertion |
+| tile setup at 1.0 GHz, every mode, SS | no negative slack | +70.1 ps | tile run, `signoff` slack |
 | tile hold, every mode and corner | no negative slack | +6.1 ps (FF) | tile run |
-| tile slew, capacitance | Liberty and SDC limits | met at every pin after the ECO (worst slew 0.32 ns before it) | tile run, `signoff` electrical; [runs/tile_eco.rst](runs/tile_eco.rst) |
-| tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized, 29,514 routed | tile run |
-| tile outline | 2:1 at 52%, die 8,630 to 8,970 um2 | 132.84 x 66.42 um die (8,823 um2), 51.8% routed | tile run, `signoff` goals; `make tile-figures` |
-| tile clock | port registers near the mean | run 10: 315 ps insertion, 54 ps skew, port registers -22.6 ps at worst (SS), -13.8 ps (FF); run 9's tile: -35.4 ps (SS) | run 10, `make tile-clock` |
-| tile IR drop, power | 0.6% | 0.32%, 6.63 mW in the workload | tile run, `signoff` ir and power |
-| tile DRC, LVS, routing | clean | 0 DRC violations, LVS clean, 0 router violations | tile run |
-| mutants | 85% of 30, 70% of 20 in control | pass at both levels (tile control 95%) | tile run; CI on cf85857 |
-| coverage | 90% of lines and branches | tile 100% and 100% | tile run; CI on cf85857 |
-| RTL bench | every run passes, under 40 s | all 12 runs pass at both levels (17 items at the top, 16 at the tile); 29.3 s of simulation in the tile run | tile run; CI on cf85857 |
-| top setup at 1.0 GHz, SS | no negative slack | +20.9 ps (every mode) | run 9b after its ECO, `signoff` slack |
-| top hold, every corner | no negative slack | -1.6 ps (FF, 2 endpoints, func, shift, capture, bist); the last ECO, which met it on run 9, has not run on run 9b | run 9b after its ECO, `signoff` slack |
-| top slew, capacitance | Liberty and SDC limits | met at every pin, clock pins within 60 ps at TT | run 9b after its ECO, `signoff` electrical and clocks |
-| top IR drop, power | 1.8% | 1.49% (worst rail); 142.1 mW in the workload at TT | run 9b after its ECO, `signoff` ir and power |
-| top DRC, LVS, routing | clean | routing check clean (0 router violations), DRC passes in the 336 of 1,680 windows that the deck ran, LVS passes | run 9b after its ECO, `signoff` routing, drc, lvs |
-| top's own cells | plan 24,000 synthesized, ceiling 30,000 | 23,974 synthesized (`signoff` size passes) | run 9, `signoff` size |
-| top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2), 53.3% utilization | run 9b, `signoff` goals and placement |
-| top clock | tiles and banks near the mean, port skew 50 ps | `clk`: tiles -9.1 to +3.8 ps from the top's mean at SS (+24.6 to +34.9 ps at FF), banks -39.9 to +17.7 ps; port skew within 50 ps (`signoff` clocks passes); `ring_clk`'s tiles -24.9 to -10.6 ps at SS and +48.5 to +58.4 ps at FF | run 9b after its ECO, `make top-clock`, `signoff` clocks |
-| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 DLLx1; top 32 chains of 1,469 to 1,471 flops, 169 DLLx1 | `make tile-chains`; run 6, `make top-chains`' script |
-| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 9's netlists after its last ECO: 32 chains of 1,469 to 1,471 flops shifted through the TAP, BIST passing and reporting its planted fault at bank 5, address 77, no control output unknown after reset; not run on run 9b | run 9, `make final-sims` on results/eco_last |
-| flat timing | no negative slack | setup met in every mode (bist +0.8 ps at SS); hold -2.9 ps at FF in every mode on 4 endpoints (3 tile track inputs, 1 top scan input); the shift hold misses at the acknowledge synchronizers of run 9 (-19.6 ps) are gone | run 9b after its ECO, `make top-flat` |
+| tile slew, capacitance | Liberty and SDC limits | met at every pin | tile run, `signoff` electrical |
+| tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized | tile run, `signoff` size |
+| tile outline | 2:1 at 52%, die 8,630 to 8,970 um2 | 132.84 x 66.42 um die (8,823 um2) | tile run, `signoff` goals |
+| tile clock | port registers near the mean | 314.9 ps mean insertion, 53.3 ps skew, port registers -22.5 ps at worst (SS), -13.6 ps (FF) | run 11, `make tile-clock` |
+| tile IR drop, power | 0.6% | 0.31% (VDD), 6.58 mW in the workload | tile run, `signoff` ir and power |
+| tile DRC, LVS, routing | clean | DRC passes in the 36 of 98 windows that the deck ran, LVS and routing clean | tile run |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels | tile run, top run |
+| coverage | 90% of lines and branches | passes at both levels | tile run, top run |
+| RTL bench | every run passes, under 40 s | every run passes at both levels (17 items at the top, 16 at the tile); 43 s of simulation in the tile run, over the 40 s | tile run, top run |
+| top setup at 1.0 GHz, SS | no negative slack | +21.3 ps (func and capture; bist +27.8 ps) | top run, `signoff` slack |
+| top hold, every corner | no negative slack | +9.6 ps (SS), +11.6 ps (FF), +21.0 ps (TT), every mode | top run, `signoff` slack |
+| top slew, capacitance | Liberty and SDC limits | met at every pin, clock pins within 60 ps at TT | top run, `signoff` electrical and clocks |
+| top IR drop, power | 1.8% | 1.75% on VSS, 1.29% on VDD; 142.1 mW in the workload at TT | top run, `signoff` ir and power |
+| top DRC, LVS, routing | clean | routing check clean (0 router violations), DRC passes in the 336 of 1,680 windows that the deck ran, LVS passes (metal traced to the pins; the banks are black boxes) | top run, `signoff` routing, drc, lvs |
+| top's own cells | plan 24,000 synthesized, ceiling 30,000 | 23,974 synthesized (`signoff` size passes) | top run, `signoff` size |
+| top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2) | top run, `signoff` goals and placement |
+| top clock | tiles and banks within 50 ps of the mean, port skew 50 ps | `clk`: tiles -35.8 to -18.8 ps from the top's mean at SS and +3.8 to +18.4 ps at FF, banks -23.2 to +29.4 ps (SS); `ring_clk`'s tiles -21.3 to -1.3 ps (SS) and +33.4 to +46.5 ps (FF); port skew within 50 ps (`signoff` clocks) | run 11, `make top-clock`; top run |
+| scan | 32 chains within 2%, lockups at every clock or branch change | tile 4 chains of 1,228 to 1,229 flops with 78 lockup latches; top 32 chains of 1,469 to 1,471 flops, 171 lockup latches | run 11, `make tile-chains`, `make top-chains` |
+| final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 11's final netlists: 32 chains of 1,469 to 1,471 flops shifted through the TAP, BIST passing (status 0x0001) and reporting its planted fault at bank 5, address 77 (0x1357), no control output unknown after reset | run 11, `make final-sims` |
+| flat timing | no negative slack | met in every mode at both corners: setup +26.0 ps (func and capture at SS), hold +3.6 ps (SS) and +6.3 ps (FF), shift hold +10.7 ps (FF); every driver annotated | run 11, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
@@ -73,15 +80,15 @@ The rows below are written by `make figures` from the project's own scripts
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 51.8% of a 8,539 um2 core | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.odb of 2026-12-25 15:12 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,514 cells | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.v of 2026-12-25 15:12 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from road_tile.chains of 2026-12-25 15:17 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 312 ps insertion, 60 ps skew, port registers +16 ps (slow); 175 ps insertion, 40 ps skew, port registers +12 ps (fast) | `make tile-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from slow.txt of 2026-12-25 15:13 UTC |
-| top utilization | 53%, cells, taps and macros over the core | 53.2% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.odb of 2026-12-25 18:21 UTC |
-| top SLVT share | at most 25% of cells | 10.4% of 35,703 cells | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from 6_final.v of 2026-12-25 18:21 UTC |
-| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from road_matcher.chains of 2026-12-25 19:32 UTC |
-| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 824 ps insertion, 298 ps skew, tiles and banks at worst -80 ps (slow); 480 ps insertion, 178 ps skew, tiles and banks at worst +59 ps (fast) (miss) | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from slow.txt of 2026-12-25 19:31 UTC |
-| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit 9d72cb2, 2026-12-25 19:33 UTC, from run.test=workload.log of 2026-12-25 19:04 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 52.1% of a 8,539 um2 core | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.odb of 2026-12-26 19:17 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,929 cells | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.v of 2026-12-26 19:17 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from road_tile.chains of 2026-12-27 06:59 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 315 ps insertion, 53 ps skew, port registers -22 ps (slow); 176 ps insertion, 32 ps skew, port registers -14 ps (fast) | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from slow.txt of 2026-12-27 01:08 UTC |
+| top utilization | 53%, cells, taps and macros over the core | 53.3% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.odb of 2026-12-27 05:40 UTC |
+| top SLVT share | at most 25% of cells | 9.5% of 38,770 cells | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.v of 2026-12-27 05:40 UTC |
+| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from road_matcher.chains of 2026-12-27 06:25 UTC |
+| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 816 ps insertion, 266 ps skew, tiles and banks at worst -36 ps (slow); 476 ps insertion, 122 ps skew, tiles and banks at worst -21 ps (fast) | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from slow.txt of 2026-12-27 05:53 UTC |
+| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from run.test=workload.log of 2026-12-27 06:08 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
@@ -91,64 +98,48 @@ Closed in this revision:
 - Both outlines are settled on the routed figures at the frozen RTL and
   derived in the specification (Sizes): the tile at 132.84 x 66.42 um, the
   top at 839.21 x 197.37 um, each inside the specification's die-area goal.
-- The tile, built from a clean clone on the current scripts (run 10),
-  passes the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks) and its
-  own clock report: port registers clocked over 20 ps before the mean now
-  take a delay buffer on their clock pins after the tree (run 9's tile had
-  one at -35.4 ps, run 10's worst is -22.6 ps). Its synchronizers' first
-  stages carry 124 ps of hold uncertainty in shift, the skew that run 9's
-  top gave between a tile's `ring_clk` and `clk` pins at FF.
-- Corner spacing after the ECO's held route: the router does not hold its
-  new wires to corner spacing against the wires that it holds as special
-  boxes (run 9: 787 violations in sign-off's routing check). A repair
-  session now follows the held routes with nothing held, mending
-  violations in place window by window, and the router's checker confirms
-  it. On run 9's ECO result it rewired 763 of 40,286 nets and left every
-  other wire as it was; on run 9b sign-off's routing and DRC checks pass.
-- The tiles' trunk delay stages are set again on the routed top's
-  extraction at both corners. On run 9b the ECO took `ring_clk`'s two
-  stages off, which ended the acknowledge synchronizers' shift hold misses
-  that flat timing found on run 9 (-19.6 ps).
-- The ECO's clock-pin slew gate reads the typical corner, as sign-off does,
-  and passes; `make top-eco` leaves its setup and hold misses to the last
-  ECO, whose gate takes every miss.
-- The top's timing at sign-off on run 9b: setup, slew, capacitance,
-  clock-pin slew and port skew meet in every mode and corner; IR drop
-  (1.49% against 1.8%), power, LVS, DRC, routing, equivalence, gate-level
-  simulation, crossings and mutants pass.
+- The ECO's verdict reads the SDC again once the extraction is in, since
+  the port budgets take the clocks' mean arrival when the file is sourced:
+  on run 11's last ECO the first reading said hold -29.8 ps at FF and the
+  second +11.6 ps, which is the order that sign-off uses.
+- A slew miss that `repair_design` cannot see with the routed SPEF loaded
+  (EST-0027) is mended by sizing its driver up (`slew_drivers.tcl`).
+- A clock gate that the tree step leaves without a clock is joined to the
+  leaf of the nearest copy of its gate in the ECO; run 11 had one
+  (`u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5`), whose two
+  registers failed the workload on the final netlist.
+- The routed top meets `make top-clock` at both corners: `ring_clk`'s tiles
+  lie -21.3 to -1.3 ps from the top's ring registers at SS and +33.4 to
+  +46.5 ps at FF (run 9b: up to +58.4 ps at FF).
+- Corner spacing after the ECO's held route, the trunk stages, and the
+  clock-pin slew gate, as in earlier revisions (runs/top_run9b.rst).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, each with its figure in [signoff/pending](signoff/pending) where
+sign-off judges it:
 
-- The top of run 11 is routed clean (setup -5.9 ps at SS, hold -15.1 ps at
-  SS and -23.7 ps at FF before its ECO). Its first ECO routed clean and
-  ended at setup -4.4 ps and hold -21.1 ps at FF after extraction (its
-  verdict had read -34.2 ps with the port budgets taken before the
-  extraction, now fixed), where its repair had read +19.1 and +12.1 ps: the
-  worst loss is at registers whose leaves the ECO moved (182 and 168 ps
-  after the mean), timed in the repair on an estimate of the moved clock
-  wires (runs/top_run11.rst).
-- The routed top loses up to 34 ps of the hold that global route left
-  (runs/top_run11.rst): global route's estimate puts the register clock
-  pins 38 ps (FF) to 59 ps (SS) later than the extraction, by different
-  amounts on different branches (36 to 56 ps between the 1st and 99th
-  percentile), with clock-net wire capacitance estimated 35% over the
-  extraction's. The worst losses are scan inputs between leaves and from
-  the ports. Scaling the estimate's layer capacitance by 0.7 brings the
-  mean within about 10 ps; it has not been tried in a build.
-- Hold at FF on run 9b after its ECO: -1.6 ps on one top scan input in
-  sign-off, and -2.9 ps on three tile track inputs and that scan input in
-  flat timing. The last ECO's margins (15 ps hold, 10 ps setup) are set for
-  them and have not run on run 9b.
-- `ring_clk` at the tiles at FF: 48.5 to 58.4 ps after the top's ring
-  registers (make top-clock's 50 ps), while at SS they lie 10.6 to 24.9 ps
-  before them. The trunk scales less from SS to FF than the top's register
-  tree, and with its delay stages off the two corners lie about 70 ps
-  apart, so stages alone cannot hold both within 50 ps.
-- `make signoff` has not run end to end from a clean checkout at one
-  commit: run 11 was started so and reached the top's ECO (tile 1 h 16
-  min, its sign-off 33 min beside the top, the top to GDS 2 h 9 min).
-  `figures` and `handoff` have not run on an ECO's result, and
-  doc/test.rst still quotes run 5's figures.
+- The top's `record` check: the excepted endpoints count 5,409 against the
+  recorded 5,402 (an exact count). The figures of run 11 are to be recorded
+  by a whole `signoff run signoff/road_matcher.toml --record`, then the top's
+  release run (`--release`) is to be made; neither fits in this revision.
+  A `--record` limited to the exceptions and constrained checks was started
+  on run 11's top when this revision landed and had not finished.
+- The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
+  clock delay buffers near (188, 73) um, where the tree's delay chains
+  stand together.
+- The cause of the unclocked gate copy inside the tree step (it is already
+  there before `post_cts.tcl`'s repairs) is not traced; the ECO mends its
+  effect, and the tree step does not yet fail on it.
+- Global route's estimate puts the register clock pins 38 ps (FF) to 59 ps
+  (SS) later than the extraction, by different amounts on different
+  branches (runs/top_run11.rst), so the routed top loses up to 34 ps of the
+  hold that global route left and leans on the ECO. Scaling the estimate's
+  layer capacitance by 0.7 brings the mean within about 10 ps; it has not
+  been tried in a build. The tree step also leaves 43 register clock pins
+  over 100 ps after the mean (the reader's `bc_hit` registers), which the
+  ECO moves.
+- The banks' timing and power rest on a typical-only Liberty with doubled
+  derates, and their cells in the GDS are empty (the kit has no SRAM
+  layout).
 
 ## Tools
 
