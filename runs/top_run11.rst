@@ -338,7 +338,8 @@ run made again at 7da2085 (06:04 to 07:07)::
     SIGNOFF FAIL road_matcher (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
 Every other check passes: slack (setup +21.3 ps, hold +9.6 ps at SS and
-+11.6 ps at FF), clocks (port skew 55.0 ps is within the check's bar),
++11.6 ps at FF), clocks (port skew of ``clk`` 34.6 ps at worst against 50 ps, and 55.0 ps in shift against
+that mode's 500 ps),
 electrical, crossings, IR drop (1.75% on VSS, 1.29% on VDD), power
 (142.1 mW), routing (0 violations), DRC (336 of 1,680 windows), LVS,
 equivalence, rtl, gate-level simulation, structure, frozen, mutants
