@@ -44,3 +44,4 @@ tile_run11_release,road_tile,final,5991e62,7,,4419.9,70.1,0,6.1,0,0,signoff run 
 top_run11d_eco,road_matcher,eco,bcaa79a,7,,,1.0,,-22.2,,0,ECO again on run 11's routed top: verdict reads the SDC after the extraction; the unclocked copy of a binner clock gate joined to its neighbours' leaf; 2798 cells added; 19038 nets routed in 8 sessions (2 repairs stopped on DRT-1231); 3 h 27 min beside other runs; after extraction setup +1.0 SS hold -9.3 SS/-22.2 FF (first reading -29.7 before the SDC was read again); slew 1 (place14533)
 top_run11d_last,road_matcher,eco_last,bcaa79a,7,,,21.3,,9.6,,0,last ECO on the ECO's result: 40 cells added and 2 resized (place14533 BUFx2 to BUFx3 for slew, 321.9 to 212.6 ps); 480 nets routed in 3 sessions, clean; after extraction setup +21.3 SS, hold +9.6 SS/+11.6 FF, no slew miss; eco_status all PASS
 top_run11_signoff,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,signoff run on run 11's top after its last ECO: SIGNOFF FAIL only on record (excepted_endpoints 5409 against run 9b's recorded 5402; no tolerance); 30 checks pass (IR 1.75% VSS; 142.1 mW; DRC 336 of 1680 windows; routing 0); make signoff's own run at 5991e62 stopped after failing on a stale slack pending row and a missing crossing entry; top-clock top-flat final-sims scan-in-proof handoff pass
+top_run11_record,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,signoff run --record on run 11's top after its last ECO: SIGNOFF PASS road_matcher: 30 passed; not applicable: antenna, rebuilt, faults, record; run 11's figures written to runs/signoff.csv

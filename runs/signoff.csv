@@ -1,19 +1,19 @@
 name,figure,value
 road_matcher,bench_event_interval_cycles,194
 road_matcher,bench_last_read_to_candidate_cycles,18
-road_matcher,cell_area_um2,6645.67
+road_matcher,cell_area_um2,6627.75
 road_matcher,core_area_um2,161176
 road_matcher,die_area_um2,165636
-road_matcher,excepted_endpoints,5402
+road_matcher,excepted_endpoints,5409
 road_matcher,exceptions,31
-road_matcher,hold_slack_ns,-0.001564
+road_matcher,hold_slack_ns,0.009628
 road_matcher,max_delays_ns,31
 road_matcher,period_ns,1
-road_matcher,power_mw,142.134
-road_matcher,setup_slack_ns,0.020861
+road_matcher,power_mw,142.097
+road_matcher,setup_slack_ns,0.021256
 road_matcher,synth_cells,23974
-road_matcher,timed_endpoints,72170
-road_matcher,wire_length_um,721320
+road_matcher,timed_endpoints,72196
+road_matcher,wire_length_um,723684
 road_tile,bench_event_interval_cycles,194
 road_tile,bench_last_read_to_candidate_cycles,18
 road_tile,cell_area_um2,4392.57

@@ -367,3 +367,16 @@ scan-in-proof      0       every scan input ends on SI pins only
 handoff            0       every view written and read back (7da2085)
 figures            0       README figures table
 =================  ======  ===============================================
+
+The record
+----------
+
+``signoff run signoff/road_matcher.toml -j 14 --record`` on the same
+databases at 7da2085 (07:09 to 07:57) wrote run 11's figures to
+runs/signoff.csv, which this revision commits::
+
+    SIGNOFF PASS road_matcher: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With the figures recorded the pending row for the record goes. The top's
+release run and one ``make signoff`` at one commit on these databases are
+still to be made.

@@ -12,8 +12,8 @@ twelve SRAMs.
 
 ![Routed top of run 11 after its last ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run11.png)
 
-The design is **not signed off**, and release 1.0 is not cut. Run 11
-([runs/top_run11.rst](runs/top_run11.rst)) is `make signoff` from a clean
+Both levels pass `signoff` on run 11, and release 1.0 is not cut yet. Run
+11 ([runs/top_run11.rst](runs/top_run11.rst)) is `make signoff` from a clean
 clone: the tile and the top through routing were built at commit 154fb57,
 and the ECO and the last ECO at bcaa79a after three faults of the first
 ECO's result were found and fixed (the ECO's verdict read its constraints
@@ -21,18 +21,19 @@ before the extraction, one slew miss that `repair_design` cannot see, and a
 copied clock gate that the tree step left without a clock). Its tile passes
 the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks) and its release
 run (`signoff run signoff/road_tile.toml --release`, at 5991e62). Its top
-passes every check of `signoff` but one: **SIGNOFF FAIL road_matcher, 30
-passed, failed only `record`**, whose count of excepted endpoints (5,409)
-must equal the recorded one (run 9b's 5,402) until a run records it again
-(`signoff run ... --record`, not yet made on run 11). The top's sign-off in
-`make signoff` failed first on two stale entries, a pending row for slack
-that now covered nothing and a crossing entry that run 9's stitch had not
-needed. It was stopped, and the same run was made again by hand at 7da2085
-with both mended; `make signoff` itself therefore ends in a failure. The
-project's own scripts all pass on run 11: the top's clock report at both
-corners, flat timing in every mode at both corners, the final-netlist scan,
-BIST and four-state runs, the scan-input proof, and the hand-off views read
-back.
+gives **SIGNOFF PASS road_matcher** in `signoff run
+signoff/road_matcher.toml --record` at 7da2085 (30 checks passed), which wrote run
+11's figures to [runs/signoff.csv](runs/signoff.csv); the run before it
+failed only the record check, on the count of excepted endpoints (5,409
+against run 9b's recorded 5,402). The top's sign-off in `make signoff`
+failed first on two stale entries, a pending row for slack that now covered
+nothing and a crossing entry that run 9's stitch had not needed, and was
+stopped; `make signoff` itself therefore ends in a failure, and its whole
+run at one commit is still to be made. The project's own scripts all pass
+on run 11: the top's clock report at both corners, flat timing in every mode
+at both corners, the final-netlist scan, BIST and four-state runs, the
+scan-input proof, and the hand-off views read back. The top's release run
+(`--release`) has not been made.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -117,12 +118,9 @@ Closed in this revision:
 Open, each with its figure in [signoff/pending](signoff/pending) where
 sign-off judges it:
 
-- The top's `record` check: the excepted endpoints count 5,409 against the
-  recorded 5,402 (an exact count). The figures of run 11 are to be recorded
-  by a whole `signoff run signoff/road_matcher.toml --record`, then the top's
-  release run (`--release`) is to be made; neither fits in this revision.
-  A `--record` limited to the exceptions and constrained checks was started
-  on run 11's top when this revision landed and had not finished.
+- Release 1.0: `make signoff` at one commit with both sign-off runs passing,
+  and the top's `signoff run ... --release`, are still to be made on run
+  11's databases.
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
