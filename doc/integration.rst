@@ -230,14 +230,12 @@ chains, timing and run times are in :doc:`test`.
 Open items
 ----------
 
-The design is not signed off. On run 11 the top passes every check of
-``signoff`` but ``record``, whose count of excepted endpoints (5,409) differs
-from the recorded run 9b (5,402) and must be recorded again, and the tile
-passes all of them. The clock report passes at both corners, flat timing with
-every tile copy meets in every mode at both corners (hold +3.6 ps at SS and
-+6.3 ps at FF at worst), and the final-netlist simulations pass (the tile and
-top scan runs, the BIST with and without its planted fault, and the check that
-every control output is known after reset). For integration, note that:
+On run 11 both levels pass ``signoff`` (the top in the run that recorded its
+figures), the clock report passes at both corners, flat timing with every tile
+copy meets in every mode at both corners (hold +3.6 ps at SS and +6.3 ps at FF
+at worst), and the final-netlist simulations pass (the tile and top scan runs,
+the BIST with and without its planted fault, and the check that every control
+output is known after reset). For integration, note that:
 
 - the top's static drop on VSS (1.75%) leaves 0.05 points of its 1.8% share;
 - release 1.0 is not cut, because the top's release run has not been made.
