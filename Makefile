@@ -268,11 +268,14 @@ handoff: final top-final top-views top-chains tile-chains
 # the project's own scripts. Each step runs whatever failed before it, and
 # the target fails at the end if any step did.
 # The tile's sign-off run reads only the tile's results, so it runs beside
-# the top's build, on four threads of its own; the top's sign-off run reads
-# only the top's final database and netlists, so it runs beside the own
-# scripts on the top. The figures come last, as their latency figure reads
-# the workload log of the top's sign-off bench. These lines hold $(MAKE),
-# so make -n signoff runs them too, both sign-off runs included.
+# the top's build, on four threads of its own. The top's sign-off run reads
+# the top's final database and netlists and the tile's sign-off results (its
+# levels check), which the tile's run empties when it starts: it waits for
+# the tile's run, since with the top's build current by its stamps the two
+# would otherwise start together, and runs beside the own scripts on the
+# top. The figures come last, as their latency figure reads the workload log
+# of the top's sign-off bench. These lines hold $(MAKE), so make -n signoff
+# runs them too, both sign-off runs included.
 SIGNOFF_TILE_STEPS := final tile-eco tile-chains tile-clock
 SIGNOFF_TOP_BUILD := top-final top-eco top-eco-last
 SIGNOFF_TOP_CHECKS := top-sources top-clock top-flat final-sims scan-in-proof handoff
@@ -282,8 +285,9 @@ signoff:
 	: > $(SIGNOFF_STATUS)
 	$(foreach step,$(SIGNOFF_TILE_STEPS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);)
 	( signoff run signoff/road_tile.toml -j 4 > build/signoff_road_tile.log 2>&1; \
-	  echo "signoff road_tile exit $$?" >> $(SIGNOFF_STATUS) ) & \
+	  echo "signoff road_tile exit $$?" >> $(SIGNOFF_STATUS) ) & tile_run=$$!; \
 	$(foreach step,$(SIGNOFF_TOP_BUILD),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);) \
+	wait $$tile_run; \
 	( signoff run signoff/road_matcher.toml -j $(NUM_CORES) > build/signoff_road_matcher.log 2>&1; \
 	  echo "signoff road_matcher exit $$?" >> $(SIGNOFF_STATUS) ) & \
 	$(foreach step,$(SIGNOFF_TOP_CHECKS),$(MAKE) --no-print-directory $(step); echo "$(step) exit $$?" >> $(SIGNOFF_STATUS);) \
