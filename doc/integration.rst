@@ -230,21 +230,21 @@ chains, timing and run times are in :doc:`test`.
 Open items
 ----------
 
-On run 11 both levels pass ``signoff`` (the top in the run that recorded its
-figures), the clock report passes at both corners, flat timing with every tile
-copy meets in every mode at both corners (hold +3.6 ps at SS and +6.3 ps at FF
-at worst), and the final-netlist simulations pass (the tile and top scan runs,
-the BIST with and without its planted fault, and the check that every control
-output is known after reset). For integration, note that:
-
-- the top's static drop on VSS (1.75%) leaves 0.05 points of its 1.8% share;
-- release 1.0 is not cut, because the top's release run has not been made.
+Release 1.0 is commit cae3238. At that commit ``make signoff`` on run 11's
+databases gives SIGNOFF PASS at both levels, and ``signoff run ... --release``
+passes at both levels (runs/release_1_0.rst). The clock report passes at both
+corners, flat timing with every tile copy meets in every mode at both corners
+(hold +3.6 ps at SS and +6.3 ps at FF at worst), and the final-netlist
+simulations pass (the tile and top scan runs, the BIST with and without its
+planted fault, and the check that every control output is known after reset).
+For integration, note that the top's static drop on VSS (1.75%) leaves 0.05
+points of its 1.8% share.
 
 Beyond those, for the views themselves:
 
-- ``make handoff`` on run 11 wrote every view of both levels and read each
-  back in the tool that uses it (``build/handoff/MANIFEST.txt``, commit
-  7da2085).
+- ``make handoff`` on run 11's databases wrote every view of both levels and
+  read each back in the tool that uses it (``build/handoff/MANIFEST.txt``,
+  commit cae3238, in ``make signoff``).
 - Parasitics exist at one extraction corner only, the flow's own. Sign-off
   extracts its own at each corner.
 - The banks' timing and power rest on a typical-only Liberty and are estimates

@@ -27,21 +27,24 @@ top_run7_eco_held_4,road_matcher,eco,949a53c,7,,,,,,,5,as try 3 with one load of
 eco_sessions_tile_test,road_tile,eco,cd23bac,7,,,,,,,0,scratch test of the top's route sessions on run 6's routed tile: 95 nets freed with 29332 held; session 1 left 4 violations on 2 nets after 20 passes; sessions 2 and 3 freed the named nets (2 held before) and ended with 1 and 0 violations; no DRT-0218 (the same nets routed a second time in one session stopped on it); eco_finish setup +66.6 ps hold +6.1 ps
 tile_crossing_uncertainty_100,road_tile,cts,0fdb891,7,,,,,,,,stopped in detailed route: 100 ps more hold uncertainty on every clk to ring_clk crossing (shift and flow modes) took the tree step's hold buffers from 2462 to 5416 (+9.3% cell area against +4.2%); replaced by uncertainty on the synchronizers' first stages only (8c20c7c)
 top_run8_routed,road_matcher,final,cd23bac,7,,,,,,0,0,run 8 from run 7's placement on run 6's tile: banks at the mean (tree step within 30 ps; routed -41.5 to +1.7 ps); trunk spacing rule on 23 nets (west tiles still 22 to 30 ps after the east); tree step 34.7 min; 957 hold buffers at the tree and 391 at global route; 0 overflow; routed clean in 40.7 min; ring_clk tiles 24.6 to 52.5 ps before the top's ring registers
-top_run8_eco,road_matcher,eco,cd23bac,7,,,2.7,,-51.3,,0,route sessions: 8106 nets freed (8094 neighbours); session 1 35 violations on 22 nets; session 2 (by hand; the recipe ran one) 0; signoff slack clocks electrical: setup met, clocks pass, hold -51.3 ps SS behind a leaf moved onto a BUFx6f long-wire net and 82 misses at FF, 7 slew pins at 0.338 ns
+top_run8_eco,road_matcher,eco,cd23bac,7,,,2.7,,-51.3,,0,"route sessions: 8106 nets freed (8094 neighbours); session 1 35 violations on 22 nets; session 2 (by hand; the recipe ran one) 0; signoff slack clocks electrical: setup met, clocks pass, hold -51.3 ps SS behind a leaf moved onto a BUFx6f long-wire net and 82 misses at FF, 7 slew pins at 0.338 ns"
 tile_run9,road_tile,final,8c20c7c,7,,,62.5,0,7.3,0,0,tile rebuilt from synthesis on the current scripts with 80 ps hold uncertainty at the synchronizers' first stages: 2470 hold buffers at the tree (run 6: 2462) and 328 at global route; routed clean in 40.0 min; ECO changed nothing (setup +62.5 ps SS hold +7.3 ps FF); SIGNOFF PASS road_tile 29 checks; make tile-clock fails: a port register at -35.4 ps from the mean at SS (limit 30)
-top_run9_grt,road_matcher,grt,f879658,7,,,-152.7,,,0,,run 9 from synthesis on run 9's tile: balance with the routed bias (clk 1 stage, ring_clk 2); 4489 hold buffers at the tree (run 8: 957) and 380 at global route; one setup miss -152.7 ps at a binner scan input behind a lockup latch on a leaf 237 ps late (ten long-wire buffers); 0 overflow
-top_run9_eco,road_matcher,eco,b96a5ef,7,,,16.0,,-1.5,,787,ECO by route sessions: 3210 cells added; 19945 nets freed; sessions 1 to 3 left 27 then 6 then 0 violations; signoff: setup met, hold -1.5 ps FF (1 endpoint), clocks and electrical met, IR 1.03/1.49%, power 142.1 mW; routing 787 and drc 728 corner-spacing markers between routed and held nets
-top_run9_eco_last,road_matcher,eco,4e7e361,7,,,16.8,,,,,make top-eco-last by hand on the ECO's result: 6 hold buffers, one route session clean; signoff slack clocks electrical: met in every mode and corner
-eco_check_run9,road_matcher,eco,933e60f,7,,,,,,,695,the router's checker over run 9's ECO result: 1236 markers, 541 at its tile edges, 695 corner spacing elsewhere on 1238 nets; those nets in one more held route session (two sessions) left 391 corner-spacing markers: stopped
-eco_repair_run9,road_matcher,eco,933e60f,7,,,,,,,0,repair session with nothing held on run 9's ECO result (runs/top_run9b.rst): stopped once on DRT-1231 (a held route session took the cell's 32 nets), then 8 violations to 0 in one repair step; 763 of 40286 nets rewired; checker: none away from its tile edges; signoff --only routing: no violation
+top_run9_grt,road_matcher,grt,f879658,7,,,-152.7,,,0,,"run 9 from synthesis on run 9's tile: balance with the routed bias (clk 1 stage, ring_clk 2); 4489 hold buffers at the tree (run 8: 957) and 380 at global route; one setup miss -152.7 ps at a binner scan input behind a lockup latch on a leaf 237 ps late (ten long-wire buffers); 0 overflow"
+top_run9_eco,road_matcher,eco,b96a5ef,7,,,16.0,,-1.5,,787,"ECO by route sessions: 3210 cells added; 19945 nets freed; sessions 1 to 3 left 27 then 6 then 0 violations; signoff: setup met, hold -1.5 ps FF (1 endpoint), clocks and electrical met, IR 1.03/1.49%, power 142.1 mW; routing 787 and drc 728 corner-spacing markers between routed and held nets"
+top_run9_eco_last,road_matcher,eco,4e7e361,7,,,16.8,,,,,"make top-eco-last by hand on the ECO's result: 6 hold buffers, one route session clean; signoff slack clocks electrical: met in every mode and corner"
+eco_check_run9,road_matcher,eco,933e60f,7,,,,,,,695,"the router's checker over run 9's ECO result: 1236 markers, 541 at its tile edges, 695 corner spacing elsewhere on 1238 nets; those nets in one more held route session (two sessions) left 391 corner-spacing markers: stopped"
+eco_repair_run9,road_matcher,eco,933e60f,7,,,,,,,0,"repair session with nothing held on run 9's ECO result (runs/top_run9b.rst): stopped once on DRT-1231 (a held route session took the cell's 32 nets), then 8 violations to 0 in one repair step; 763 of 40286 nets rewired; checker: none away from its tile edges; signoff --only routing: no violation"
 tile_run10,road_tile,final,e498b58,7,29929,4419.9,71.1,0,7.2,0,0,tile from a clean clone with 124 ps hold uncertainty at the synchronizers' first stages and 56 port-register clock buffers: 2650 hold buffers at the tree and 384 at global route; routed clean in 38.0 min; ECO changed nothing; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.6 ps SS)
-top_run9b_eco,road_matcher,eco,075947e,7,39189,6645.7,20.9,0,-1.6,,0,run 9's routed tile and top through this revision's ECO: ring_clk's two trunk stages off; 3209 cells added; 9 sessions (3 held routes; 2 repairs stopped on DRT-1231 and their cells' nets routed held; 1 repair clean; the checker clean); 1 h 55 min; signoff: 29 passed, failed only slack (hold -1.6 ps FF, 2 endpoints); routing and drc pass; make top-clock fails ring_clk at FF (+58.4 ps); make top-flat hold -2.9 ps FF
-top_run10_routed,road_matcher,route,20673b5,7,,,6.8,,-13.0,0,0,run 10's top from a clean clone on run 10's tile: balance without bias (1 stage on clk and on ring_clk); 4722 hold buffers at the tree and 348 at global route; 0 overflow; setup -6.6 ps at global route; routed clean in 41.7 min; before the ECO setup +6.8 ps SS, hold -11.1 SS and -13.0 FF; the ECO's trunk balance kept both stages (ring_clk tiles at worst +46.1 ps)
+top_run9b_eco,road_matcher,eco,075947e,7,39189,6645.7,20.9,0,-1.6,,0,"run 9's routed tile and top through this revision's ECO: ring_clk's two trunk stages off; 3209 cells added; 9 sessions (3 held routes; 2 repairs stopped on DRT-1231 and their cells' nets routed held; 1 repair clean; the checker clean); 1 h 55 min; signoff: 29 passed, failed only slack (hold -1.6 ps FF, 2 endpoints); routing and drc pass; make top-clock fails ring_clk at FF (+58.4 ps); make top-flat hold -2.9 ps FF"
+top_run10_routed,road_matcher,route,20673b5,7,,,6.8,,-13.0,0,0,"run 10's top from a clean clone on run 10's tile: balance without bias (1 stage on clk and on ring_clk); 4722 hold buffers at the tree and 348 at global route; 0 overflow; setup -6.6 ps at global route; routed clean in 41.7 min; before the ECO setup +6.8 ps SS, hold -11.1 SS and -13.0 FF; the ECO's trunk balance kept both stages (ring_clk tiles at worst +46.1 ps)"
 tile_run11,road_tile,final,154fb57,7,,4419.9,70.1,0,6.1,0,0,make signoff from a clean clone on another machine: same scripts as run 10; routed clean in 51.0 min; SIGNOFF PASS road_tile 29 checks; make tile-clock passes (port registers -22.5 ps SS)
-top_run11_routed,road_matcher,route,154fb57,7,,,-5.9,,-23.7,0,0,make signoff from a clean clone: 4047 hold buffers at the tree and 303 at global route (hold +10 ps there); 0 overflow; routed clean in 53.7 min; before the ECO setup -5.9 ps SS, hold -15.1 SS and -23.7 FF: global route's estimate puts the register clocks 38 ps (FF) to 59 ps (SS) late on average with 36 to 56 ps of spread (runs/top_run11.rst)
+top_run11_routed,road_matcher,route,154fb57,7,,,-5.9,,-23.7,0,0,"make signoff from a clean clone: 4047 hold buffers at the tree and 303 at global route (hold +10 ps there); 0 overflow; routed clean in 53.7 min; before the ECO setup -5.9 ps SS, hold -15.1 SS and -23.7 FF: global route's estimate puts the register clocks 38 ps (FF) to 59 ps (SS) late on average with 36 to 56 ps of spread (runs/top_run11.rst)"
 top_run11_eco,road_matcher,eco,154fb57,7,,,-4.4,,-34.2,,0,ECO on run 11's routed top: trunk stages kept; 3 register-tree cells moved (leaves +182.4/-34.3/+168.3 ps from the mean); 2795 cells added; repair read setup +19.1 SS and hold +12.1 FF; 19021 nets routed in 4 sessions (route clean; checker clean); after extraction setup -4.4 hold -34.2 slew 1: the worst are u_reader/bc_hit scan inputs on the moved leaves (clocks moved 20 ps further apart than estimated); last ECO not finished
 tile_run11_release,road_tile,final,5991e62,7,,4419.9,70.1,0,6.1,0,0,signoff run --release on run 11's tile (its databases built at 154fb57): SIGNOFF PASS road_tile 29 checks with the release bars; record within 2%; IR drop 0.31% VDD; 6.58 mW
 top_run11d_eco,road_matcher,eco,bcaa79a,7,,,1.0,,-22.2,,0,ECO again on run 11's routed top: verdict reads the SDC after the extraction; the unclocked copy of a binner clock gate joined to its neighbours' leaf; 2798 cells added; 19038 nets routed in 8 sessions (2 repairs stopped on DRT-1231); 3 h 27 min beside other runs; after extraction setup +1.0 SS hold -9.3 SS/-22.2 FF (first reading -29.7 before the SDC was read again); slew 1 (place14533)
-top_run11d_last,road_matcher,eco_last,bcaa79a,7,,,21.3,,9.6,,0,last ECO on the ECO's result: 40 cells added and 2 resized (place14533 BUFx2 to BUFx3 for slew, 321.9 to 212.6 ps); 480 nets routed in 3 sessions, clean; after extraction setup +21.3 SS, hold +9.6 SS/+11.6 FF, no slew miss; eco_status all PASS
+top_run11d_last,road_matcher,eco_last,bcaa79a,7,,,21.3,,9.6,,0,"last ECO on the ECO's result: 40 cells added and 2 resized (place14533 BUFx2 to BUFx3 for slew, 321.9 to 212.6 ps); 480 nets routed in 3 sessions, clean; after extraction setup +21.3 SS, hold +9.6 SS/+11.6 FF, no slew miss; eco_status all PASS"
 top_run11_signoff,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,signoff run on run 11's top after its last ECO: SIGNOFF FAIL only on record (excepted_endpoints 5409 against run 9b's recorded 5402; no tolerance); 30 checks pass (IR 1.75% VSS; 142.1 mW; DRC 336 of 1680 windows; routing 0); make signoff's own run at 5991e62 stopped after failing on a stale slack pending row and a missing crossing entry; top-clock top-flat final-sims scan-in-proof handoff pass
-top_run11_record,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,signoff run --record on run 11's top after its last ECO: SIGNOFF PASS road_matcher: 30 passed; not applicable: antenna, rebuilt, faults, record; run 11's figures written to runs/signoff.csv
+top_run11_record,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,"signoff run --record on run 11's top after its last ECO: SIGNOFF PASS road_matcher: 30 passed; not applicable: antenna, rebuilt, faults, record; run 11's figures written to runs/signoff.csv"
+top_run12_signoff,road_matcher,signoff,cae3238,7,38750,6627.7,21.3,0,9.6,,0,make signoff in run 11's clone on its databases (every build step current by its stamps): SIGNOFF PASS road_tile 29 checks and SIGNOFF PASS road_matcher 31 checks; top-sources top-clock top-flat final-sims scan-in-proof handoff figures all exit 0 (runs/release_1_0.rst)
+tile_run12_release,road_tile,signoff,cae3238,7,,4419.9,70.1,0,6.1,0,0,signoff run --release on run 11's tile: SIGNOFF PASS road_tile 29 checks
+top_run12_release,road_matcher,signoff,cae3238,7,38750,6627.7,21.3,0,9.6,,0,signoff run --release on run 11's top: SIGNOFF PASS road_matcher 31 checks; a first attempt beside the top's other sign-off run was stopped by the out-of-memory killer

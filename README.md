@@ -12,28 +12,20 @@ twelve SRAMs.
 
 ![Routed top of run 11 after its last ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run11.png)
 
-Both levels pass `signoff` on run 11, and release 1.0 is not cut yet. Run
-11 ([runs/top_run11.rst](runs/top_run11.rst)) is `make signoff` from a clean
-clone: the tile and the top through routing were built at commit 154fb57,
-and the ECO and the last ECO at bcaa79a after three faults of the first
-ECO's result were found and fixed (the ECO's verdict read its constraints
-before the extraction, one slew miss that `repair_design` cannot see, and a
-copied clock gate that the tree step left without a clock). Its tile passes
-the whole of `signoff` (SIGNOFF PASS road_tile, 29 checks) and its release
-run (`signoff run signoff/road_tile.toml --release`, at 5991e62). Its top
-gives **SIGNOFF PASS road_matcher** in `signoff run
-signoff/road_matcher.toml --record` at 7da2085 (30 checks passed), which wrote run
-11's figures to [runs/signoff.csv](runs/signoff.csv); the run before it
-failed only the record check, on the count of excepted endpoints (5,409
-against run 9b's recorded 5,402). The top's sign-off in `make signoff`
-failed first on two stale entries, a pending row for slack that now covered
-nothing and a crossing entry that run 9's stitch had not needed, and was
-stopped; `make signoff` itself therefore ends in a failure, and its whole
-run at one commit is still to be made. The project's own scripts all pass
-on run 11: the top's clock report at both corners, flat timing in every mode
+**Release 1.0 is commit cae3238.** At that commit `make signoff` gives
+SIGNOFF PASS at both levels (road_tile 29 checks, road_matcher 31 checks),
+every own script passes (the top's clock report, flat timing in every mode
 at both corners, the final-netlist scan, BIST and four-state runs, the
-scan-input proof, and the hand-off views read back. The top's release run
-(`--release`) has not been made.
+scan-input proof, the hand-off views read back, the figures), and `signoff
+run ... --release` passes at both levels (run 12,
+[runs/release_1_0.rst](runs/release_1_0.rst)). The databases that it signs
+off are run 11's ([runs/top_run11.rst](runs/top_run11.rst)), built by make
+in a clean clone: the tile and the top through routing at commit 154fb57,
+and the top's ECO and last ECO at bcaa79a, after the first ECO's faults
+were fixed. No file that a build step reads changed from bcaa79a to
+cae3238, so run 12's build steps found their stamps current and ran
+nothing. A from-scratch `make signoff` at cae3238 in one go, about nine
+hours, has not been made.
 
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
@@ -42,11 +34,15 @@ The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 Figures are from the run named beside them; the run records are in
 [runs/](runs/), and every open item stands in [signoff/pending](signoff/pending)
 with its figure. "tile run" is run 11's tile (built at commit 154fb57) in
-`signoff run signoff/road_tile.toml`, both in `make signoff` and with
-`--release` at commit 5991e62 (SIGNOFF PASS road_tile, 29 checks; reports in
-build/signoff/road_tile and build/signoff_release/road_tile). "top run" is
-`signoff run signoff/road_matcher.toml` on run 11's top after its last ECO, at
-commit 7da2085 (report in build/signoff/road_matcher).
+`signoff run signoff/road_tile.toml` at commit cae3238, both in `make
+signoff` and with `--release` (SIGNOFF PASS road_tile, 29 checks; reports
+in build/signoff/road_tile and build/signoff_release/road_tile). "top run"
+is `signoff run signoff/road_matcher.toml` on run 11's top after its last
+ECO, at commit cae3238, both in `make signoff` and with `--release`
+(SIGNOFF PASS road_matcher, 31 checks; reports in build/signoff/road_matcher
+and build/signoff_release/road_matcher). "run 11" in the last column is the
+own script named there, on run 11's databases in `make signoff` at cae3238
+(run 12).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,21 +77,25 @@ The rows below are written by `make figures` from the project's own scripts
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 52.1% of a 8,539 um2 core | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.odb of 2026-12-26 19:17 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,929 cells | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.v of 2026-12-26 19:17 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from road_tile.chains of 2026-12-27 06:59 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 315 ps insertion, 53 ps skew, port registers -22 ps (slow); 176 ps insertion, 32 ps skew, port registers -14 ps (fast) | `make tile-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from slow.txt of 2026-12-27 01:08 UTC |
-| top utilization | 53%, cells, taps and macros over the core | 53.3% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.odb of 2026-12-27 05:40 UTC |
-| top SLVT share | at most 25% of cells | 9.5% of 38,770 cells | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from 6_final.v of 2026-12-27 05:40 UTC |
-| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from road_matcher.chains of 2026-12-27 06:25 UTC |
-| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 816 ps insertion, 266 ps skew, tiles and banks at worst -36 ps (slow); 476 ps insertion, 122 ps skew, tiles and banks at worst -21 ps (fast) | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from slow.txt of 2026-12-27 05:53 UTC |
-| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit 7da2085, 2026-12-27 07:04 UTC, from run.test=workload.log of 2026-12-27 06:08 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 52.1% of a 8,539 um2 core | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.odb of 2026-12-26 19:17 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,929 cells | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.v of 2026-12-26 19:17 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from road_tile.chains of 2026-12-27 10:28 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 315 ps insertion, 53 ps skew, port registers -22 ps (slow); 176 ps insertion, 32 ps skew, port registers -14 ps (fast) | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from slow.txt of 2026-12-27 08:29 UTC |
+| top utilization | 53%, cells, taps and macros over the core | 53.3% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.odb of 2026-12-27 05:40 UTC |
+| top SLVT share | at most 25% of cells | 9.5% of 38,770 cells | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.v of 2026-12-27 05:40 UTC |
+| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from road_matcher.chains of 2026-12-27 09:51 UTC |
+| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 816 ps insertion, 266 ps skew, tiles and banks at worst -36 ps (slow); 476 ps insertion, 122 ps skew, tiles and banks at worst -21 ps (fast) | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from slow.txt of 2026-12-27 09:03 UTC |
+| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from run.test=workload.log of 2026-12-27 09:06 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
 
 Closed in this revision:
 
+- Release 1.0 (run 12, at cae3238): `make signoff` passes with SIGNOFF
+  PASS at both levels and every own script, and both `--release` runs
+  pass. The top's sign-off run inside `make signoff` waits for the tile's,
+  whose results its levels check reads.
 - Both outlines are settled on the routed figures at the frozen RTL and
   derived in the specification (Sizes): the tile at 132.84 x 66.42 um, the
   top at 839.21 x 197.37 um, each inside the specification's die-area goal.
@@ -118,9 +118,15 @@ Closed in this revision:
 Open, each with its figure in [signoff/pending](signoff/pending) where
 sign-off judges it:
 
-- Release 1.0: `make signoff` at one commit with both sign-off runs passing,
-  and the top's `signoff run ... --release`, are still to be made on run
-  11's databases.
+- A from-scratch `make signoff` in one go at the release commit has not
+  been made. Run 12's build steps were current by their stamps, and run
+  11, which built its databases from a clean clone, had its ECO made again
+  at bcaa79a after fixes.
+- The top's mutant check passes, and two survivors of its present draw
+  (22, `beat_valid` stuck at 1 in a tile's `lane_last`, and 27, one reset
+  bit of a spine rank stage) are not yet worked
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst) has the earlier
+  draw's).
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
