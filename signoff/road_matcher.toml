@@ -10,15 +10,10 @@ synth = "build/road_matcher/synth.v"
 odb = "build/road_matcher/final.odb"
 gds = "build/road_matcher/final.gds"
 
-# The ECO of make top-eco may only size and buffer the routed top. Run 11's
-# tree step left the CLK pin of one copied clock gate
-# (u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5) on no net; the
-# ECO joins it to its neighbours' leaf, which clocks these two registers.
+# The ECO of make top-eco may only size and buffer the routed top
 [frozen]
 start = "build/road_matcher/results/asap7/road_matcher/base/6_final.odb"
 keep = ["logic", "pins", "outline"]
-except = ["u_binner.g_buffer[0].g_entry[0].index_q[3]", "u_binner.g_buffer[0].g_entry[0].index_q[4]"]
-reason = "the routed top's copied clock gate u_icg_copy5 had no clock; the ECO connects its CLK pin, so the two registers behind it are clocked as in the synthesized netlist"
 
 [[mode]]
 name = "func"

@@ -100,6 +100,8 @@ proc gate_groups {loads size span} {
   return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
     [gate_groups [lrange $sorted $half end] $size $span]]
 }
+set gate_points {}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gates_before 0
 set gate_copies 0
 foreach inst [$block getInsts] {
@@ -136,7 +138,15 @@ foreach inst [$block getInsts] {
       }
       incr gate_copies
     }
-    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    # The tree builder keys its sinks by location and clocks only one of
+    # two gates at the same point, so no two gates share one.
+    set gate_x [ord::microns_to_dbu $x]
+    set gate_y [ord::microns_to_dbu $y]
+    while {[dict exists $gate_points $gate_x,$gate_y]} {
+      incr gate_x $site_width
+    }
+    dict set gate_points $gate_x,$gate_y 1
+    $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     incr part
   }

@@ -95,48 +95,6 @@ if {$::env(ECO_DRC_REPORT) ne ""} {
   reroute_listed_nets $::env(ECO_DRC_REPORT)
 }
 
-# Clock gates without a clock
-#
-# Run 11's tree step left one copied gate,
-# u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5, with its CLK pin
-# on no net, so its registers went unclocked and untimed. Such a pin joins
-# the clock net of the nearest copy of the same synthesized gate, or else
-# of the nearest gate.
-proc gate_origin {name} {
-  regsub {_copy[0-9]+$} $name {} origin
-  return $origin
-}
-set gates [lmap inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {set inst} else continue
-}]
-set joined 0
-foreach inst $gates {
-  set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} continue
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach other $gates {
-    set net [[$other findITerm CLK] getNet]
-    if {$other eq $inst || $net eq "NULL"} continue
-    set same [expr {[gate_origin [$other getName]] eq [gate_origin [$inst getName]]}]
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $same > $best_same || ($same == $best_same && $distance < $best_distance)} {
-      set best $net
-      set best_same $same
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "eco: clock gate [$inst getName] has no clock, and no gate has one to share"
-  }
-  $clock_pin connect $best
-  eco::note [format "clock gate %s had no clock: joined %s, %.1f um away" \
-    [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-  incr joined
-}
-eco::note "clock gates joined to a clock: $joined"
-
 # Clock-pin slew
 #
 # Sign-off holds every clock pin to 60 ps at the typical corner. The merge's

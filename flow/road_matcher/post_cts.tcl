@@ -2,6 +2,8 @@
 # leaves and the banks onto the register tree, repair against the built tree
 
 set block [ord::get_db_block]
+source flow/road_matcher/clock_pins.tcl
+check_clock_pins "after the tree builder"
 
 # Branch nets of the tree that fan out wide. The tree builder lets the
 # last branch buffer of each region drive every leaf of it directly, and
@@ -661,4 +663,5 @@ puts "Trunk nets with double spacing: $spaced"
 if {$spaced == 0} {
   utl::error FLW 70 "No trunk net found for the spacing rule."
 }
+check_clock_pins "after the repairs"
 global_connect

@@ -74,7 +74,7 @@ TOP_PLACE_FILES := $(addprefix flow/road_matcher/,global_place.tcl global_place_
 TOP_CTS_VARS := PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
 	CTS_GATE_GROUP CTS_GATE_SPAN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
 	CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS TNS_END_PERCENT
-TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl split_groups.tcl fences_off.tcl off_macros.tcl) flow/common/sync_stages.tcl scripts/common/tile_latency.tcl \
+TOP_CTS_FILES := $(addprefix flow/road_matcher/,cts.tcl post_cts.tcl clock_pins.tcl split_groups.tcl fences_off.tcl off_macros.tcl) flow/common/sync_stages.tcl scripts/common/tile_latency.tcl \
 	$(wildcard constraints/road_matcher/*.sdc)
 TOP_GRT_VARS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN MIN_CLK_ROUTING_LAYER \
 	GLOBAL_ROUTE_ARGS
