@@ -48,3 +48,4 @@ top_run11_record,road_matcher,signoff,7da2085,7,38750,6627.7,21.3,0,9.6,,0,"sign
 top_run12_signoff,road_matcher,signoff,cae3238,7,38750,6627.7,21.3,0,9.6,,0,make signoff in run 11's clone on its databases (every build step current by its stamps): SIGNOFF PASS road_tile 29 checks and SIGNOFF PASS road_matcher 31 checks; top-sources top-clock top-flat final-sims scan-in-proof handoff figures all exit 0 (runs/release_1_0.rst)
 tile_run12_release,road_tile,signoff,cae3238,7,,4419.9,70.1,0,6.1,0,0,signoff run --release on run 11's tile: SIGNOFF PASS road_tile 29 checks
 top_run12_release,road_matcher,signoff,cae3238,7,38750,6627.7,21.3,0,9.6,,0,signoff run --release on run 11's top: SIGNOFF PASS road_matcher 31 checks; a first attempt beside the top's other sign-off run was stopped by the out-of-memory killer
+top_run13_grt,road_matcher,grt,072fc59,7,,,0.8,0,-52.6,0,,"run 11's placed top through the tree step and global route with each clock gate at a point of its own: 577 of 577 gate sinks clocked (run 11: 576); every CLK pin on a net after the tree and after the repairs; 4047 hold buffers at the tree and 304 at global route (run 11: 4047 and 303); 0 overflow; mode timing at global route as run 11's (func FF hold -52.6 against -49.7 ps on the ring input registers that the ECO's port step moves); not routed"

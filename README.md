@@ -12,7 +12,7 @@ twelve SRAMs.
 
 ![Routed top of run 11 after its last ECO (flow/road_matcher/picture.py on the final DEF): twelve banks west, the merge in its strip, eight tiles in two rows about the spine](doc/images/road_matcher_routed_run11.png)
 
-**Release 1.0 is commit cae3238.** At that commit `make signoff` gives
+**Release 1.0 is commit cae3238 (tag v1.0).** At that commit `make signoff` gives
 SIGNOFF PASS at both levels (road_tile 29 checks, road_matcher 31 checks),
 every own script passes (the top's clock report, flat timing in every mode
 at both corners, the final-netlist scan, BIST and four-state runs, the
@@ -105,10 +105,14 @@ Closed in this revision:
   second +11.6 ps, which is the order that sign-off uses.
 - A slew miss that `repair_design` cannot see with the routed SPEF loaded
   (EST-0027) is mended by sizing its driver up (`slew_drivers.tcl`).
-- A clock gate that the tree step leaves without a clock is joined to the
-  leaf of the nearest copy of its gate in the ECO; run 11 had one
-  (`u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5`), whose two
-  registers failed the workload on the final netlist.
+- The copied clock gate that run 11's tree step left without a clock
+  (`u_binner/g_buffer[0].g_entry[0].u_low_gate.u_icg_copy5`) is traced to
+  two copies placed at one point, of which the tree builder clocks only one
+  ([runs/top_run13_gate_points.rst](runs/top_run13_gate_points.rst)). In
+  release 1.0's databases the ECO joined the gate to its neighbours' leaf.
+  After the release, `cts.tcl` gives every gate a point of its own, and the
+  tree step fails on a clock pin on no net; run 13 checked the fix through
+  global route.
 - The routed top meets `make top-clock` at both corners: `ring_clk`'s tiles
   lie -21.3 to -1.3 ps from the top's ring registers at SS and +33.4 to
   +46.5 ps at FF (run 9b: up to +58.4 ps at FF).
@@ -130,9 +134,10 @@ sign-off judges it:
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
-- The cause of the unclocked gate copy inside the tree step (it is already
-  there before `post_cts.tcl`'s repairs) is not traced; the ECO mends its
-  effect, and the tree step does not yet fail on it.
+- The main branch after release 1.0 carries the tree step's fix for gates
+  at one point, built only through global route (run 13). The next `make
+  signoff` rebuilds the top from the tree step, and its ECO no longer joins
+  unclocked gates.
 - Global route's estimate puts the register clock pins 38 ps (FF) to 59 ps
   (SS) later than the extraction, by different amounts on different
   branches (runs/top_run11.rst), so the routed top loses up to 34 ps of the
