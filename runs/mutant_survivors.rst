@@ -49,3 +49,60 @@ While working on mutant 12 a real defect turned up (R18 in the review table):
 an apply whose last byte is held back across a core reset can leave the tiles'
 copy flags set, so the next apply binds before tile 7 has copied. The bench
 does not offer that case yet, since it fails on the present RTL.
+
+Survivors 22 and 27 of the top's check
+--------------------------------------
+
+The top's check at cae3238 still lists mutants 22 and 27 beside 110. Neither
+gets a new bench check, because neither changes anything that a bench written
+from the specification can see. Mutant 22 is equivalent under the drive that
+the top gives its tiles.
+
+Mutant 22 holds ``beat_valid`` at 1 in ``lane_last = beat_valid & beat_last``
+(``road_tile.sv:280``) in ``u_tile_0``. ``lane_last`` loads the ranker's copy
+of the active slots and starts the retire hold behind ``set_free``, so the
+mutant can only act in a cycle where ``beat_last`` is high and ``beat_valid``
+low. The reader registers ``bc_last`` as ``data_valid & data_last``, and the
+spine stages reset it together with ``bc_valid``. Such a cycle therefore comes
+only from a last beat that was inside the tile when a core reset arrived. The
+extra load then falls inside the reset, and the next event's last beat loads
+the same registers again before the ranker reads them.
+
+We proved this with a miter of two tiles, the original and the mutant, driven
+as the top drives ``u_tile_0``. The drive is the reader's output register and
+the two broadcast and two reset spine stages of ``road_matcher``, with free
+beats, tracks, reset requests and reset hold, and the core reset low for at
+least 16 cycles. The ring node was cut out of both tiles and its outputs made
+free inputs that both share, which leaves ``clk`` as the only clock. Each clock
+gate became the enable of its flops, with ``scan_en`` at 0. From a zero start,
+ABC's ``scorr`` left 4,736 of the 8,492 flops and ``pdr`` proved that no output
+of the two tiles ever differs (invariant at frame 13, 49 s). Two control runs
+gave counterexamples in frame 26. One was the same mutant behind a reader
+that does not qualify ``bc_last``, and the other held the second operand
+instead (``lane_last = beat_valid``). A one-cycle core reset still proved, so
+the qualification hides the mutant and the reset length does not. The scripts
+and logs are not in the repository. A random simulation of the same miter,
+two million cycles long, saw the ranker's copies differ in 18,890 cycles and
+the outputs in none. Mutant 22, applied by hand to ``u_tile_0`` only, passed
+all twelve bench runs with the same cycle counts as the original.
+
+Each run's length in clock cycles, with every run ending in ``BENCH PASS``:
+
+=========================  ==========  ==========
+run                        original    mutant 22
+=========================  ==========  ==========
+workload                   7,897       7,897
+mixed, seed 1              41,137      41,137
+mixed, seed 2              41,537      41,537
+overflow                   15,187      15,187
+config                     59,267      59,267
+resets                     28,307      28,307
+crossing                   232,717     232,717
+applies                    64,927      64,927
+held                       43,037      43,037
+tap                        24,467      24,467
+bist                       13,587      13,587
+bist with a fault          13,597      13,597
+=========================  ==========  ==========
+
+The bench is unchanged by this, at twelve runs and 45 s in all on this machine.
