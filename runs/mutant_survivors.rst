@@ -54,9 +54,10 @@ Survivors 22 and 27 of the top's check
 --------------------------------------
 
 The top's check at cae3238 still lists mutants 22 and 27 beside 110. Neither
-gets a new bench check, because neither changes anything that a bench written
-from the specification can see. Mutant 22 is equivalent under the drive that
-the top gives its tiles.
+gets a new bench check, because neither changes a result that the
+specification fixes. Mutant 22 is equivalent under the drive that the top gives
+its tiles, and mutant 27 only moves some events earlier, by an amount that the
+specification leaves free.
 
 Mutant 22 holds ``beat_valid`` at 1 in ``lane_last = beat_valid & beat_last``
 (``road_tile.sv:280``) in ``u_tile_0``. ``lane_last`` loads the ranker's copy
@@ -88,21 +89,56 @@ all twelve bench runs with the same cycle counts as the original.
 
 Each run's length in clock cycles, with every run ending in ``BENCH PASS``:
 
-=========================  ==========  ==========
-run                        original    mutant 22
-=========================  ==========  ==========
-workload                   7,897       7,897
-mixed, seed 1              41,137      41,137
-mixed, seed 2              41,537      41,537
-overflow                   15,187      15,187
-config                     59,267      59,267
-resets                     28,307      28,307
-crossing                   232,717     232,717
-applies                    64,927      64,927
-held                       43,037      43,037
-tap                        24,467      24,467
-bist                       13,587      13,587
-bist with a fault          13,597      13,597
-=========================  ==========  ==========
+=========================  ==========  ==========  ==========
+run                        original    mutant 22   mutant 27
+=========================  ==========  ==========  ==========
+workload                   7,897       7,897       7,897
+mixed, seed 1              41,137      41,137      41,147
+mixed, seed 2              41,537      41,537      41,237
+overflow                   15,187      15,187      15,027
+config                     59,267      59,267      59,547
+resets                     28,307      28,307      28,287
+crossing                   232,717     232,717     232,717
+applies                    64,927      64,927      64,137
+held                       43,037      43,037      43,037
+tap                        24,467      24,467      24,467
+bist                       13,587      13,587      13,587
+bist with a fault          13,597      13,597      13,597
+=========================  ==========  ==========  ==========
+
+Mutant 27 holds tile 7's ``set_ready`` at 1 outside reset where the merge's
+spine stage ``u_spine_rank_0`` takes it (bit 38 of the control word). It is the
+mutant 27 of the first table. The track loader then leaves its settle state
+without waiting for tile 7. Tile 7 is the last tile to finish its windows when
+an event has a multiple of eight tracks, because it takes the last track, one
+cycle before ``trk_close``. Its windows are ready a fixed 15 cycles after the
+track. The loader cannot leave settle before its hold-off of eight cycles after
+the close, and the reader and the spine then take a fixed time to bring the
+first beat to the tile. These delays add up to the window time exactly, so the
+first beat reaches tile 7 in the cycle that its set becomes ready, and never
+earlier. Results do not change. The read starts up to 12 cycles earlier, and
+so do that event's candidates.
+
+A scratch copy of the mixed case with one more phase shows this in a trace.
+The phase has six events, each with its last track held back by 32 cycles so
+that tile 7 finishes well after the others. In five of them the mutant's first
+beat reached tile 7 in the cycle that tile 7's ``set_ready`` rose, where the
+original's came 12 cycles after it. The sixth had seven tracks and none for
+tile 7. All twelve runs passed
+on the mutant, with the RTL's assertions on, among them the track store's check
+that a set is ready at its first beat. Six runs end at other cycle counts, as
+the table shows.
+
+At the ports, such an event's candidates leave earlier and the next track event
+may be taken earlier. The specification bounds the latency from above, counted
+from the read of the last hit word, and fixes no cycle for the start of a read,
+so the difference is free and no check is added. A change that shortens the
+read path or the loader's hold-off, or lengthens the window calculation, would
+give tile 7 a first beat before its set is ready, and the mutant would then
+become visible.
 
 The bench is unchanged by this, at twelve runs and 45 s in all on this machine.
+The top's mutant check, run again on this revision with four threads, passed
+in 1,030 s as before, with 28 of 30 caught in all and 19 of 20 in control
+logic, and survivors 22, 27 and 110. The tile's mutant check was not run again,
+since its bench did not change.
