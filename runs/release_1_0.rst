@@ -112,4 +112,5 @@ What was not run
 - A ``make signoff`` whose every build step ran at cae3238. The builds are
   run 11's, from a clean clone, made at 154fb57 and bcaa79a.
 - Top mutant survivors 22 and 27 of this draw had not been worked when the
-  run was made (runs/mutant_survivors.rst has the earlier draw's).
+  run was made. They were worked afterwards, with no change to the bench
+  (runs/mutant_survivors.rst).

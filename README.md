@@ -113,6 +113,11 @@ Closed in this revision:
   After the release, `cts.tcl` gives every gate a point of its own, and the
   tree step fails on a clock pin on no net; run 13 checked the fix through
   global route.
+- The top's mutant survivors 22 and 27 are worked
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)): 22 is proved
+  equivalent under the drive that the top gives its tiles, and 27 moves
+  some reads earlier, which the specification leaves free. Neither gets a
+  bench check, and the bench is unchanged.
 - The routed top meets `make top-clock` at both corners: `ring_clk`'s tiles
   lie -21.3 to -1.3 ps from the top's ring registers at SS and +33.4 to
   +46.5 ps at FF (run 9b: up to +58.4 ps at FF).
@@ -126,11 +131,6 @@ sign-off judges it:
   been made. Run 12's build steps were current by their stamps, and run
   11, which built its databases from a clean clone, had its ECO made again
   at bcaa79a after fixes.
-- The top's mutant check passes, and two survivors of its present draw
-  (22, `beat_valid` stuck at 1 in a tile's `lane_last`, and 27, one reset
-  bit of a spine rank stage) are not yet worked
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst) has the earlier
-  draw's).
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
