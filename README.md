@@ -124,8 +124,8 @@ Closed in this revision:
 - Corner spacing after the ECO's held route, the trunk stages, and the
   clock-pin slew gate, as in earlier revisions (runs/top_run9b.rst).
 
-Open, each with its figure in [signoff/pending](signoff/pending) where
-sign-off judges it:
+Open. None of these is a sign-off miss, so [signoff/pending](signoff/pending)
+is empty:
 
 - A from-scratch `make signoff` in one go at the release commit has not
   been made. Run 12's build steps were current by their stamps, and run
