@@ -92,11 +92,12 @@ foreach {clock tile_pin} {clk clk ring_clk ring_clk tck {}} {
     lappend failures "$clock reaches no register of the top"
     continue
   }
-  set latencies {}
+  set arrivals {}
   dict for {pin corners} [dict get $registers $clock] {
-    lappend latencies [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    lappend arrivals [list [sta::time_sta_ui [lindex [dict values $corners] 0]] [get_full_name $pin]]
   }
-  set latencies [lsort -real $latencies]
+  set arrivals [lsort -real -index 0 $arrivals]
+  set latencies [lmap arrival $arrivals {lindex $arrival 0}]
   set count [llength $latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
   set low [lindex $latencies 0]
@@ -105,6 +106,21 @@ foreach {clock tile_pin} {clk clk ring_clk ring_clk tck {}} {
     $clock $count $low $high $mean [expr {$high - $low}]]
   if {$low <= 0.0} {
     lappend failures "$clock has no tree (a register at $low ps)"
+  }
+
+  # Spread, in the log only, since the report's indented lines are the tiles
+  # and banks
+  set percentiles [lmap percent {1 5 50 95 99} {
+    format "p%d %.1f" $percent [lindex $latencies [expr {int($percent * ($count - 1) / 100)}]]
+  }]
+  set outside [llength [lmap latency $latencies {
+    if {abs($latency - $mean) > $limit} {set latency} else continue
+  }]]
+  puts [format "clock_spread: %s %s ps; %d registers more than %g ps from the mean" \
+    $clock [join $percentiles ", "] $outside $limit]
+  foreach arrival [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    lassign $arrival latency name
+    puts [format "clock_spread: %s %s %.1f ps, %+.1f ps from the mean" $clock $name $latency [expr {$latency - $mean}]]
   }
 
   # Tiles, at their clock pin plus the view's internal latency
