@@ -92,6 +92,18 @@ clock         corner  registers  insertion, min to max (ps)   mean (ps)   skew
 ``tck``       fast    77         66.1 to 74.9                 67.2        8.8
 ============  ======  =========  ===========================  ==========  ========
 
+The skew column is the whole range, and a few registers set it. At the slow
+corner 90% of ``clk``'s registers lie within 761.4 to 853.4 ps (p5 to p95,
+92 ps), and 722 of the 7,723 lie more than 50 ps from the mean. The latest
+are scan lockup latches (up to +185.4 ps), which only pass data in shift at
+100 MHz, and the earliest are the registers of ``u_spine_rank_1`` (-80.5 ps).
+At the fast corner p5 to p95 is 456.4 to 504.9 ps, with 59 registers more
+than 50 ps from the mean. On ``ring_clk`` the range is set by one lockup latch
+(``scan_lockup_19_3``, +339.8 ps at the slow corner), and 95% of the
+registers lie within 93.6 ps of the earliest. These figures are from the log
+of ``scripts/top/clock_tree.tcl`` (commit 029cea6) on run 11's final database,
+run with the arguments of ``make top-clock``.
+
 Offsets are counted from each clock's mean in the table and are negative where
 the registers are earlier. On ``clk`` the tiles' registers lie -35.8 to -18.8 ps
 from the mean at the slow corner (pins at 467.7 to 552.3 ps, 240.7 to 317.5 ps
