@@ -378,5 +378,5 @@ runs/signoff.csv, which this revision commits::
     SIGNOFF PASS road_matcher: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 With the figures recorded the pending row for the record goes. The top's
-release run and one ``make signoff`` at one commit on these databases are
-still to be made.
+release run and one ``make signoff`` at one commit on these databases were
+made next, as run 12 (runs/release_1_0.rst).
