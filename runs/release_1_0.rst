@@ -106,6 +106,30 @@ chains of 1,469 to 1,471 flops through the TAP (39 s), ran BIST to a pass
 and to its planted fault (916 s and 844 s), and ran the four-state check
 (404 s), all on the final netlists read at cae3238.
 
+Worst paths in each mode
+------------------------
+
+The top's release run, check ``slack``, setup at SS and hold at SS and FF
+(``build/signoff_release/road_matcher/report.json``)::
+
+    setup/func/SS      0.021256 ns, hit_data[31] to u_hit_input.main_beat[31]$_DFFE_PP_/D
+    hold/func/SS       0.009628 ns, u_tile_0/rank_mask[14] to u_rank_merge/g_land[0].g_entry[2].stored_entry[25]$_DFF_P_/D
+    hold/func/FF       0.011554 ns, u_reader/bc_hit[53]$_DFF_P_/QN to u_reader/bc_hit[36]$_DFF_P_/SI
+    setup/shift/SS     4.3388 ns, scan_lockup_19_3/Q to u_tile_4/scan_in[3]
+    hold/shift/SS      0.009628 ns, u_tile_0/rank_mask[14] to u_rank_merge/g_land[0].g_entry[2].stored_entry[25]$_DFF_P_/D
+    hold/shift/FF      0.011554 ns, u_reader/bc_hit[53]$_DFF_P_/QN to u_reader/bc_hit[36]$_DFF_P_/SI
+    setup/capture/SS   0.021256 ns, hit_data[31] to u_hit_input.main_beat[31]$_DFFE_PP_/D
+    hold/capture/SS    0.009628 ns, u_tile_0/rank_mask[14] to u_rank_merge/g_land[0].g_entry[2].stored_entry[25]$_DFF_P_/D
+    hold/capture/FF    0.011554 ns, u_reader/bc_hit[53]$_DFF_P_/QN to u_reader/bc_hit[36]$_DFF_P_/SI
+    setup/bist/SS      0.02783 ns, hit_data[31] to u_hit_input.main_beat[31]$_DFFE_PP_/D
+    hold/bist/SS       0.009628 ns, u_tile_0/rank_mask[14] to u_rank_merge/g_land[0].g_entry[2].stored_entry[25]$_DFF_P_/D
+    hold/bist/FF       0.011554 ns, u_reader/bc_hit[53]$_DFF_P_/QN to u_reader/bc_hit[36]$_DFF_P_/SI
+
+The worst setup path is a hit input port into its register, against the
+port budget. The worst hold paths are a tile's ``rank_mask`` pin into the
+merge's landing register at SS, and a scan link between two reader
+registers at FF.
+
 What was not run
 ----------------
 
