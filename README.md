@@ -27,6 +27,14 @@ cae3238, so run 12's build steps found their stamps current and ran
 nothing. A from-scratch `make signoff` at cae3238 in one go, about nine
 hours, has not been made.
 
+After the release, `make signoff` at commit 40756ff gives SIGNOFF PASS at
+both levels (29 and 31 checks) with every own script passing, on run 13's
+top, whose tree step gives every clock gate a point of its own (run 13,
+[runs/top_run13_signoff.rst](runs/top_run13_signoff.rst)): top setup
++18.4 ps at SS, hold +15.5 ps at SS and +11.4 ps at FF, IR drop 1.74% on
+VSS. Its build folder began from run 11's tile and placed top, and no
+`--release` run was made on it, so the release stays at cae3238.
+
 The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
 
 ## Targets and results
@@ -111,8 +119,9 @@ Closed in this revision:
   ([runs/top_run13_gate_points.rst](runs/top_run13_gate_points.rst)). In
   release 1.0's databases the ECO joined the gate to its neighbours' leaf.
   After the release, `cts.tcl` gives every gate a point of its own, and the
-  tree step fails on a clock pin on no net; run 13 checked the fix through
-  global route.
+  tree step fails on a clock pin on no net. Run 13 took the fix through
+  `make signoff` at 40756ff to SIGNOFF PASS at both levels, with the ECO's
+  join and the frozen check's exception gone.
 - The top's mutant survivors 22 and 27 are worked
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)): 22 is proved
   equivalent under the drive that the top gives its tiles, and 27 moves
@@ -127,17 +136,14 @@ Closed in this revision:
 Open. None of these is a sign-off miss, so [signoff/pending](signoff/pending)
 is empty:
 
-- A from-scratch `make signoff` in one go at the release commit has not
-  been made. Run 12's build steps were current by their stamps, and run
-  11, which built its databases from a clean clone, had its ECO made again
-  at bcaa79a after fixes.
+- A from-scratch `make signoff` in one go has not been made, at the release
+  commit or at 40756ff. Run 12's build steps were current by their stamps,
+  run 11, which built its databases from a clean clone, had its ECO made
+  again at bcaa79a after fixes, and run 13's build folder began from run
+  11's tile and placed top.
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
-- The main branch after release 1.0 carries the tree step's fix for gates
-  at one point, built only through global route (run 13). The next `make
-  signoff` rebuilds the top from the tree step, and its ECO no longer joins
-  unclocked gates.
 - Global route's estimate puts the register clock pins 38 ps (FF) to 59 ps
   (SS) later than the extraction, by different amounts on different
   branches (runs/top_run11.rst), so the routed top loses up to 34 ps of the
