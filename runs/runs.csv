@@ -50,3 +50,5 @@ tile_run12_release,road_tile,signoff,cae3238,7,,4419.9,70.1,0,6.1,0,0,signoff ru
 top_run12_release,road_matcher,signoff,cae3238,7,38750,6627.7,21.3,0,9.6,,0,signoff run --release on run 11's top: SIGNOFF PASS road_matcher 31 checks; a first attempt beside the top's other sign-off run was stopped by the out-of-memory killer
 top_run13_grt,road_matcher,grt,072fc59,7,,,0.8,0,-52.6,0,,"run 11's placed top through the tree step and global route with each clock gate at a point of its own: 577 of 577 gate sinks clocked (run 11: 576); every CLK pin on a net after the tree and after the repairs; 4047 hold buffers at the tree and 304 at global route (run 11: 4047 and 303); 0 overflow; mode timing at global route as run 11's (func FF hold -52.6 against -49.7 ps on the ring input registers that the ECO's port step moves); not routed"
 top_run13_signoff,road_matcher,signoff,40756ff,7,38833,6632.9,18.4,0,11.4,,0,"make signoff in run 13's clone (started at 2b752e1, resumed at 40756ff; the build folder began from run 11's tile and placed top): route, ECO (2853 cells, 19494 nets routed), last ECO (41 cells, 406 nets), SIGNOFF PASS road_tile 29 checks and SIGNOFF PASS road_matcher 31 checks; hold +15.5 ps SS, +11.4 ps FF; IR 1.74% VSS; top-sources top-clock top-flat final-sims scan-in-proof handoff figures all exit 0; no --release run (runs/top_run13_signoff.rst)"
+tile_run14,road_tile,signoff,40756ff,7,,4420,72.3,0,5.6,0,0,"make signoff in a fresh clone with an empty build folder: the tile from synthesis (its first detailed route killed for memory beside run 13's ECO and made again); SIGNOFF PASS road_tile 29 checks, and signoff run --release SIGNOFF PASS road_tile 29 checks; IR 0.31% VDD, 6.58 mW (runs/run14_from_scratch.rst)"
+top_run14_route,road_matcher,route,40756ff,7,,,-6.2,,-19.2,0,0,"make signoff in a fresh clone with an empty build folder, the top on run 14's tile: 583 gates all clocked, 107 trim buffers, 3004 hold buffers at the tree, 345 hold endpoints at global route, 0 overflow; detailed route 0 violations, 715887 um (its first try killed for memory beside run 13's sign-off); routed hold -19.2 ps SS and -11.2 ps FF, slew 17 before the ECO; ECO, last ECO and sign-off not yet run (runs/run14_from_scratch.rst)"

@@ -37,12 +37,13 @@ The tile's steps found their stamps current, and its ``signoff run -j 4``
 ran again beside the ECO (13:50 to 14:32).
 
 Run 14's first tile route, started beside this run's ECO, was stopped by
-the kernel's out-of-memory killer, as later was its first top route: the
-ECO's first held route holds about 30 GB, and a tile or top route 12 to 30
-GB, on a 47 GB machine. Run 14's processes carried a raised out-of-memory
-score, so that the killer took them and left this run alone. Run 14 was
-then stopped, and started again once this run had ended; make resumed it
-from its stamps.
+the kernel's out-of-memory killer, as later was its first top route,
+beside this run's sign-off run and flat timing: the ECO's first held route
+holds about 30 GB, a top sign-off run up to 15 GB, and a tile or top route
+21 to 30 GB, on a 47 GB machine. Run 14's processes carried a raised
+out-of-memory score, so that the killer took them and left this run alone.
+Run 14 was then stopped, and started again once this run had ended; make
+resumed it from its stamps (runs/run14_from_scratch.rst).
 
 Verdicts
 --------

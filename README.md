@@ -140,7 +140,11 @@ is empty:
   commit or at 40756ff. Run 12's build steps were current by their stamps,
   run 11, which built its databases from a clean clone, had its ECO made
   again at bcaa79a after fixes, and run 13's build folder began from run
-  11's tile and placed top.
+  11's tile and placed top. Run 14, a `make signoff` from an empty build folder at
+  40756ff, has its tile signed off (SIGNOFF PASS in `make signoff` and with
+  `--release`) and its top routed with 0 violations; its top ECO, last ECO,
+  the top's sign-off and the own scripts on the top have not finished
+  ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)).
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
