@@ -8,7 +8,7 @@ synthesis through the tree step with a point for every gate, routing, the
 ECO and the last ECO, followed by both sign-off runs and every own script.
 It is the run that the from-scratch item in the README waits for.
 
-This record is written while the top's ECO runs. make resumes the run from
+This record is written while the top's last ECO ends. make resumes the run from
 its stamps, so a stopped step is made again from its own start and the
 steps before it stay as they are.
 
@@ -89,9 +89,32 @@ again::
 The repair left hold at FF short of its margin (``RSZ-0064``), which is
 the last ECO's work, as in runs 11 and 13.
 
+The ECO and the last ECO
+------------------------
+
+The ECO (18:54 to 20:34) added 2,669 cells and routed 18,142 nets; the last
+ECO (20:34 to about 21:25) found 27 hold endpoints and stopped short of its
+margin (``RSZ-0064``). Their verdicts after fill and extraction, with the
+constraints read again (``eco_status.txt``)::
+
+    ECO        PASS setup_ps 11.55    FAIL hold_ps -6.38
+    last ECO   PASS setup_ps 11.81    FAIL hold_ps -1.98
+               PASS slew_violations 0    PASS capacitance_violations 0
+               PASS route clean
+
+The one endpoint left is the scan input of the core reset synchronizer's
+second stage at FF::
+
+    u_core_reset.u_sync.q$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  495.31  493.33   -1.98 (VIOLATED)
+
+So the from-scratch top misses hold at FF by 2 ps on one scan path
+between two synchronizer stages, which must stay adjacent, where runs 11
+and 13, on run 11's placement, closed. ``make signoff`` goes on to the
+top's sign-off run with this top, and the miss is expected there.
+
 Not yet run
 -----------
 
-At the time of this record the ECO's first held route was running. The
-last ECO, the top's sign-off run, the own scripts on the top, the top's
-``--release`` run and the figures have not run.
+At the time of this record the last ECO's report step was running. The
+top's sign-off run, the own scripts on the top, the top's ``--release``
+run and the figures have not run.

@@ -142,8 +142,10 @@ is empty:
   again at bcaa79a after fixes, and run 13's build folder began from run
   11's tile and placed top. Run 14, a `make signoff` from an empty build folder at
   40756ff, has its tile signed off (SIGNOFF PASS in `make signoff` and with
-  `--release`) and its top routed with 0 violations; its top ECO, last ECO,
-  the top's sign-off and the own scripts on the top have not finished
+  `--release`) and its top routed with 0 violations. Its last ECO left hold
+  at FF -1.98 ps on one scan path between the core reset synchronizer's two
+  stages (`u_core_reset.u_sync.q` SI), where runs 11 and 13 closed; the
+  top's sign-off and the own scripts on it have not run
   ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)).
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
