@@ -31,10 +31,13 @@ set_timing_derate -late 1.05 -net_delay
 if {$tile_mode in {func capture}} {
     # Functional and capture cycles run with scan shift off.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$tile_mode eq "shift"} {
-    # Shift cycles hold scan_en high for the whole load and unload.
-    set_case_analysis 1 [get_ports scan_en]
 }
+# Shift leaves scan_en free. It is high for the whole load and unload, and
+# changes only between shift and capture, where it must settle within one
+# shift period. Left free, its tree to every SE pin and clock gate's test
+# enable is timed at the 10 ns shift period, setup to the next edge and
+# hold at the launching edge; the functional paths that it also leaves open
+# are timed at the same period.
 
 # Port groups
 set core_inputs [get_ports {rst_n bc_* trk_*}]
@@ -122,8 +125,9 @@ if {$tile_mode in {shift flow}} {
 
 # The flow's own mode times scan_en against the core clock, but scan_en only
 # changes between shift and capture, and the shift mode times it at the
-# 10 ns shift period. The flow gives it that period for setup and keeps the
-# hold check at the launching edge, so shift paths still get hold repair.
+# 10 ns shift period (see Mode above). The flow gives it that period for
+# setup and keeps the hold check at the launching edge, so shift paths
+# still get hold repair.
 # Into the ring flops, whose own period is the shift period, the crossing
 # bound above would win over a multicycle, so those paths get the shift
 # period as a bound of their own and keep their plain hold check.
