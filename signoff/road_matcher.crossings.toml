@@ -66,7 +66,7 @@ reason = "Sector enables stay still while a copy is requested, because the node 
 scheme = "qualified"
 from = ["u_ring_node.captured"]
 to = ["u_ring_node.snapshot"]
-reason = "The counter capture is loaded before the acknowledge rises and held until the next snapshot request. The ring side loads it once it sees the synchronized acknowledge."
+reason = "The counter capture is loaded only in the first core cycle of a snapshot request, before the acknowledge rises. The acknowledge ignores the core reset, so the capture is held until the next snapshot request, core reset or not (assertion capture_once). The ring side loads it once it sees the synchronized acknowledge."
 
 # BIST control and status between tck and clk
 [[crossing]]

@@ -67,9 +67,10 @@ module ring_node
   assign copy_busy = copy_request | ack_seen;
 
   // Apply hold
-  // We refuse an apply for APPLY_HOLDOFF cycles after taking one, since apply_waiting rises only once all nine copies
+  // We refuse an apply for APPLY_HOLDOFF cycles after its byte 3, since apply_waiting rises only once all nine copies
   // are in, and an apply taken before that could reach some nodes and not others. The same holds while the core side
-  // still ignores requests after a core reset.
+  // still ignores requests after a core reset. Refusal is decided at the header, before the address is known, so the
+  // hold starts only at an apply's commit.
   logic       waiting_core;
   logic       waiting_seen;
   logic       settling_seen;
@@ -198,7 +199,7 @@ module ring_node
       if (ring_in_valid && position == 2'd1) packet_address <= ring_in_data;
       if (ring_in_valid && position == 2'd2) packet_data_low <= ring_in_data;
       if (ring_in_valid && position == 2'd2) read_high <= read_data[15:8];
-      if (header_byte && in_broadcast && header_taken && !header_refused) holdoff_count <= 5'(APPLY_HOLDOFF - 1);
+      if (start_apply) holdoff_count <= 5'(APPLY_HOLDOFF - 1);
       else if (holdoff_count != 5'd0) holdoff_count <= holdoff_count - 5'd1;
     end
   end
@@ -286,12 +287,16 @@ module ring_node
   assign copy_now = request_seen & ~copy_ack;
   assign apply_copy = copy_now & ~copy_snapshot & ~stale_request;
 
+  // The acknowledge ignores the core reset. Cleared while the request is still up, it would reopen copy_now and reload
+  // the capture while the ring side may be loading it, so a copy cut by a core reset completes on what it took.
+  always_ff @(posedge clk) begin
+    copy_ack <= request_seen;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_ack <= 1'b0;
       cfg_copied <= 1'b0;
     end else begin
-      copy_ack <= request_seen;
       if (apply_copy) cfg_copied <= 1'b1;
       else if (cfg_bind) cfg_copied <= 1'b0;
     end
@@ -385,5 +390,27 @@ module ring_node
       else snapshot[i] <= captured[i];
     end
   end
+
+  // Checks, armed by the first core reset. A synchronizer that starts at random can pull the reset low for a cycle or
+  // two before the first one, so it counts once it has held for eight cycles. Only the check reads the flag.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_seen_cycles = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_seen_cycles <= '0;
+    end else if (!reset_seen_cycles[3]) begin
+      reset_seen_cycles <= reset_seen_cycles + 4'd1;
+    end
+    if (!rst_n && reset_seen_cycles[3]) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The capture loads only in a request's first cycle, so it stays still while the ring side may load it, core reset
+  // or not.
+  capture_once: assert property (@(posedge clk) disable iff (!reset_seen) !(copy_now && copy_snapshot && $past(request_seen)));
 
 endmodule

@@ -130,7 +130,9 @@ module road_matcher
     .q(tile_ring_rst_n)
   );
 
-  // Ring input ready, one cycle after the synchronizer, falling straight from it
+  // Ring input ready, one cycle after the synchronizer, falling straight from it.
+  // Node 0 sees a byte only while ready is high, so a byte held through a ring
+  // reset is taken once.
   logic ring_ready_q;
 
   always_ff @(posedge ring_clk) begin
@@ -500,7 +502,7 @@ module road_matcher
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
     .scan_en(scan_en),
-    .ring_in_valid(ring_in_valid),
+    .ring_in_valid(ring_in_valid & ring_in_ready),
     .ring_in_data(ring_in_data),
     .ring_out_valid(node_out_valid),
     .ring_out_data(node_out_data),
