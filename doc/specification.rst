@@ -41,13 +41,15 @@ latch. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock.
 mode       ``test_mode``  ``scan_en``  ``bist_mode``  ``clk``
 =========  =============  ===========  =============  ==============================
 func       0              0            0              1.0 ns
-shift      1              1            0              10 ns, in phase with ring_clk
+shift      1              free         0              10 ns, in phase with ring_clk
 capture    1              0            0              1.0 ns
 bist       0              0            1              1.0 ns
 =========  =============  ===========  =============  ==============================
 
 The tile has the modes func, shift and capture. ``test_mode`` and ``bist_mode``
-come from the TAP's test control register, and ``scan_en`` is a pin.
+come from the TAP's test control register, and ``scan_en`` is a pin. It is high
+while the chains shift, and shift leaves it free, so that its change between shift
+and capture is timed against the 10 ns period.
 
 Data flow
 ---------

@@ -1,6 +1,6 @@
 # Modes: test_mode and bist_mode from their registers, scan_en from its pin.
 # The flow leaves bist_mode and scan_en free, so that repair sees the BIST
-# paths and the shift paths' hold.
+# paths and the shift paths' hold. Shift leaves scan_en free too.
 
 # The TAP's test control bit 0 gives test_mode, ANDed with trst_n. The
 # synchronized copy of bit 1 in test_control gives the core's bist_mode.
@@ -23,8 +23,10 @@ if {$top_mode eq "func"} {
   set_case_analysis 1 [get_ports trst_n]
   # No BIST during scan.
   set_case_analysis 1 $bist_mode_pin
-  # Shift cycles hold scan_en high for the whole load and unload.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en stays free. It is high for the whole load and unload and changes
+  # only between shift and capture, where it must settle within one shift
+  # period, so its tree to every SE pin and clock gate is timed here at the
+  # 10 ns period, with the functional paths that it also leaves open.
 } elseif {$top_mode eq "capture"} {
   # Scan capture at the functional clock, with the reset bypass of test_mode.
   set_case_analysis 0 $test_mode_pin

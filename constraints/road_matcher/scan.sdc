@@ -6,10 +6,10 @@ set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$scan_side -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_side -min 0 [get_ports {scan_in[*]}]
 
-# scan_en is held in every mode. Left free in the flow, it reaches every
-# scan flop and clock gate, so it gets the whole core period there.
-set enable_budget [expr {$top_mode eq "flow" ? 0.0 : $scan_budget}]
-set_input_delay {*}$scan_side -max $enable_budget [get_ports scan_en]
+# scan_en changes at a shift edge and must settle before the next one. Shift
+# and the flow leave it free, and it reaches every scan flop and clock gate, so
+# it gets the whole period there. The other modes hold it.
+set_input_delay {*}$scan_side -max 0 [get_ports scan_en]
 set_input_delay {*}$scan_side -min 0 [get_ports scan_en]
 
 set_output_delay {*}$scan_side -max $scan_budget [get_ports {scan_out[*]}]
