@@ -10,7 +10,7 @@ export OMP_NUM_THREADS := $(NUM_CORES)
 .NOTPARALLEL:
 
 .PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place cts grt route final tile-clock tile-chains check-floorplan check-flow check-flow-flow \
-	check-flow-func check-flow-shift check-flow-capture tile-images clean-tile handoff signoff scan-in-proof tile-eco FORCE
+	check-flow-func check-flow-shift check-flow-capture check-scan-enable-bad tile-images clean-tile handoff signoff scan-in-proof tile-eco FORCE
 all: place
 
 # road_tile
@@ -184,11 +184,16 @@ check-flow-flow: place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_flow \
 		CHECK_SDC=$(TILE_SDC)
 
-# In shift, scan_en holds every clock gate open, and OpenSTA then leaves the
-# registers behind the gates untimed (sign-off times them).
+# Shift also shows that scan_en reaches every SE pin timed, and the same
+# check is seen to fail under func, which holds scan_en.
 $(addprefix check-flow-,$(TILE_MODES)): check-flow-%: place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$* \
-		CHECK_SDC=constraints/road_tile/$*.sdc $(if $(filter shift,$*),CHECK_HELD_GATES=1)
+		CHECK_SDC=constraints/road_tile/$*.sdc $(if $(filter shift,$*),CHECK_SCAN_ENABLE=1)
+
+check-scan-enable-bad: place
+	! $(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_scan_enable_bad \
+		CHECK_SDC=constraints/road_tile/func.sdc CHECK_SCAN_ENABLE=1 > $(TILE_WORK)/check_scan_enable_bad.log 2>&1
+	grep -q "check_flow: FAIL  scan_en timed at 0 of" $(TILE_WORK)/check_scan_enable_bad.log
 
 # Scan chain description of the tile, traced from the database that
 # sign-off reads once the tile is routed, else from the placed one. The
@@ -219,7 +224,7 @@ tile-images: place
 	$(PYTHON_EXE) scripts/tile_picture.py $(TILE_REPORTS)/images/cells.tsv \
 		--units $(TILE_REPORTS)/images/units.png --density $(TILE_REPORTS)/images/density.png
 
-ci-flow: check-floorplan check-flow tile-chains
+ci-flow: check-floorplan check-flow check-scan-enable-bad tile-chains
 
 # road_matcher
 -include flow/road_matcher/road_matcher.mk

@@ -63,10 +63,7 @@ verdict [expr {[llength $unmatched] == 0}] "every SDC query matches ([llength $u
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Constraints. OpenSTA passes no clock edge through an ICG whose SE or ENA is
-# held at 1, as SE is in scan shift, so the registers behind such a gate show
-# as unclocked and unconstrained there. Sign-off times them, and with
-# CHECK_HELD_GATES set they are counted apart instead of failing the check.
+# Constraints
 proc setup_problems {flag} {
     set report [file join $::env(OBJECTS_DIR) check_setup$flag.txt]
     check_setup -verbose $flag > $report
@@ -81,90 +78,40 @@ proc setup_problems {flag} {
     return $pins
 }
 
-proc behind_held_gate {pin} {
-    # odb keeps the netlist's escaped brackets in instance names
-    set name [string map {"\[" "\\\[" "\]" "\\\]"} [file dirname $pin]]
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        return 0
-    }
-    return [inst_behind_held_gate $inst]
-}
-
-proc inst_behind_held_gate {inst} {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        return 0
-    }
-    foreach driver [[$clock getNet] getITerms] {
-        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# An endpoint whose every startpoint is a register behind such a gate has
-# no clocked path left either.
-proc launched_behind_held_gates {pin} {
-    set escaped [string map {"\[" "\\\[" "\]" "\\\]"} $pin]
-    # get_fanin crashes on a port, so a port is traced back through its
-    # buffers in odb to the register that drives it.
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $pin]
-    if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} {
-                return 0
-            }
-            if {[$driver findITerm CLK] ne "NULL"} {
-                return [inst_behind_held_gate $driver]
-            }
-            set net "NULL"
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-        }
-        return 0
-    }
-    set ends [get_pins -quiet $escaped]
-    if {![llength $ends]} {
-        return 0
-    }
-    set starts [get_fanin -to $ends -startpoints_only -flat]
-    if {![llength $starts]} {
-        return 0
-    }
-    foreach start $starts {
-        if {![behind_held_gate [get_full_name $start]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-set held [expr {[info exists ::env(CHECK_HELD_GATES)] && $::env(CHECK_HELD_GATES)}]
 foreach flag {-unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -loops -generated_clocks} {
-    set left {}
-    set gated 0
-    foreach pin [setup_problems $flag] {
-        if {$held && ([behind_held_gate $pin] || [launched_behind_held_gates $pin])} {
-            incr gated
-        } else {
-            lappend left $pin
+    set left [setup_problems $flag]
+    verdict [expr {[llength $left] == 0}] "check_setup $flag: [llength $left] found [lrange $left 0 2]"
+}
+
+# Scan enable: in shift every scan flop's SE pin and every clock gate's test
+# enable is timed from scan_en, setup and hold
+if {[info exists ::env(CHECK_SCAN_ENABLE)] && $::env(CHECK_SCAN_ENABLE)} {
+    set enable_pins 0
+    set untimed {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match ICG* $master]} {
+            continue
+        }
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        incr enable_pins
+        # odb keeps the netlist's escaped brackets, which get_pins reads as literal
+        set pin [get_pins -quiet "[$inst getName]/SE"]
+        if {![llength $pin]} {
+            lappend untimed "[$inst getName]/SE"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e9 || abs($hold) > 1e9} {
+            lappend untimed "[$inst getName]/SE"
         }
     }
-    verdict [expr {[llength $left] == 0}] \
-        "check_setup $flag: [llength $left] found [lrange $left 0 2] ($gated behind gates held open)"
+    verdict [expr {$enable_pins > 0 && [llength $untimed] == 0}] \
+        "scan_en timed at [expr {$enable_pins - [llength $untimed]}] of $enable_pins SE pins ([llength $untimed] not: [lrange $untimed 0 2])"
 }
 
 # Macros: fixed, on the manufacturing grid, inside the core, apart

@@ -63,9 +63,8 @@ proc listed {args} {
 # set_max_delay bounds them instead, and the endpoints that only they reach
 # count as constrained. Until layout stitches the chains, scan_out is driven
 # by the tiles' tied outputs, which have no arc. Registers behind a clock
-# gate that the mode holds are set aside too: a gate held shut stops their
-# clock (the BIST holds the binner's gates), and OpenSTA passes no edge
-# through a gate held open (scan_en in shift), though sign-off times them.
+# gate that the mode holds shut are set aside too (the BIST holds the
+# binner's gates), since their clock stops.
 set clean [check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]
 verdict $clean "no unclocked register, loop or clock fault"
 set resets {rst_n ring_rst_n trst_n}
