@@ -237,6 +237,38 @@ if {$slew_resized > 0 && [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   eco::timing_summary "slew drivers"
 }
+# Hold left on scan inputs
+# Repair may not buffer a synchronizer's first-stage net (sync_stages.tcl),
+# and that net also feeds the second stage's SI pin, so hold repair leaves
+# such a scan path short (RSZ-0064): run 14's last ECO ended at -1.98 ps at
+# FF on u_core_reset.u_sync.q SI. The SI pin gets a buffer of its own on its
+# branch of the net, and the functional path between the stages keeps no cell.
+set scan_holds 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set pin [[$path_end path] pin]
+    if {[regexp {/SI$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} break
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    set touch [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    set name scan_hold_[incr scan_holds]
+    insert_buffer -net $net -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+    $db_net setDoNotTouch $touch
+    eco::note [format "scan input %s: %.2f ps, buffer %s" [get_full_name $pin] \
+      [expr {[get_property $pin slack_min]}] $name]
+  }
+}
+eco::note "scan inputs given a hold buffer: $scan_holds"
+eco::timing_summary "scan inputs"
+
 eco::legalize
 eco::reroute
 
