@@ -56,9 +56,17 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def ahead(a, b):
-    """True when event number a is ahead of b, modulo 256."""
-    return 1 <= (a - b) % 256 <= 127
+# Numbers at most this far apart decide a pairing by themselves
+NEAR = 8
+
+# Streams, as the older argument of pair_events names them
+HIT_STREAM = "hit"
+TRACK_STREAM = "track"
+
+
+def distance(a, b):
+    """How far event number a is ahead of b, modulo 256, 0 to 255."""
+    return (a - b) % 256
 
 
 # Configuration
@@ -227,34 +235,87 @@ class Record:
     counters: tuple = (0, 0, 0, 0, 0, 0)
 
 
-def pair_events(hit_events, track_events):
+def pair_events(hit_events, track_events, older=None, first_after_reset=(0,)):
     """Pairing outcomes in the order the event table decides them.
 
     Hit events with no track event left to decide them keep their slots, and
     track events with no hit event left wait, so neither gives a record.
+
+    Numbers more than NEAR apart are decided by which head has waited longer,
+    which the model cannot see. older(hit_event, track_event) gives it as
+    HIT_STREAM or TRACK_STREAM, and without it such a decision raises
+    ValueError. first_after_reset holds the indices of the hit events opened
+    first after a core reset, 0 for the power-up reset.
     """
     records = []
     hit_index = 0
     track_index = 0
+    doubtful = set(first_after_reset)
+    catch_up = None
+    last_distance = 0
+
     while track_index < len(track_events) and hit_index < len(hit_events):
         hit_event = hit_events[hit_index]
         track_event = track_events[track_index]
-        if track_event.event == hit_event.event:
+        ahead = distance(track_event.event, hit_event.event)
+
+        # Doubtful first event, judged by the hit event behind it
+        if hit_index in doubtful:
+            catch_up = None
+            if 1 <= ahead <= NEAR:
+                kind = HIT_DROPPED
+            elif hit_index + 1 == len(hit_events):
+                break
+            else:
+                second = hit_events[hit_index + 1].event
+                if track_event.event == second:
+                    kind = HIT_DROPPED
+                elif ahead == 0:
+                    kind = PAIRED
+                elif distance(track_event.event, second) >= 256 - NEAR:
+                    kind = TRACK_DROPPED
+                else:
+                    kind = HIT_DROPPED
+
+        # Numbers close enough to decide
+        elif ahead == 0:
+            kind = PAIRED
+            catch_up = None
+        elif ahead <= NEAR:
+            kind = HIT_DROPPED
+            catch_up = None
+        elif ahead >= 256 - NEAR:
+            kind = TRACK_DROPPED
+            catch_up = None
+
+        # Decided by waiting, then the same stream catches up until it passes
+        else:
+            passed = ((catch_up == TRACK_STREAM and ahead < last_distance)
+                      or (catch_up == HIT_STREAM and ahead > last_distance))
+            if catch_up is None or passed:
+                if older is None:
+                    raise ValueError(f"events {hit_event.event} and {track_event.event} are {ahead} apart, "
+                                     f"so the older one depends on timing")
+                catch_up = older(hit_event, track_event)
+                if catch_up not in (HIT_STREAM, TRACK_STREAM):
+                    raise ValueError(f"older gave {catch_up!r}, not {HIT_STREAM!r} or {TRACK_STREAM!r}")
+            last_distance = ahead
+            kind = HIT_DROPPED if catch_up == HIT_STREAM else TRACK_DROPPED
+
+        if kind == PAIRED:
             mismatches = sum(1 for track in track_event.tracks if track.bx != hit_event.bx)
             records.append(Record(PAIRED, hit_event.event, hit_event, track_event,
                                   (hit_event.dropped, track_event.dropped, 0, 0, mismatches, 1)))
             hit_index += 1
             track_index += 1
-        elif ahead(hit_event.event, track_event.event):
-            records.append(Record(TRACK_DROPPED, track_event.event, None, track_event,
-                                  (0, track_event.dropped, 0, 1, 0, 0)))
-            track_index += 1
-        elif ahead(track_event.event, hit_event.event):
+        elif kind == HIT_DROPPED:
             records.append(Record(HIT_DROPPED, hit_event.event, hit_event, None,
                                   (hit_event.dropped, 0, 1, 0, 0, 0)))
             hit_index += 1
         else:
-            raise ValueError(f"events {hit_event.event} and {track_event.event} are 128 apart")
+            records.append(Record(TRACK_DROPPED, track_event.event, None, track_event,
+                                  (0, track_event.dropped, 0, 1, 0, 0)))
+            track_index += 1
     return records
 
 
@@ -364,10 +425,10 @@ def track_beat(event, track_id=0, phi=0, curv=0, bx=0, empty=False, last=False):
 class Model:
     """The whole block for a fixed pair of beat sequences."""
 
-    def __init__(self, hit_beats, track_beats):
+    def __init__(self, hit_beats, track_beats, older=None, first_after_reset=(0,)):
         self.hit_events = parse_hits(hit_beats)
         self.track_events = parse_tracks(track_beats)
-        self.records = pair_events(self.hit_events, self.track_events)
+        self.records = pair_events(self.hit_events, self.track_events, older, first_after_reset)
 
     def candidates(self, record, config):
         return event_candidates(record.hit_event, record.track_event, config)

@@ -1,9 +1,11 @@
 // Pairing of track events with stored hit events, and the track bus to the tiles.
-// The head track beat is compared with the oldest unpaired hit event by number,
-// and either the tracks are loaded, or the older of the two events is dropped.
-// Loading opens every tile's pending set, sends track n to tile n mod 8, closes
-// the set and waits for every set_ready. Tile status is used only once the spine
-// round trip since the last command to the tiles has passed.
+// Equal event numbers pair, numbers up to eight apart drop the event behind, and
+// further apart the head that has waited longer is dropped, and so is its stream
+// until the numbers meet or cross. The first hit event after a core reset is
+// judged against the next one, since a cut event can carry any number. Loading
+// opens every tile's pending set, sends track n to tile n mod 8, closes the set
+// and waits for every set_ready, reading tile status only a spine round trip
+// after the last command to the tiles.
 
 module track_loader
   import road_pkg::*;
@@ -16,9 +18,13 @@ module track_loader
   input  logic [95:0] beat_data,
   input  logic beat_last,
   input  logic oldest_valid,
+  input  logic oldest_new,
   input  logic oldest_stored,
+  input  logic oldest_doubtful,
   input  logic [7:0] oldest_number,
   input  logic [11:0] oldest_bx,
+  input  logic second_valid,
+  input  logic [7:0] second_number,
   output logic pair,
   output logic drop,
   input  logic pair_waiting,
@@ -100,21 +106,135 @@ module track_loader
     end
   end
 
-  // Event comparison, modulo 256
+  // Track head and its age against the hit head
+  logic taking;
+  logic track_waiting;
+  logic track_new;
+  logic track_held;
+  logic track_aged;
+  logic tracks_older;
+
+  assign taking = beat_valid & beat_ready;
+  assign track_waiting = beat_valid & ((state == IDLE) | (state == CLOSE) | (state == SETTLE));
+  assign track_new = track_waiting & ~track_held;
+
+  // oldest_new says that the hit head took over a cycle ago, so a track head
+  // counts as older only if it was already waiting in the cycle before that.
+  // A tie goes to the hit head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_held <= 1'b0;
+      track_aged <= 1'b0;
+      tracks_older <= 1'b0;
+    end else begin
+      track_held <= track_waiting & ~beat_ready;
+      track_aged <= track_waiting & track_held & ~beat_ready;
+      if (oldest_new) begin
+        tracks_older <= track_aged;
+      end else if (track_new) begin
+        tracks_older <= 1'b0;
+      end
+    end
+  end
+
+  // Number comparison, modulo 256
   logic [7:0] track_number;
   logic [7:0] distance;
-  logic same_event;
-  logic hits_behind;
-  logic pending_free;
-  logic decide;
-  logic dropped;
+  logic [7:0] second_distance;
+  logic [7:0] last_distance;
+  logic catch_tracks;
+  logic catch_hits;
+  logic below_last;
+  logic at_last;
 
   assign track_number = beat_data[TRK_EVENT_LSB +: 8];
   assign distance = track_number - oldest_number;
-  assign same_event = distance == '0;
-  assign hits_behind = ~same_event & ~distance[7];
+  assign second_distance = track_number - second_number;
+  assign below_last = distance < last_distance;
+  assign at_last = distance == last_distance;
+
+  // We register the comparison and decide a cycle later, to keep the
+  // subtractors off the track ready path. It stays true while the track beat
+  // waits and the hit head does not change, which oldest_new and the gap after
+  // a drop cover.
+  logic compared;
+  logic same_event;
+  logic tracks_ahead;
+  logic hits_ahead;
+  logic passed;
+  logic second_seen;
+  logic second_same;
+  logic second_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
+    end else begin
+      compared <= beat_valid & ~taking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    same_event <= distance == '0;
+    tracks_ahead <= (distance[7:4] == '0) & (distance[3] ? distance[2:0] == '0 : distance[2:0] != '0);
+    hits_ahead <= &distance[7:3];
+    passed <= catch_tracks ? below_last : ~below_last & ~at_last;
+    second_seen <= second_valid;
+    second_same <= second_distance == '0;
+    second_ahead <= &second_distance[7:3];
+  end
+
+  // Outcome
+  logic pending_free;
+  logic decide;
+  logic dropped;
+  logic pair_rule;
+  logic hit_rule;
+  logic track_rule;
+  logic waited;
+
   assign pending_free = ~pair_waiting & status_valid & (&free_q);
-  assign decide = (state == IDLE) & enable & beat_valid & oldest_valid & pending_free & ~dropped;
+  assign decide = (state == IDLE) & enable & beat_valid & compared & oldest_valid & ~oldest_new & pending_free & ~dropped;
+
+  // Rules, the doubtful first event ahead of the table
+  always_comb begin
+    pair_rule = 1'b0;
+    hit_rule = 1'b0;
+    track_rule = 1'b0;
+    waited = 1'b0;
+    if (oldest_doubtful) begin
+      if (tracks_ahead) begin
+        hit_rule = 1'b1;
+      end else if (second_seen) begin
+        if (second_same) begin
+          hit_rule = 1'b1;
+        end else if (same_event) begin
+          pair_rule = 1'b1;
+        end else if (second_ahead) begin
+          track_rule = 1'b1;
+        end else begin
+          hit_rule = 1'b1;
+        end
+      end
+    end else if (same_event) begin
+      pair_rule = 1'b1;
+    end else if (tracks_ahead) begin
+      hit_rule = 1'b1;
+    end else if (hits_ahead) begin
+      track_rule = 1'b1;
+    end else begin
+      waited = 1'b1;
+      if (catch_tracks && !passed) begin
+        track_rule = 1'b1;
+      end else if (catch_hits && !passed) begin
+        hit_rule = 1'b1;
+      end else if (tracks_older) begin
+        track_rule = 1'b1;
+      end else begin
+        hit_rule = 1'b1;
+      end
+    end
+  end
 
   // The oldest event from the table is a cycle old, so after a drop one
   // cycle passes before the next decision.
@@ -126,17 +246,35 @@ module track_loader
     end
   end
 
-  assign pair = decide & same_event;
-  assign drop = decide & hits_behind & oldest_stored;
+  logic track_drop;
+
+  assign pair = decide & pair_rule;
+  assign drop = decide & hit_rule & oldest_stored;
+  assign track_drop = decide & track_rule;
+
+  // Catch-up after a drop decided by waiting
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      catch_tracks <= 1'b0;
+      catch_hits <= 1'b0;
+    end else if (pair || drop || track_drop) begin
+      catch_tracks <= waited & track_drop;
+      catch_hits <= waited & drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waited && (drop || track_drop)) begin
+      last_distance <= distance;
+    end
+  end
 
   // Track beats
-  logic taking;
   logic empty_beat;
   logic track_in;
   logic [2:0] tile;
 
-  assign beat_ready = (state == LOAD) | (state == DISCARD) | (decide & ~same_event & ~hits_behind);
-  assign taking = beat_valid & beat_ready;
+  assign beat_ready = (state == LOAD) | (state == DISCARD) | track_drop;
   assign empty_beat = beat_data[TRK_EMPTY_BIT];
   assign track_in = (state == LOAD) & taking & ~empty_beat;
   assign tile = track_count[2:0];
@@ -152,7 +290,7 @@ module track_loader
         IDLE: begin
           if (pair) begin
             state <= OPEN;
-          end else if (decide && !same_event && !hits_behind && !beat_last) begin
+          end else if (track_drop && !beat_last) begin
             state <= DISCARD;
           end
         end
@@ -234,7 +372,32 @@ module track_loader
   // Counter events
   assign tracks_dropped = track_in & track_full;
   assign bx_mismatch = track_in & ~track_full & (beat_data[TRK_BX_LSB +: 12] != event_bx);
-  assign track_events_dropped = decide & ~same_event & ~hits_behind;
+  assign track_events_dropped = track_drop;
   assign hit_events_dropped = drop;
+
+  // Checks start once the reset has been seen, because every register
+  // starts at random. Only the checks read this flag, so synthesis drops it.
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_seen_cycles = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    // A reset counts once it has held for eight cycles: a synchronizer that
+    // starts at random can pull it low for a cycle or two before the first one.
+    if (rst_n) begin
+      reset_seen_cycles <= '0;
+    end else if (!reset_seen_cycles[3]) begin
+      reset_seen_cycles <= reset_seen_cycles + 4'd1;
+    end
+    if (!rst_n && reset_seen_cycles[3]) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_outcome: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({pair, drop, track_drop}));
+  compare_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    decide |-> same_event == (distance == '0) && hits_ahead == (&distance[7:3]) && (!second_seen || second_same == (second_distance == '0)));
+  doubtful_waits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pair && oldest_doubtful |-> second_valid);
 
 endmodule
