@@ -235,7 +235,7 @@ class Record:
     counters: tuple = (0, 0, 0, 0, 0, 0)
 
 
-def pair_events(hit_events, track_events, older=None, first_after_reset=(0,)):
+def pair_events(hit_events, track_events, older=None, first_after_reset=(0,), next_waiting=None):
     """Pairing outcomes in the order the event table decides them.
 
     Hit events with no track event left to decide them keep their slots, and
@@ -246,6 +246,13 @@ def pair_events(hit_events, track_events, older=None, first_after_reset=(0,)):
     HIT_STREAM or TRACK_STREAM, and without it such a decision raises
     ValueError. first_after_reset holds the indices of the hit events opened
     first after a core reset, 0 for the power-up reset.
+
+    A first event after a reset whose tracks match pairs on its own, unless the
+    next header had been offered to the binner by the time the event was stored
+    and its tracks waited at the head. Then it is judged against the next event,
+    which matters only when both share a number. next_waiting(hit_event,
+    track_event) tells which came first, True for the header, and without it
+    that decision raises ValueError.
     """
     records = []
     hit_index = 0
@@ -259,23 +266,30 @@ def pair_events(hit_events, track_events, older=None, first_after_reset=(0,)):
         track_event = track_events[track_index]
         ahead = distance(track_event.event, hit_event.event)
 
-        # Doubtful first event, judged by the hit event behind it
+        # Doubtful first event, alone or judged by the hit event behind it
         if hit_index in doubtful:
             catch_up = None
+            second = hit_events[hit_index + 1].event if hit_index + 1 < len(hit_events) else None
             if 1 <= ahead <= NEAR:
                 kind = HIT_DROPPED
-            elif hit_index + 1 == len(hit_events):
+            elif ahead == 0 and track_event.event != second:
+                kind = PAIRED
+            elif ahead == 0:
+                if next_waiting is None:
+                    raise ValueError(f"hit events {hit_event.event} and {second} share a number, so the "
+                                     f"pairing of the first after a reset depends on timing")
+                waiting = next_waiting(hit_event, track_event)
+                if waiting not in (True, False):
+                    raise ValueError(f"next_waiting gave {waiting!r}, not True or False")
+                kind = HIT_DROPPED if waiting else PAIRED
+            elif second is None:
                 break
+            elif track_event.event == second:
+                kind = HIT_DROPPED
+            elif distance(track_event.event, second) >= 256 - NEAR:
+                kind = TRACK_DROPPED
             else:
-                second = hit_events[hit_index + 1].event
-                if track_event.event == second:
-                    kind = HIT_DROPPED
-                elif ahead == 0:
-                    kind = PAIRED
-                elif distance(track_event.event, second) >= 256 - NEAR:
-                    kind = TRACK_DROPPED
-                else:
-                    kind = HIT_DROPPED
+                kind = HIT_DROPPED
 
         # Numbers close enough to decide
         elif ahead == 0:
@@ -425,10 +439,10 @@ def track_beat(event, track_id=0, phi=0, curv=0, bx=0, empty=False, last=False):
 class Model:
     """The whole block for a fixed pair of beat sequences."""
 
-    def __init__(self, hit_beats, track_beats, older=None, first_after_reset=(0,)):
+    def __init__(self, hit_beats, track_beats, older=None, first_after_reset=(0,), next_waiting=None):
         self.hit_events = parse_hits(hit_beats)
         self.track_events = parse_tracks(track_beats)
-        self.records = pair_events(self.hit_events, self.track_events, older, first_after_reset)
+        self.records = pair_events(self.hit_events, self.track_events, older, first_after_reset, next_waiting)
 
     def candidates(self, record, config):
         return event_candidates(record.hit_event, record.track_event, config)

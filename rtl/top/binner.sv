@@ -24,6 +24,7 @@ module binner
   output logic [7:0] open_number,
   output logic [11:0] open_bx,
   output logic open_doubtful,
+  output logic header_waiting,
   output logic event_commit,
   output logic [2:0] commit_slot,
   output logic [SECTORS*6-1:0] commit_words,
@@ -112,6 +113,15 @@ module binner
   end
 
   assign open_doubtful = after_reset;
+
+  // Header waiting at the input, for the first event after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_waiting <= 1'b0;
+    end else begin
+      header_waiting <= beat_valid & header & ~in_event;
+    end
+  end
 
   // The slot's word counts are committed a cycle after the last beat, from the
   // sector counters, which hold the event's totals until the next header.

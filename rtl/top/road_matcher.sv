@@ -208,6 +208,7 @@ module road_matcher
   logic [7:0] open_number;
   logic [11:0] open_bx;
   logic open_doubtful;
+  logic header_waiting;
   logic event_commit;
   logic [2:0] commit_slot;
   logic [SECTORS*6-1:0] commit_words;
@@ -240,6 +241,7 @@ module road_matcher
     .open_number(open_number),
     .open_bx(open_bx),
     .open_doubtful(open_doubtful),
+    .header_waiting(header_waiting),
     .event_commit(event_commit),
     .commit_slot(commit_slot),
     .commit_words(commit_words),
@@ -569,6 +571,7 @@ module road_matcher
     .oldest_bx(oldest_bx),
     .second_valid(second_valid),
     .second_number(second_number),
+    .header_waiting(header_waiting),
     .pair(pair),
     .drop(drop),
     .pair_waiting(pair_waiting),

@@ -1,11 +1,12 @@
 // Pairing of track events with stored hit events, and the track bus to the tiles.
 // Equal event numbers pair, numbers up to eight apart drop the event behind, and
 // further apart the head that has waited longer is dropped, and so is its stream
-// until the numbers meet or cross. The first hit event after a core reset is
-// judged against the next one, since a cut event can carry any number. Loading
-// opens every tile's pending set, sends track n to tile n mod 8, closes the set
-// and waits for every set_ready, reading tile status only a spine round trip
-// after the last command to the tiles.
+// until the numbers meet or cross. The first hit event after a core reset may be
+// the rest of a cut event with any number, so it pairs on its own only once it
+// is stored and no next header is in sight, and is otherwise judged against the
+// next event. Loading opens every tile's pending set, sends track n to tile
+// n mod 8, closes the set and waits for every set_ready, reading tile status
+// only a spine round trip after the last command to the tiles.
 
 module track_loader
   import road_pkg::*;
@@ -25,6 +26,7 @@ module track_loader
   input  logic [11:0] oldest_bx,
   input  logic second_valid,
   input  logic [7:0] second_number,
+  input  logic header_waiting,
   output logic pair,
   output logic drop,
   input  logic pair_waiting,
@@ -165,6 +167,8 @@ module track_loader
   logic second_seen;
   logic second_same;
   logic second_ahead;
+  logic header_recent;
+  logic header_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +186,13 @@ module track_loader
     second_seen <= second_valid;
     second_same <= second_distance == '0;
     second_ahead <= &second_distance[7:3];
+    header_recent <= header_waiting;
   end
+
+  // A header that the binner takes shows in second_seen three cycles later,
+  // and header_waiting is a cycle old, so we hold it one more cycle to cover
+  // the gap.
+  assign header_seen = header_waiting | header_recent;
 
   // Outcome
   logic pending_free;
@@ -205,16 +215,16 @@ module track_loader
     if (oldest_doubtful) begin
       if (tracks_ahead) begin
         hit_rule = 1'b1;
-      end else if (second_seen) begin
-        if (second_same) begin
-          hit_rule = 1'b1;
-        end else if (same_event) begin
-          pair_rule = 1'b1;
-        end else if (second_ahead) begin
-          track_rule = 1'b1;
-        end else begin
-          hit_rule = 1'b1;
-        end
+      end else if (!second_seen) begin
+        pair_rule = same_event & oldest_stored & ~header_seen;
+      end else if (second_same) begin
+        hit_rule = 1'b1;
+      end else if (same_event) begin
+        pair_rule = 1'b1;
+      end else if (second_ahead) begin
+        track_rule = 1'b1;
+      end else begin
+        hit_rule = 1'b1;
       end
     end else if (same_event) begin
       pair_rule = 1'b1;
@@ -398,6 +408,9 @@ module track_loader
   one_outcome: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({pair, drop, track_drop}));
   compare_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decide |-> same_event == (distance == '0) && hits_ahead == (&distance[7:3]) && (!second_seen || second_same == (second_distance == '0)));
-  doubtful_waits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pair && oldest_doubtful |-> second_valid);
+  doubtful_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    pair && oldest_doubtful && !second_valid |-> oldest_stored && !header_waiting && !$past(header_waiting));
+  doubtful_matched: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    drop && oldest_doubtful && track_number == oldest_number |-> second_valid && second_number == track_number);
 
 endmodule
