@@ -138,12 +138,12 @@ event if ``hit_last`` is high and is otherwise ignored.
 
 Header, lane 0 of ``hit_data`` (lanes 1 to 3 are reserved):
 
-=========  ===========  ==========================================
-bits       field        meaning
-=========  ===========  ==========================================
-``[7:0]``  event        event number, 0 to 255, counting modulo 256
-``[19:8]`` event_bx     the event's bunch crossing, 0 to 3563
-=========  ===========  ==========================================
+==========  ===========  ==========================================
+bits        field        meaning
+==========  ===========  ==========================================
+``[7:0]``   event        event number, 0 to 255, counting modulo 256
+``[19:8]``  event_bx     the event's bunch crossing, 0 to 3563
+==========  ===========  ==========================================
 
 Hit word, one in each lane ``k`` with ``hit_keep[k]`` high. It follows the time
 measurement word of the read-out board, whose leading time in low resolution mode
@@ -201,30 +201,78 @@ same event are not checked against it.
 Event pairing
 -------------
 
-Hit events and track events are paired by event number, in order. Numbers are
-compared modulo 256: ``a`` is ahead of ``b`` when ``(a - b) mod 256`` is 1 to 127.
-Let ``H`` be the oldest hit event that holds a bank slot (stored, or still being
-written) and ``T`` the event of the track beat at the head of the track stream.
+Hit events and track events are paired by event number, in order. Let ``H`` be the
+oldest unpaired hit event that holds a bank slot (stored, or still being written),
+``T`` the event of the track beat at the head of the track stream, and ``d`` the
+distance ``(T - H) mod 256``, 0 to 255.
 
 =====================================  ===============================================
 case                                   outcome
 =====================================  ===============================================
-no hit event holds a slot              the track beat waits (``track_ready`` low)
+no unpaired hit event holds a slot     the track beat waits. The pin registers take
+                                       up to two more track beats before
+                                       ``track_ready`` falls.
 ``T`` equals ``H``                     the tracks are loaded into the tiles for ``H``
-``H`` is ahead of ``T``                the whole track event ``T`` is dropped and
+``d`` is 1 to 8                        hit event ``H`` is dropped once it is stored,
+                                       its slot freed, and counted in
+                                       ``HIT_EVENTS_DROPPED``; pairing is tried
+                                       again with the next hit event
+``d`` is 248 to 255                    the whole track event ``T`` is dropped and
                                        counted in ``TRACK_EVENTS_DROPPED``
-``T`` is ahead of ``H``                hit event ``H`` is dropped, its slot freed, and
-                                       counted in ``HIT_EVENTS_DROPPED``; pairing is
-                                       tried again with the next hit event
+``d`` is 9 to 247                      the older of the two is dropped as above,
+                                       decided by waiting (below)
 =====================================  ===============================================
 
+Within eight the numbers decide, since the banks hold eight events. Further apart,
+an 8-bit number cannot tell a loss of ``d`` events on the track link from a loss of
+``256 - d`` on the hit link, so the event that has been at the head of its own
+stream longer is taken as the older. A track event is at the head from the cycle in
+which its first beat waits at the pairing point, and a hit event from the cycle in
+which it becomes the oldest unpaired one. If both became heads in the same cycle,
+the hit event counts as the older. Two events exactly 128 apart are decided in the
+same way. Once a drop has been decided by waiting, the same stream goes on being
+dropped one event at a time, without comparing heads again, until ``T`` equals
+``H``, ``d`` comes within eight, or the drops pass the other stream's head (``d``
+falls during track drops, or rises during hit drops). The next decision is then
+made afresh.
+
+For example, when the hit link loses events n+10 to n+139 while the track link
+carries every event, track event n+10 waits alone at the head until hit event n+140
+arrives. ``d`` is 126 and the track event has waited longer, so track events n+10 to
+n+139 are dropped, and n+140 and every later event pair with their own tracks. When
+the track link loses the same events instead, hit events n+10 to n+17 fill the eight
+slots before track event n+140 arrives, so hit events n+10 to n+139 are dropped as
+they come. Any run of up to 247 lost events on one link recovers in this way. A
+longer run comes back within eight of the other link's numbers and is taken modulo
+256.
+
+After a core reset the binner takes the first beat whose ``hit_keep`` is all zero as
+a header, and that beat may belong to an event that the reset cut, with any value in
+lane 0. The first hit event after a core reset therefore pairs on its number alone
+only in one case: when it equals ``T``, it pairs once it is stored, provided that no
+later hit event has opened and no header waits at the binner by then. Otherwise it
+is dropped if ``d`` is 1 to 8, and in every other case it waits until the next hit
+event ``H2`` has opened. It is then dropped if ``T`` equals ``H2``, paired if ``T``
+equals ``H``, and otherwise ``T`` is dropped when ``H2`` is ahead of it by one to
+eight, and ``H`` in every other case. Whole events that follow the rest of a cut
+event without a pause are therefore processed in full, whatever its first beat
+carried. The one exception is a cut event whose first beat carries the next event's
+number in lane 0 and whose source then pauses before the next header: it pairs with
+that event's tracks.
+
 A paired event produces exactly 16 candidate beats. A dropped event produces none.
-A track whose ``bx`` differs from its hit event's ``event_bx`` is processed
-normally and counted in ``BX_MISMATCHES``.
+A track whose ``bx`` differs from its hit event's ``event_bx`` is processed normally
+and counted in ``BX_MISMATCHES``. The comparison takes the 12-bit fields as they are
+sent, so a track ``bx`` above 3563 always counts, although the window takes it
+modulo the orbit. Tracks beyond the 56 kept are not compared. A track event that
+pairing drops counts only in ``TRACK_EVENTS_DROPPED``, however many tracks it has.
+Hits without a sector and hits over a sector's limit of 64 count in
+``HITS_DROPPED`` as they arrive, also in a hit event that pairing drops.
 
 Tracks of the next event load into the tiles' pending sets while the current event
 is read. A track beat waits while the pending sets are still occupied by an event
-that has not started its read.
+that has not started its read, and the pin registers take up to two more track
+beats before ``track_ready`` falls.
 
 Bank rules
 ----------
@@ -320,7 +368,8 @@ bits           field      meaning
 ``[15:8]``     event      event number
 ``[18:16]``    tile       0 to 7 (0 for an empty candidate)
 ``[21:19]``    slot       0 to ``TRACK_SLOTS - 1`` (0 for an empty candidate)
-``[53:22]``    mask       layer mask, bit ``8 x station + layer``
+``[53:22]``    mask       layer mask, bit ``8 x station + layer`` (0 for an
+                          empty candidate)
 ``[59:54]``    count      layers hit, 0 to 32, or 63 for an empty candidate
 ``[63:60]``    rank       beat number in the event, 0 to 15
 =============  =========  ===================================================
@@ -368,8 +417,9 @@ address       name         reset value  meaning
 ============  ===========  ===========  ==========================================
 ``0x00+s``    ``BEND``     0            signed bending coefficient
 ``0x04+s``    ``WIDTH0``   8            half width in cells, bits ``[9:0]``
-``0x08+s``    ``WIDTH1``   0            half-width slope against ``|curv|``
-``0x0C+s``    ``TOFF``     0            time window offset in bins
+``0x08+s``    ``WIDTH1``   0            unsigned half-width slope against
+                                        ``|curv|``
+``0x0C+s``    ``TOFF``     0            unsigned time window offset in bins
 ``0x10+s``    ``TWIDTH``   512          time window width in bins, ``[9:0]``
 ``0x14+s``    ``SMASK``    ``0xFFF``    sector mask, bits ``[11:0]``
 ``0x20``      ``STATUS``   0            read only: ``[0]`` copy in progress,
@@ -384,21 +434,35 @@ address       name                      reset value  meaning
 ============  ========================  ===========  ===============================
 ``0x00``      ``SECTOR_ENABLE``         ``0xFFF``    sectors read out, ``[11:0]``
 ``0x20``      ``STATUS``                0            as in the tile, and ``[2]``
-                                                     apply waiting for its event
+                                                     node 0 would refuse an apply
+                                                     (below)
 ``0x40``      ``HITS_DROPPED``          0            snapshot, read only
 ``0x41``      ``TRACKS_DROPPED``        0            snapshot, read only
 ``0x42``      ``HIT_EVENTS_DROPPED``    0            snapshot, read only
 ``0x43``      ``TRACK_EVENTS_DROPPED``  0            snapshot, read only
 ``0x44``      ``BX_MISMATCHES``         0            snapshot, read only
 ``0x45``      ``EVENTS_DONE``           0            snapshot, read only
-``0x80``      ``APPLY``                              broadcast write: apply
-``0x81``      ``SNAPSHOT``                           write: copy the counters
+``0x80``      ``APPLY``                 0            broadcast write: apply
+``0x81``      ``SNAPSHOT``              0            write: copy the counters
 ============  ========================  ===========  ===============================
 
 The counters live in the core domain, saturate at 65535 and clear on a core reset.
 ``EVENTS_DONE`` counts events whose 16 candidate beats have been sent. A write to
 ``SNAPSHOT`` copies all six into the node's snapshot registers through the node's
-handshake. Registers ``0x40`` to ``0x45`` read the last snapshot.
+handshake. Registers ``0x40`` to ``0x45`` read the last snapshot. The snapshot
+registers take the new counts at the third ``ring_clk`` edge after the one that
+takes the ``SNAPSHOT`` packet's byte 3, and a read returns the value that its own
+byte 2 meets. A read sent straight behind the ``SNAPSHOT`` packet therefore returns
+the previous snapshot, and one sent after an idle cycle returns the new one.
+``APPLY`` and ``SNAPSHOT`` read as 0. A write to ``APPLY`` that is not a broadcast
+is taken and ignored.
+
+``STATUS[2]`` reads 1 whenever node 0 would refuse an apply: while an apply waits
+for its event, for the 32 ``ring_clk`` cycles after node 0 took an apply's byte 3,
+and from a core reset until its settling window has closed (below), whether or not
+an apply was sent. After a core reset it reads 1 from about 25 ns after ``rst_n``
+falls until about 300 ns after it rises, longer while node 0 has a packet in
+progress.
 
 Applying a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,8 +472,9 @@ after an apply, in two steps:
 
 1. The host sends the apply broadcast. Node 0 refuses it (sets refused, and the
    tiles then ignore it) while an earlier apply is still waiting for its event, for
-   32 ``ring_clk`` cycles after it took an apply, and while it sees the core in
-   reset or settling after a reset (below). Otherwise each node in turn starts a
+   32 ``ring_clk`` cycles after it took an apply's byte 3, and while it sees the
+   core in reset or settling after a reset (below). It decides at the header, before
+   the address is known, so in these times it refuses a broadcast to any address. Otherwise each node in turn starts a
    copy. A tile whose own copy is still running refuses the broadcast, and the
    tiles after it then ignore it, so that apply does not complete. Its core side takes a stable copy of
    all its registers through a synchronized request and acknowledge. While its copy
@@ -417,7 +482,12 @@ after an apply, in two steps:
 2. Once all nine copies are in, the top's core domain names the next event whose
    tracks load into the tiles. That event, and every later one, uses the new
    configuration in the top and in every tile. Every event is processed with one
-   configuration throughout.
+   configuration throughout. The apply stops waiting when that event's tracks start
+   to load: three ``clk`` cycles after the event's first track beat is taken at the
+   track port, or five after its hit header is taken when its tracks were already
+   waiting. Node 0 takes the next apply, and ``STATUS[2]`` reads 0, from the third or
+   fourth ``ring_clk`` edge after that transfer, well before the event's first
+   candidate.
 
 After a core reset the core holds no configuration: ``hit_ready`` and
 ``track_ready`` stay low until the host has sent an apply and all nine copies are
@@ -431,6 +501,11 @@ either refused or taken without completing, however long the host holds back its
 last byte, and it never binds a configuration. The host sends the apply after a
 core reset once 1 us has passed since ``rst_n`` rose and every packet it had
 started has been sent whole, and applies again whenever an apply was refused.
+
+An apply waits for an event, so without events it waits for ever and node 0
+refuses every later apply. To replace a configuration before any event has passed,
+for example while commissioning without beam, the host resets the core and
+applies again.
 
 Resets
 ------
@@ -459,8 +534,18 @@ reset           minimum length   what it does
                                  the second ``ring_clk`` edge after
                                  ``ring_rst_n`` falls until the reset has ended and
                                  been synchronized. The core keeps running with the
-                                 configuration it has. An apply that was in progress
-                                 does not complete; the host applies again.
+                                 configuration it has. The reset reaches node 0
+                                 through its synchronizer and the tiles a spine
+                                 register and an input register later, so an
+                                 apply completes when ``ring_rst_n`` is still high
+                                 at the fourth ``ring_clk`` edge after the one at
+                                 which node 0 took its byte 3, and is cut when it
+                                 falls earlier. A complete apply waits for its
+                                 event and binds like any other, and node 0's
+                                 ``STATUS[2]`` reads 1 for it after the reset,
+                                 although the reset may have cut its answer on the
+                                 ring. The host applies again only when
+                                 ``STATUS[2]`` reads 0.
 ``trst_n``      40 ns            clears the TAP, its instruction (to ``IDCODE``) and
                                  its test control register, so ``test_mode`` and
                                  ``bist_mode`` are low, with or without ``tck``.
@@ -468,11 +553,14 @@ reset           minimum length   what it does
 ==============  ===============  ===============================================
 
 The core and ring resets release one cycle after their synchronizer output rises,
-so the first transfer may be offered in the first cycle after ``rst_n`` or
-``ring_rst_n`` has been high for three cycles of its clock. Events whose hit or
-track beats straddle a core reset may be dropped or processed from the beats
-received after the reset; every event offered whole after the reset is processed
-in full.
+so the first transfer is taken at the earliest in the first cycle after ``rst_n``
+or ``ring_rst_n`` has been high for three cycles of its clock. A beat offered
+before then waits for its ready like any other. Events whose hit or track beats
+straddle a core reset may be dropped or processed from the beats received after
+the reset; every event offered whole after the reset is processed in full. The
+first track beat taken after a core reset starts a track event with the event
+number that it carries, and pairing treats it like any other (`Event pairing`_).
+The first hit event is treated as described there.
 
 Test access port
 ----------------
@@ -509,8 +597,10 @@ addresses, ``0xAAAA...`` on odd ones):
 where 0 is the background and 1 its inverse. A run takes about 5,200 cycles. At the
 end ``done`` is set, ``fail`` is set if any read differed, and the bank and address
 of the first failing read are held (the lowest bank number among banks that failed
-in the same cycle). A new run clears them. After a BIST run the banks hold test
-data: a core reset is needed before functional traffic.
+in the same cycle). A new run and a core reset clear them. ``trst_n`` and
+Test-Logic-Reset leave them as they are, so ``BIST_STATUS`` reads the same
+afterwards. After a BIST run the banks hold test data: a core reset is needed
+before functional traffic.
 
 Scan
 ----

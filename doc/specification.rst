@@ -109,8 +109,10 @@ window_calc, each tile   8 tracks x 8 products               64
 rank_merge               16 beats                            16
 =======================  ==================================  =========
 
-The hit input sets the interval at 193 cycles, so a full-occupancy stream offered
-back to back runs at one event every 193 cycles, inside the 200 required.
+The hit input takes a full event in 193 cycles. Once all eight slots are held,
+each header also waits for the slot that the reader frees at its last read, which
+reaches the hit input a cycle later, so a full-occupancy stream offered back to
+back runs at one event every 194 cycles, inside the 200 required.
 
 Latency
 -------
@@ -265,4 +267,9 @@ settling window that waits for node 0 to be idle (review R18). The bench passes 
 full on it, and coverage and mutants run in CI. The tile's spine pin order
 (``flow/road_tile/pin_order.txt``) is frozen with it, since the top's floorplan
 and the tile's abstract are built on it. A later RTL change needs a reason from a
-report, a review row or a failing test, named in its commit.
+report, a review row or a failing test, named in its commit. The top's RTL has
+changed since for five such failing cases: node 0 took a ring byte offered while
+``ring_in_ready`` was low, a broadcast to another address opened the apply hold, a
+loss of 128 or more events on one link shifted the pairing, the rest of an event
+cut by a core reset opened an event with any number, and a core reset during a
+snapshot handshake reloaded the counter capture. The tile's RTL is unchanged.
