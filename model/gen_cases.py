@@ -16,6 +16,12 @@ FORMAT_VERSION = 1
 # Phase flags
 STALL_TRACKS = 1
 FILL_SLOTS = 2
+HOLD_HITS = 4
+
+# Core reset after a SNAPSHOT, in clk cycles from the clk edge after its last
+# byte is taken. From 13 to 22 the reset leaves its synchronizer while the
+# acknowledge crosses to the ring side.
+SNAPSHOT_OFFSETS = [0, 11] + list(range(13, 23)) + [26]
 
 # Bench array limits, as declared in tb/road_matcher_tb.sv
 MAX_HIT_BEATS = 8192
@@ -319,10 +325,29 @@ class CaseBuilder:
             hit_end=len(self.hit_beats), track_end=len(self.track_beats), config=config,
             hit_gap=hit_gap, track_gap=track_gap, lag=lag, flags=flags, param=param))
 
+    # Older head under the waiting rule. The bench's phase flags decide which
+    # stream waits first, so the model takes it from here.
+    def older(self, hit_event, track_event):
+        hit_phase = next(number for number, phase in enumerate(self.phases) if hit_event.first_beat < phase["hit_end"])
+        track_phase = next(number for number, phase in enumerate(self.phases)
+                           if track_event.first_beat < phase["track_end"])
+        flags = self.phases[max(hit_phase, track_phase)]["flags"]
+        if flags & HOLD_HITS:
+            return "track"
+        if flags & (STALL_TRACKS | FILL_SLOTS):
+            return "hit"
+        raise ValueError(f"{self.name}: hit event {hit_event.event} and track event {track_event.event} "
+                         f"meet in a phase that holds neither stream")
+
     # Output
     def build(self, out_dir):
-        model = rm.Model(self.hit_beats, self.track_beats)
+        model = rm.Model(self.hit_beats, self.track_beats, older=self.older)
         records = model.records
+
+        # The first hit event after a reset pairs only once the next header is in
+        first_events = sum(1 for event in model.hit_events if event.first_beat < self.phases[0]["hit_end"])
+        if first_events < 2:
+            raise ValueError(f"{self.name}: the first phase holds a lone hit event")
         if any(event.last_beat < 0 for event in model.hit_events + model.track_events):
             raise ValueError(f"{self.name}: an event does not end")
 
@@ -481,6 +506,20 @@ def spread_event(case, event, config, track_count=rm.CANDIDATES):
     case.track_event(event, tracks)
 
 
+def opening_event(case, event):
+    """Empty event ahead of a lone one after a core reset. The first hit event
+    after a reset pairs only once the next header is in."""
+    case.hit_event_empty(event, event_bx(case.rng))
+    case.track_event(event, [])
+
+
+def short_event(case, event, config):
+    bx = event_bx(case.rng)
+    tracks = case.new_tracks(case.rng.randint(1, 8), bx)
+    case.hit_event(event, bx, make_hits(case.rng, tracks, config, [2, 4, 6], case.rng.randint(0, 10)))
+    case.track_event(event, tracks)
+
+
 def leading_tile_event(case, event, config, leader):
     """The tracks of one tile hold the best layer counts, so that its whole
     list is sent and the merge reads every list position of that tile. The
@@ -579,13 +618,6 @@ def case_mixed(seed):
         event += 1
     case.end_phase(config, hit_gap=0, track_gap=0, lag=-1)
 
-    # Half widths of 512 cells and more
-    wide = case.add_config(wide_config(rng))
-    for _ in range(4):
-        spread_event(case, event, case.configs[wide])
-        event += 1
-    case.end_phase(wide, hit_gap=200, track_gap=200, lag=1)
-
     # Each tile in turn holds the best tracks, with nearly full masks
     leaders = list(range(rm.TILES))
     rng.shuffle(leaders)
@@ -600,6 +632,14 @@ def case_mixed(seed):
             bank_conflict_events(case, event, case.configs[0], sector, pairs)
             event += 2
     case.end_phase(0, hit_gap=150)
+
+    # Half widths of 512 cells and more, last since their registers differ
+    # from both other configurations nearly everywhere
+    wide = case.add_config(wide_config(rng))
+    for _ in range(4):
+        spread_event(case, event, case.configs[wide])
+        event += 1
+    case.end_phase(wide, hit_gap=200, track_gap=200, lag=1)
     return case
 
 
@@ -674,6 +714,31 @@ def case_overflow(seed):
         overflow_event(case, event)
         event += 1
     case.end_phase(0)
+
+    # The hit link loses 130 events. The hits are held until the first lost
+    # event's tracks wait, so the track head is the older one.
+    for number in range(130):
+        tracks = case.new_tracks(number % 2, event_bx(rng))
+        case.track_event(event, tracks)
+        event += 1
+    for _ in range(10):
+        short_event(case, event, case.configs[0])
+        event += 1
+    case.end_phase(0, flags=HOLD_HITS)
+
+    # The track link loses 130 events, and its next one comes once the lost
+    # ones fill the slots
+    for number in range(130):
+        bx = event_bx(rng)
+        if number % 2:
+            case.hit_event(event, bx, make_hits(rng, [], case.configs[0], [0], 1))
+        else:
+            case.hit_event_empty(event, bx)
+        event += 1
+    for _ in range(10):
+        short_event(case, event, case.configs[0])
+        event += 1
+    case.end_phase(0, flags=FILL_SLOTS)
     return case
 
 
@@ -757,6 +822,12 @@ def case_config(seed):
     for _ in range(2):
         small_event(refused)
     case.end_phase(refused)
+
+    # Applied ten ring cycles after a broadcast to another address
+    after_broadcast = case.add_config(nudge_config(rng, case.configs[refused], 3))
+    for _ in range(2):
+        small_event(after_broadcast)
+    case.end_phase(after_broadcast)
     return case
 
 
@@ -782,23 +853,57 @@ def case_resets(seed):
     for _ in range(7):
         events(10)
         case.end_phase(config, hit_gap=100, track_gap=100, lag=2)
+
+    # A core reset cuts an event where the rest opens with a beat that reads
+    # as a header. The phase parameter is that beat's index.
+    for skip in [0, 1, 5, 8, 9, 120, 200]:
+        cut = cut_event(case, event, reference, skip)
+        event += 1
+        for _ in range(6):
+            short_event(case, event, reference)
+            event += 1
+        case.end_phase(config, param=cut)
     return case
 
 
+def cut_event(case, event, config, skip):
+    """Hit event `event` with a beat inside it whose hit_keep is zero, hit_last
+    clear and event field event + 1 + skip, with hits before and after it. It
+    has no tracks. Returns the index of that beat."""
+    rng = case.rng
+    bx = event_bx(rng)
+    tracks = case.new_tracks(6, bx)
+    start = len(case.hit_beats)
+    case.hit_event(event, bx, make_hits(rng, tracks, config, [4], 12))
+    beats = len(case.hit_beats) - start - 1
+    if beats < 2:
+        raise ValueError(f"{case.name}: cut event {event} has fewer than two hit beats")
+    cut = start + 1 + rng.randint(1, beats - 1)
+    header = (event + 1 + skip) & 0xFF | case.garbage(12) << 8 | case.garbage(108) << 20
+    case.hit_beats.insert(cut, (header, 0, 0))
+    return cut
+
+
 def case_crossing(seed):
-    """One event after each reset. The phase parameter holds the reset and its
-    offset from the apply header: (offset << 2) | kind, kind 1 for the core
-    reset (offset in clk cycles) and 2 for the ring reset (in ring_clk cycles)."""
+    """One event after each reset, behind an empty one where the core was
+    reset. The phase parameter holds the reset and its offset:
+    (offset << 2) | kind, kind 1 for the core reset (offset in clk cycles from
+    the apply header), 2 for the ring reset (in ring_clk cycles from the apply
+    header) and 3 for the core reset across a counter snapshot (in clk cycles
+    from the first clk edge after the SNAPSHOT's last byte)."""
     case = CaseBuilder("crossing", seed)
     rng = case.rng
     first = case.add_config(nudge_config(rng, case.configs[0], 4))
-    second = case.add_config(nudge_config(rng, case.configs[0], 4))
+    second = case.add_config(moved_windows(rng, case.configs[first]))
     resets = [(0, 0)]
     resets += [(1, offset) for offset in range(48)]
     resets += [(1, offset) for offset in range(50, 125, 5)]
     resets += [(2, offset) for offset in range(22)]
     event = 0x20
     for kind, offset in resets:
+        if kind < 2:
+            opening_event(case, event)
+            event += 1
         bx = event_bx(rng)
         tracks = case.new_tracks(rng.randint(8, 24), bx)
         reference = case.configs[rng.choice([first, second])]
@@ -806,46 +911,99 @@ def case_crossing(seed):
         case.track_event(event, tracks)
         event += 1
         case.end_phase(first, param=offset << 2 | kind)
+
+    # Core resets across a SNAPSHOT, each after events that move all six counters
+    for offset in SNAPSHOT_OFFSETS:
+        counter_events(case, event, case.configs[first])
+        event += 4
+        case.end_phase(first, param=offset << 2 | 3)
     return case
+
+
+def moved_windows(rng, base):
+    """base with one time window moved in every tile and another sector
+    disabled, so that a switch between the two takes nine writes."""
+    config = base.copy()
+    for tile in range(rm.TILES):
+        station = rng.randrange(rm.STATIONS)
+        config.toff[tile][station] = (config.toff[tile][station] + rng.randint(40, 400)) & 0xFFFF
+    while config.sector_enable == base.sector_enable:
+        config.sector_enable = 0xFFF & ~(1 << rng.randrange(12))
+    return config
+
+
+def counter_events(case, event, config):
+    """Four events that move all six counters: a hit event with no tracks, one
+    with group 3 hits, more tracks than slots and other bunch crossings, a
+    track event with no hits, and a plain one."""
+    rng = case.rng
+    case.hit_event_empty(event, event_bx(rng))
+    bx = event_bx(rng)
+    tracks = case.new_tracks(rm.MAX_TRACKS + 1, bx, mismatches=3)
+    case.hit_event(event + 1, bx, make_hits(rng, tracks[:8], config, [2], 4), group3=2)
+    case.track_event(event + 1, tracks)
+    case.track_event(event + 2, case.new_tracks(2, event_bx(rng)))
+    bx = event_bx(rng)
+    tracks = case.new_tracks(4, bx)
+    case.hit_event(event + 3, bx, make_hits(rng, tracks, config, [3], 2))
+    case.track_event(event + 3, tracks)
 
 
 def case_applies(seed):
-    """One event a phase, each with its own BEND values in every tile. The
-    phase parameter is the delay in clk cycles from the apply header to the
-    release of the event's tracks, falling from phase to phase."""
+    """One event a phase, each with its own BEND values in every tile, behind
+    an empty one in the first. The phase parameter is the delay in clk cycles
+    from the apply header to the release of the event's tracks, falling from
+    phase to phase."""
     case = CaseBuilder("applies", seed)
     rng = case.rng
-    base = bend_config(rng)
+    config = bend_config(rng)
     event = 0x60
+    opening_event(case, event)
+    event += 1
     for step in range(24):
-        config = base.copy()
-        for tile in range(rm.TILES):
-            for station in range(rm.STATIONS):
-                config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
-        index = case.add_config(config)
-        spread_event(case, event, config)
+        config = rebend_event(case, event, config)
         event += 1
-        case.end_phase(index, param=200 - 6 * step)
+        case.end_phase(case.add_config(config), param=200 - 6 * step)
     return case
+
+
+def rebend_event(case, event, previous):
+    """A copy of previous with one BEND of every tile moved, and an event that
+    every tile processes differently under the two. Returns the copy."""
+    rng = case.rng
+    while True:
+        config = previous.copy()
+        for tile in range(rm.TILES):
+            config.bend[tile][rng.randrange(rm.STATIONS)] = rng.randint(-600, 600) & 0xFFFF
+        bx = event_bx(rng)
+        tracks = case.new_tracks(rm.CANDIDATES, bx)
+        hits = make_hits(rng, tracks, config, [2, 4, 8, 12], rng.randint(40, 120))
+        decoded = [rm.Hit(sector, station, layer, cell, time) for sector, station, layer, cell, time in hits]
+        if all(any(rm.layer_mask(track, number % rm.TILES, decoded, config)
+                   != rm.layer_mask(track, number % rm.TILES, decoded, previous)
+                   for number, track in enumerate(tracks) if number % rm.TILES == tile)
+               for tile in range(rm.TILES)):
+            break
+    case.hit_event(event, bx, hits)
+    case.track_event(event, tracks)
+    return config
 
 
 def case_held(seed):
     """A first event, then one event a phase, each phase with its own BEND
-    values in every tile. The phase parameter is the delay in clk cycles from
-    the rise of rst_n to the held-back last byte of an apply."""
+    values in every tile and an empty event ahead. The phase parameter is the
+    delay in clk cycles from the rise of rst_n to the held-back last byte of an
+    apply."""
     case = CaseBuilder("held", seed)
     rng = case.rng
-    base = bend_config(rng)
+    config = bend_config(rng)
     event = 0x40
     for delay in [0] + list(range(170, 261, 10)) + [600]:
-        config = base.copy()
-        for tile in range(rm.TILES):
-            for station in range(rm.STATIONS):
-                config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
-        index = case.add_config(config)
-        spread_event(case, event, config)
+        opening_event(case, event)
         event += 1
-        case.end_phase(index, param=delay)
+        config = rebend_event(case, event, config)
+        event += 1
+        case.end_phase(case.add_config(config), param=delay)
     return case
 
 
@@ -853,6 +1011,8 @@ def case_tap(seed):
     case = CaseBuilder("tap", seed)
     rng = case.rng
     event = 0x30
+    opening_event(case, event)
+    event += 1
     for _ in range(2):
         bx = event_bx(rng)
         tracks = case.new_tracks(rm.MAX_TRACKS, bx)
@@ -866,6 +1026,7 @@ def case_tap(seed):
 def case_bist(seed):
     case = CaseBuilder("bist", seed)
     rng = case.rng
+    opening_event(case, 0x54)
     bx = event_bx(rng)
     tracks = case.new_tracks(40, bx)
     case.hit_event(0x55, bx, make_hits(rng, tracks, case.configs[0], [6, 12], 30))

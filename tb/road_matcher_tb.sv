@@ -22,6 +22,7 @@ module road_matcher_tb;
   localparam int TRACK_DROPPED = 3;
   localparam int STALL_TRACKS = 1;
   localparam int FILL_SLOTS = 2;
+  localparam int HOLD_HITS = 4;
 
   // Ring packet fields and node registers
   localparam int RING_LATENCY = 10;
@@ -588,6 +589,8 @@ module road_matcher_tb;
   bit packet_refuse_ok [PACKETS];
   logic [7:0] packet_answer [PACKETS][4];
   longint packet_header_time [PACKETS];
+  longint packet_header_ring [PACKETS];
+  real packet_end_time [PACKETS];
   int packet_next;
   int ring_queue [$];
   int sent_id [$];
@@ -655,6 +658,8 @@ module road_matcher_tb;
     packet_answered[id] = 1'b0;
     packet_lost[id] = 1'b0;
     packet_refuse_ok[id] = 1'b0;
+    packet_header_ring[id] = -1;
+    packet_end_time[id] = -1.0;
     for (int index = 0; index < 4; index++)
       ring_queue.push_back(4 * id + index);
     return id;
@@ -757,6 +762,8 @@ module road_matcher_tb;
   int apply_headers_sent;
   int last_taken_index;
   bit apply_last_held;
+  int ring_offer_edges;
+  bit ring_offer_in_reset;
   int trace_ring;
   int trace_core;
 
@@ -842,8 +849,11 @@ module road_matcher_tb;
           && rst_n && clk_cycle >= core_rise_cycle + APPLY_SETTLE_CYCLES
           && packet_header_time[id] > core_rise_cycle)
         core_unconfigured = 1'b0;
+      if (entry % 4 == 3)
+        packet_end_time[id] = $realtime;
       if (entry % 4 == 0) begin
         packet_header_time[id] = clk_cycle;
+        packet_header_ring[id] = ring_cycle;
         if (packet_byte[id][0][5]) begin
           apply_headers_sent++;
           refuse_until_cycle = ring_cycle + 80;
@@ -853,7 +863,8 @@ module road_matcher_tb;
       end
     end
     if (!(ring_in_valid && !ring_in_ready) || !ring_rst_n) begin
-      if (ring_queue.size() > 0 && ring_rst_n && ring_high_edges >= 3 && !(apply_last_held && ring_queue[0] % 4 == 3)
+      if (ring_queue.size() > 0 && (ring_rst_n ? ring_high_edges >= ring_offer_edges : ring_offer_in_reset)
+          && !(apply_last_held && ring_queue[0] % 4 == 3)
           && $urandom_range(99) >= ring_idle) begin
         ring_in_valid <= #(RING_INPUT_DELAY) 1'b1;
         ring_in_data <= #(RING_INPUT_DELAY) packet_byte[ring_queue[0] / 4][ring_queue[0] % 4];
@@ -910,6 +921,46 @@ module road_matcher_tb;
     value = {packet_answer[id][3], packet_answer[id][2]};
   endtask
 
+  // Posts a packet whose header enters the ring exactly `cycles` ring_clk
+  // cycles after the header of packet `earlier`, with nothing queued between
+  task automatic ring_post_behind(int earlier, int cycles, int hop, bit write, bit broadcast, int address, int data,
+                                  output int id);
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge ring_clk);
+      #1;
+      guard++;
+      if (guard > 2000)
+        fail($sformatf("ring packet %0d was not taken", earlier));
+    end while (packet_header_ring[earlier] < 0 || ring_cycle < packet_header_ring[earlier] + cycles - 2);
+    if (ring_queue.size() > 0 || ring_cycle != packet_header_ring[earlier] + cycles - 2)
+      fail($sformatf("bench: no room to send a header %0d ring_clk cycles behind packet %0d", cycles, earlier));
+    id = ring_post(hop, write, broadcast, address, data);
+  endtask
+
+  task automatic read_counters(output logic [15:0] values [6]);
+    int ids [6];
+    for (int index = 0; index < 6; index++)
+      ids[index] = ring_post(0, 1'b0, 1'b0, REG_COUNTERS + index, $urandom);
+    for (int index = 0; index < 6; index++) begin
+      ring_wait(ids[index]);
+      if (packet_lost[ids[index]])
+        fail("a ring read was lost");
+      values[index] = {packet_answer[ids[index]][3], packet_answer[ids[index]][2]};
+    end
+  endtask
+
+  task automatic wait_copy_done();
+    logic [15:0] value;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_read(0, REG_STATUS, value);
+      if (!value[0])
+        return;
+    end
+    fail($sformatf("node 0 STATUS reads %04h, its copy does not end", value));
+  endtask
+
   // Writes the registers that differ from a configuration, all in flight at
   // once, and repeats those that were refused
   int ring_config;
@@ -919,6 +970,12 @@ module road_matcher_tb;
     int nodes [$];
     int addresses [$];
     int pending;
+    int idle;
+
+    // Bulk writes leave an idle cycle before about one byte in twenty, to keep
+    // the runs short. Single packets keep the usual gaps.
+    idle = ring_idle;
+    ring_idle = idle < 5 ? idle : 5;
     for (int attempt = 0; attempt < 50; attempt++) begin
       ids.delete();
       nodes.delete();
@@ -934,12 +991,21 @@ module road_matcher_tb;
           end
       if (ids.size() == 0) begin
         ring_config = configuration;
+        ring_idle = idle;
         return;
       end
+      pending = 0;
       foreach (ids[index]) begin
         ring_wait(ids[index]);
         if (packet_lost[ids[index]])
           fail("a ring write was lost");
+        if (packet_answer[ids[index]][0][6])
+          pending++;
+      end
+      if (pending == 0) begin
+        ring_config = configuration;
+        ring_idle = idle;
+        return;
       end
       repeat (10) @(posedge ring_clk);
     end
@@ -947,9 +1013,12 @@ module road_matcher_tb;
   endtask
 
   // Apply broadcast; returns 1 if node 0 refused it
+  int last_apply;
+
   task automatic ring_apply(output bit refused);
     int id;
     id = ring_post(0, 1'b1, 1'b1, REG_APPLY, 0);
+    last_apply = id;
     ring_wait(id);
     refused = packet_lost[id] ? 1'b0 : packet_answer[id][0][6];
   endtask
@@ -988,6 +1057,7 @@ module road_matcher_tb;
 
   // Counter snapshot, checked against the records since the last core reset
   task automatic check_counters();
+    logic [15:0] values [6];
     logic [15:0] value;
     int id;
     bit refused;
@@ -1002,8 +1072,9 @@ module road_matcher_tb;
     if (refused)
       fail("SNAPSHOT refused 20 times");
     repeat (8) @(posedge ring_clk);
+    read_counters(values);
     for (int index = 0; index < 6; index++) begin
-      ring_read(0, REG_COUNTERS + index, value);
+      value = values[index];
       if (index == 5) begin
         if (int'(value) != events_since_clear)
           fail($sformatf("EVENTS_DONE reads %0d, %0d events were sent", value, events_since_clear));
@@ -1041,6 +1112,10 @@ module road_matcher_tb;
   task automatic pulse_core_reset(int cycles);
     @(posedge clk);
     #(clk_period * 0.37);
+    hold_core_reset(cycles);
+  endtask
+
+  task automatic hold_core_reset(int cycles);
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_unconfigured = 1'b1;
@@ -1248,6 +1323,7 @@ module road_matcher_tb;
     int quiet;
     int record_end;
     int progress;
+    int missing;
     bit must_left;
     record_end = phase_word(phase, 2);
     guard = 0;
@@ -1272,9 +1348,13 @@ module road_matcher_tb;
         if (record_word(record, 0) == PAIRED && record_state[record] == MUST)
           must_left = 1'b1;
       if (quiet > 3000) begin
+        missing = record_position;
+        for (int record = record_end - 1; record >= record_position; record--)
+          if (record_word(record, 0) == PAIRED && record_state[record] == MUST)
+            missing = record;
         if (must_left)
           fail($sformatf("phase %0d: event %0d (record %0d) produced no candidates", phase,
-                         record_word(record_position, 1), record_position));
+                         record_word(missing, 1), missing));
         while (record_position < record_end) begin
           consume_record(record_position);
           record_position++;
@@ -1289,7 +1369,7 @@ module road_matcher_tb;
     $display("phase %0d at %0t", phase, $realtime);
     flags = phase_word(phase, 7) & 255;
     phase_setup(phase);
-    hit_enable = 1'b1;
+    hit_enable = (flags & HOLD_HITS) == 0;
     track_enable = (flags & (STALL_TRACKS | FILL_SLOTS)) == 0;
     if (flags & STALL_TRACKS) begin
       while (hit_pointer < hit_end)
@@ -1298,6 +1378,8 @@ module road_matcher_tb;
     end
     if (flags & FILL_SLOTS)
       fill_slots(phase);
+    if (flags & HOLD_HITS)
+      track_head_first();
     phase_drain(phase, 20000);
     if (counters)
       check_counters();
@@ -1320,6 +1402,23 @@ module road_matcher_tb;
         fail("a ninth hit event was taken with all eight slots held");
     end
     track_enable = 1'b1;
+  endtask
+
+  // The phase's first track beat waits at the pairing point with no hit event
+  // open, and only then do the hits start, so that the track head is the older
+  task automatic track_head_first();
+    int waited;
+    int guard;
+    waited = 0;
+    guard = 0;
+    while (waited < 40) begin
+      @(posedge clk);
+      waited = track_valid && !track_ready ? waited + 1 : 0;
+      guard++;
+      if (guard > 5000)
+        fail("the phase's first track beat was not held waiting with no hit event open");
+    end
+    hit_enable = 1'b1;
   endtask
 
   // Tests
@@ -1584,6 +1683,46 @@ module road_matcher_tb;
     ring_read(8, 8'h01, value);
     config_strict(refused_config);
     run_phase(3, 1'b1);
+
+    // Apply ten ring cycles behind a broadcast to another address
+    apply_after_broadcast(phase_word(4, 3));
+    run_phase(4, 1'b1);
+  endtask
+
+  // Only a taken apply opens node 0's hold, so an apply ten cycles behind a
+  // broadcast to address 04 is taken, and STATUS[2] stays clear between them.
+  // A second apply nine cycles after the first one's last byte is refused.
+  task automatic apply_after_broadcast(int configuration);
+    int broadcast_id;
+    int status_id;
+    int apply_id;
+    int second_id;
+    logic [15:0] status;
+    string first_answer;
+    string second_answer;
+    config_write(configuration);
+    ring_drain();
+    repeat (40) @(posedge ring_clk);
+    ring_idle = 0;
+    broadcast_id = ring_post(0, 1'b1, 1'b1, 8'h04, $urandom);
+    status_id = ring_post(0, 1'b0, 1'b0, REG_STATUS, 0);
+    ring_post_behind(broadcast_id, 10, 0, 1'b1, 1'b1, REG_APPLY, 0, apply_id);
+    ring_post_behind(apply_id, 12, 0, 1'b1, 1'b1, REG_APPLY, 0, second_id);
+    ring_wait(second_id);
+    ring_idle = 30;
+    status = {packet_answer[status_id][3], packet_answer[status_id][2]};
+    first_answer = packet_answer[apply_id][0][6] ? "refused" : "taken";
+    second_answer = packet_answer[second_id][0][6] ? "refused" : "taken";
+    $display("config: broadcast to 04, STATUS %04h, apply %s, second apply %s", status, first_answer, second_answer);
+    if (packet_answer[apply_id][0][6])
+      fail($sformatf("apply refused 10 ring_clk cycles after a broadcast to address 04 (node 0 STATUS %04h between them)",
+                     status));
+    if (status[2] || status[0])
+      fail($sformatf("node 0 STATUS reads %04h between a broadcast to address 04 and an apply", status));
+    if (!packet_answer[second_id][0][6])
+      fail("apply taken 9 ring_clk cycles after the last byte of an apply that node 0 took");
+    config_push(configuration);
+    config_strict(configuration);
   endtask
 
   // The apply header enters the ring a swept delay before or after the tracks
@@ -1774,6 +1913,40 @@ module road_matcher_tb;
     apply_after_core_reset(2);
     phase_drain(6, 20000);
     check_counters();
+
+    // Phases 7 on: an event cut by a core reset ahead of a beat that reads as a header
+    for (int phase = 7; phase < phase_count; phase++)
+      cut_by_core_reset(phase, configuration);
+  endtask
+
+  // The hit source stops just ahead of a beat with hit_keep zero inside an
+  // event, the core is reset, and the source goes on from that beat, which the
+  // binner takes as a header. The six whole events after it must come out in full.
+  task automatic cut_by_core_reset(int phase, int configuration);
+    int cut;
+    int guard;
+    cut = phase_word(phase, 7) >> 8;
+    $display("phase %0d at %0t, core reset ahead of hit beat %0d, whose event field is %02h", phase, $realtime, cut,
+             hit_mem[cut][7:0]);
+    phase_setup(phase);
+    hit_end = cut;
+    track_end = track_pointer;
+    hit_enable = 1'b1;
+    track_enable = 1'b1;
+    guard = 0;
+    while (hit_pointer < cut) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 20000)
+        fail($sformatf("phase %0d: hit beats before the cut were not taken", phase));
+    end
+    pulse_core_reset(CORE_RESET_CYCLES);
+    hit_end = phase_word(phase, 0);
+    track_end = phase_word(phase, 1);
+    config_write(configuration);
+    apply_after_core_reset(configuration);
+    phase_drain(phase, 20000);
+    check_counters();
   endtask
 
   // rst_n falls between an apply's header and its last byte, so every node
@@ -1869,7 +2042,8 @@ module road_matcher_tb;
       // Apply header and two bytes, then the core reset. Node 0 refuses an
       // apply for 32 ring cycles after taking one, so we wait that out first.
       ring_drain();
-      repeat (40) @(posedge ring_clk);
+      while ($realtime < packet_end_time[last_apply] + 34 * RING_PERIOD)
+        @(posedge ring_clk);
       ring_idle = 0;
       apply_last_held = 1'b1;
       id = ring_post(0, 1'b1, 1'b1, REG_APPLY, 0);
@@ -1894,15 +2068,73 @@ module road_matcher_tb;
       phase_drain(phase, 20000);
     end
     check_counters();
+
+    // Host header held through a ring reset, then raised in its first cycle
+    header_across_ring_reset(1'b1);
+    header_across_ring_reset(1'b0);
+  endtask
+
+  // The host offers its next header from the ring_clk cycle in which
+  // ring_in_ready has fallen in a ring reset, or from the first cycle after
+  // the reset, and holds it until ring_in_ready rises. Node 0 must take it
+  // once, so every packet is answered as it was sent.
+  task automatic header_across_ring_reset(bit through_reset);
+    int ids [3];
+    logic [15:0] data [3];
+    logic [15:0] value;
+    logic [31:0] sent;
+    logic [31:0] answer;
+    string variant;
+    variant = through_reset ? "header held through a ring reset" : "header raised as a ring reset ends";
+    $display("held: %s at %0t", variant, $realtime);
+    data = '{16'hFF49, 16'h0078, 16'hFF83};
+    ring_drain();
+    ring_idle = 0;
+    ring_offer_in_reset = through_reset;
+    ring_offer_edges = 1;
+    fork
+      pulse_ring_reset(RING_RESET_CYCLES);
+      begin
+        if (through_reset) begin
+          @(negedge ring_rst_n);
+          repeat (2) @(posedge ring_clk);
+          #1;
+        end else begin
+          @(posedge ring_rst_n);
+        end
+        for (int index = 0; index < 3; index++)
+          ids[index] = ring_post(1, 1'b1, 1'b0, index, int'(data[index]));
+      end
+    join
+    foreach (ids[index])
+      ring_wait(ids[index]);
+    ring_offer_in_reset = 1'b0;
+    ring_offer_edges = 3;
+    ring_idle = 30;
+    foreach (ids[index]) begin
+      sent = {packet_byte[ids[index]][0], packet_byte[ids[index]][1], packet_byte[ids[index]][2],
+              packet_byte[ids[index]][3]};
+      answer = {packet_answer[ids[index]][0], packet_answer[ids[index]][1], packet_answer[ids[index]][2],
+                packet_answer[ids[index]][3]};
+      if (packet_lost[ids[index]] || answer != {8'h90, sent[23:0]})
+        fail($sformatf("%s: write %08h answered %08h", variant, sent, answer));
+    end
+    for (int index = 0; index < 3; index++) begin
+      ring_read(1, index, value);
+      if (value != data[index])
+        fail($sformatf("%s: node 1 register %02h reads %04h, %04h was written", variant, index, value, data[index]));
+    end
   endtask
 
   // Resets at each offset from the apply header, so that they land in every
-  // cycle of the copies' crossing into the core
+  // cycle of the copies' crossing into the core, then core resets at each
+  // offset from a SNAPSHOT's last byte
   task automatic test_crossing();
     int configuration;
     int other;
     int swap;
     int kind;
+    int next_kind;
     int offset;
     int sent;
     bit refused;
@@ -1916,6 +2148,12 @@ module road_matcher_tb;
     for (int phase = 0; phase < phase_count; phase++) begin
       kind = (phase_word(phase, 7) >> 8) & 3;
       offset = phase_word(phase, 7) >> 10;
+      if (kind == 3) begin
+        start_stream(phase);
+        phase_drain(phase, 20000);
+        snapshot_across_core_reset(offset, configuration);
+        continue;
+      end
       if (kind != 0) begin
         swap = configuration;
         configuration = other;
@@ -1934,8 +2172,8 @@ module road_matcher_tb;
             pulse_core_reset(CORE_RESET_CYCLES);
           end
         join
-        apply_after_core_reset(configuration);
         ring_read(configuration == 1 ? 1 : 8, 0, value);
+        apply_after_core_reset(configuration);
       end else if (kind == 2) begin
         fork
           ring_apply(refused);
@@ -1953,10 +2191,78 @@ module road_matcher_tb;
         if (value != 16'd0)
           fail($sformatf("BEND[0] of node 1 reads %04h after a ring reset", value));
       end
+
+      // The next swap's registers go in while this phase's events run
       start_stream(phase);
-      phase_drain(phase, 20000);
+      next_kind = phase + 1 < phase_count ? (phase_word(phase + 1, 7) >> 8) & 3 : 0;
+      fork
+        phase_drain(phase, 20000);
+        if (next_kind == 1 || next_kind == 2)
+          config_write(other);
+      join
     end
     check_counters();
+  endtask
+
+  // A SNAPSHOT's request reaches the core through two flops, so the counters
+  // are captured within three clk edges of its last byte. A core reset that
+  // falls this many cycles after the byte comes well after the capture, and
+  // the snapshot must then hold the counts from before the reset.
+  localparam int SNAPSHOT_CAPTURED_CYCLES = 12;
+
+  // rst_n falls a swept number of clk cycles after the clk edge that follows
+  // the SNAPSHOT's last byte, so that the reset meets every cycle of the copy's
+  // handshake. The snapshot holds all counts from before the reset or all from
+  // after it, and a SNAPSHOT after the reset gives the counts after it.
+  task automatic snapshot_across_core_reset(int offset, int configuration);
+    logic [15:0] old_counts [6];
+    logic [15:0] values [6];
+    logic [15:0] zeros [6];
+    int id;
+    real fall;
+    for (int index = 0; index < 5; index++) begin
+      if (counter_low[index] != counter_high[index])
+        fail($sformatf("bench: counter %02h is not known exactly before the snapshot", REG_COUNTERS + index));
+      old_counts[index] = 16'(counter_low[index]);
+      zeros[index] = 16'd0;
+    end
+    old_counts[5] = 16'(events_since_clear);
+    zeros[5] = 16'd0;
+    ring_drain();
+    ring_idle = 0;
+    id = ring_post(0, 1'b1, 1'b0, REG_SNAPSHOT, 0);
+    while (packet_end_time[id] < 0.0)
+      @(posedge clk);
+    repeat (offset) @(posedge clk);
+    #(clk_period * 0.37);
+    fall = $realtime - packet_end_time[id];
+    hold_core_reset(CORE_RESET_CYCLES);
+    ring_wait(id);
+    if (packet_answer[id][0][6])
+      fail("SNAPSHOT refused with no copy running");
+    wait_copy_done();
+    read_counters(values);
+    $display("crossing: rst_n fell %0.3f ns after the SNAPSHOT's last byte (offset %0d), snapshot %p, before the reset %p",
+             fall, offset, values, old_counts);
+    if (values != old_counts && values != zeros)
+      fail($sformatf("snapshot across a core reset %0.3f ns after its last byte holds %p, before the reset %p",
+                     fall, values, old_counts));
+    if (values != old_counts && offset >= SNAPSHOT_CAPTURED_CYCLES)
+      fail($sformatf("snapshot taken before a core reset %0.3f ns after its last byte holds %p, before the reset %p",
+                     fall, values, old_counts));
+
+    // A new SNAPSHOT gives the cleared counts
+    id = ring_post(0, 1'b1, 1'b0, REG_SNAPSHOT, 0);
+    ring_wait(id);
+    if (packet_answer[id][0][6])
+      fail("SNAPSHOT after a core reset refused with no copy running");
+    wait_copy_done();
+    read_counters(values);
+    ring_idle = 30;
+    if (values != zeros)
+      fail($sformatf("SNAPSHOT after a core reset holds %p, the counters were cleared", values));
+    config_write(configuration);
+    apply_after_core_reset(configuration);
   endtask
 
   // TAP: IDCODE, BYPASS, and trst_n with tck stopped in a random state
@@ -2241,6 +2547,8 @@ module road_matcher_tb;
     apply_headers_sent = 0;
     last_taken_index = 0;
     apply_last_held = 1'b0;
+    ring_offer_edges = 3;
+    ring_offer_in_reset = 1'b0;
     ring_idle = 30;
     refuse_until_cycle = 0;
     ambiguous_events = 0;
