@@ -230,6 +230,7 @@ class CaseBuilder:
         self.phase_hit_start = 0
         self.phase_track_start = 0
         self.next_id = 1
+        self.reset_beats = []
 
     def add_config(self, config):
         self.configs.append(config)
@@ -319,35 +320,76 @@ class CaseBuilder:
         beats[-1][1] = 1
         self.track_beats.extend(tuple(beat) for beat in beats)
 
+    # Core resets
+    def core_reset(self, before=None):
+        """The bench resets the core ahead of hit beat `before`, by default
+        the next one to be added."""
+        self.reset_beats.append(len(self.hit_beats) if before is None else before)
+
     # Phases
     def end_phase(self, config, hit_gap=0, track_gap=0, lag=-1, flags=0, param=0):
         self.phases.append(dict(
             hit_end=len(self.hit_beats), track_end=len(self.track_beats), config=config,
             hit_gap=hit_gap, track_gap=track_gap, lag=lag, flags=flags, param=param))
 
+    def phase_of(self, key, beat):
+        return next(phase for phase in self.phases if beat < phase[key])
+
     # Older head under the waiting rule. The bench's phase flags decide which
     # stream waits first, so the model takes it from here.
     def older(self, hit_event, track_event):
-        hit_phase = next(number for number, phase in enumerate(self.phases) if hit_event.first_beat < phase["hit_end"])
-        track_phase = next(number for number, phase in enumerate(self.phases)
-                           if track_event.first_beat < phase["track_end"])
+        hit_phase = self.phases.index(self.phase_of("hit_end", hit_event.first_beat))
+        track_phase = self.phases.index(self.phase_of("track_end", track_event.first_beat))
         flags = self.phases[max(hit_phase, track_phase)]["flags"]
         if flags & HOLD_HITS:
-            return "track"
+            return rm.TRACK_STREAM
         if flags & (STALL_TRACKS | FILL_SLOTS):
-            return "hit"
+            return rm.HIT_STREAM
         raise ValueError(f"{self.name}: hit event {hit_event.event} and track event {track_event.event} "
                          f"meet in a phase that holds neither stream")
 
+    # Whether the next header waits at the binner once the first event after a
+    # reset is stored. The bench drains a phase before it offers the next one,
+    # and with no gap it offers the next beat as soon as the last is taken.
+    def next_waiting(self, hit_event, track_event):
+        phase = self.phase_of("hit_end", hit_event.first_beat)
+        if hit_event.last_beat + 1 >= phase["hit_end"]:
+            return False
+        if phase["hit_gap"] == 0 and not phase["flags"] & HOLD_HITS:
+            return True
+        raise ValueError(f"{self.name}: whether a header follows hit event {hit_event.event} at once "
+                         f"depends on the phase's gaps")
+
+    # Hit beats as the core keeps them. The beats of an event that a core
+    # reset cuts leave no trace, as stray beats would, and the first event
+    # opened after each reset is marked for the model.
+    def kept_beats(self):
+        beats = list(self.hit_beats)
+        header = None
+        for index, (data, keep, last) in enumerate(self.hit_beats):
+            if index in self.reset_beats and header is not None:
+                for lost in range(header, index):
+                    beats[lost] = (0, 0xF, 0)
+                header = None
+            if header is None:
+                if keep == 0 and not last:
+                    header = index
+            elif last:
+                header = None
+        starts = [event.first_beat for event in rm.parse_hits(beats)]
+        first_after_reset = {0}
+        for reset in self.reset_beats:
+            later = [number for number, start in enumerate(starts) if start >= reset]
+            if later:
+                first_after_reset.add(later[0])
+        return beats, sorted(first_after_reset)
+
     # Output
     def build(self, out_dir):
-        model = rm.Model(self.hit_beats, self.track_beats, older=self.older)
+        beats, first_after_reset = self.kept_beats()
+        model = rm.Model(beats, self.track_beats, older=self.older, first_after_reset=first_after_reset,
+                         next_waiting=self.next_waiting)
         records = model.records
-
-        # The first hit event after a reset pairs only once the next header is in
-        first_events = sum(1 for event in model.hit_events if event.first_beat < self.phases[0]["hit_end"])
-        if first_events < 2:
-            raise ValueError(f"{self.name}: the first phase holds a lone hit event")
         if any(event.last_beat < 0 for event in model.hit_events + model.track_events):
             raise ValueError(f"{self.name}: an event does not end")
 
@@ -504,13 +546,6 @@ def spread_event(case, event, config, track_count=rm.CANDIDATES):
     tracks = case.new_tracks(track_count, bx)
     case.hit_event(event, bx, make_hits(rng, tracks, config, [2, 4, 8, 12], rng.randint(40, 120)))
     case.track_event(event, tracks)
-
-
-def opening_event(case, event):
-    """Empty event ahead of a lone one after a core reset. The first hit event
-    after a reset pairs only once the next header is in."""
-    case.hit_event_empty(event, event_bx(case.rng))
-    case.track_event(event, [])
 
 
 def short_event(case, event, config):
@@ -816,6 +851,7 @@ def case_config(seed):
 
     # Writes refused while the copy waits on a core reset
     refused = case.add_config(nudge_config(rng, case.configs[base], 4))
+    case.core_reset()
     for _ in range(2):
         small_event(base)
     case.end_phase(base, param=refused)
@@ -849,8 +885,12 @@ def case_resets(seed):
             case.track_event(event, tracks)
             event += 1
 
-    # One phase a reset action, each with traffic across it and after it
-    for _ in range(7):
+    # One phase a reset action, each with traffic across it and after it.
+    # Phase 1 opens after a core reset. The resets inside phases 1, 5 and 6
+    # fall wherever the bench's timing puts them, so the model is not told.
+    for number in range(7):
+        if number == 1:
+            case.core_reset()
         events(10)
         case.end_phase(config, hit_gap=100, track_gap=100, lag=2)
 
@@ -858,6 +898,7 @@ def case_resets(seed):
     # as a header. The phase parameter is that beat's index.
     for skip in [0, 1, 5, 8, 9, 120, 200]:
         cut = cut_event(case, event, reference, skip)
+        case.core_reset(before=cut)
         event += 1
         for _ in range(6):
             short_event(case, event, reference)
@@ -885,8 +926,8 @@ def cut_event(case, event, config, skip):
 
 
 def case_crossing(seed):
-    """One event after each reset, behind an empty one where the core was
-    reset. The phase parameter holds the reset and its offset:
+    """One event after each apply and reset, then four before each core reset
+    across a snapshot. The phase parameter holds the reset and its offset:
     (offset << 2) | kind, kind 1 for the core reset (offset in clk cycles from
     the apply header), 2 for the ring reset (in ring_clk cycles from the apply
     header) and 3 for the core reset across a counter snapshot (in clk cycles
@@ -894,16 +935,15 @@ def case_crossing(seed):
     case = CaseBuilder("crossing", seed)
     rng = case.rng
     first = case.add_config(nudge_config(rng, case.configs[0], 4))
-    second = case.add_config(moved_windows(rng, case.configs[first]))
+    second = case.add_config(nudge_config(rng, case.configs[0], 4))
     resets = [(0, 0)]
     resets += [(1, offset) for offset in range(48)]
     resets += [(1, offset) for offset in range(50, 125, 5)]
     resets += [(2, offset) for offset in range(22)]
     event = 0x20
     for kind, offset in resets:
-        if kind < 2:
-            opening_event(case, event)
-            event += 1
+        if kind == 1:
+            case.core_reset()
         bx = event_bx(rng)
         tracks = case.new_tracks(rng.randint(8, 24), bx)
         reference = case.configs[rng.choice([first, second])]
@@ -917,19 +957,8 @@ def case_crossing(seed):
         counter_events(case, event, case.configs[first])
         event += 4
         case.end_phase(first, param=offset << 2 | 3)
+        case.core_reset()
     return case
-
-
-def moved_windows(rng, base):
-    """base with one time window moved in every tile and another sector
-    disabled, so that a switch between the two takes nine writes."""
-    config = base.copy()
-    for tile in range(rm.TILES):
-        station = rng.randrange(rm.STATIONS)
-        config.toff[tile][station] = (config.toff[tile][station] + rng.randint(40, 400)) & 0xFFFF
-    while config.sector_enable == base.sector_enable:
-        config.sector_enable = 0xFFF & ~(1 << rng.randrange(12))
-    return config
 
 
 def counter_events(case, event, config):
@@ -950,16 +979,13 @@ def counter_events(case, event, config):
 
 
 def case_applies(seed):
-    """One event a phase, each with its own BEND values in every tile, behind
-    an empty one in the first. The phase parameter is the delay in clk cycles
-    from the apply header to the release of the event's tracks, falling from
-    phase to phase."""
+    """One event a phase, each with its own BEND values in every tile. The
+    phase parameter is the delay in clk cycles from the apply header to the
+    release of the event's tracks, falling from phase to phase."""
     case = CaseBuilder("applies", seed)
     rng = case.rng
     config = bend_config(rng)
     event = 0x60
-    opening_event(case, event)
-    event += 1
     for step in range(24):
         config = rebend_event(case, event, config)
         event += 1
@@ -968,13 +994,14 @@ def case_applies(seed):
 
 
 def rebend_event(case, event, previous):
-    """A copy of previous with one BEND of every tile moved, and an event that
-    every tile processes differently under the two. Returns the copy."""
+    """A copy of previous with every BEND moved, and an event that every tile
+    processes differently under the two. Returns the copy."""
     rng = case.rng
     while True:
         config = previous.copy()
         for tile in range(rm.TILES):
-            config.bend[tile][rng.randrange(rm.STATIONS)] = rng.randint(-600, 600) & 0xFFFF
+            for station in range(rm.STATIONS):
+                config.bend[tile][station] = rng.randint(-600, 600) & 0xFFFF
         bx = event_bx(rng)
         tracks = case.new_tracks(rm.CANDIDATES, bx)
         hits = make_hits(rng, tracks, config, [2, 4, 8, 12], rng.randint(40, 120))
@@ -990,17 +1017,16 @@ def rebend_event(case, event, previous):
 
 
 def case_held(seed):
-    """A first event, then one event a phase, each phase with its own BEND
-    values in every tile and an empty event ahead. The phase parameter is the
-    delay in clk cycles from the rise of rst_n to the held-back last byte of an
-    apply."""
+    """A first event, then one event a phase after a core reset, each phase
+    with its own BEND values in every tile. The phase parameter is the delay in
+    clk cycles from the rise of rst_n to the held-back last byte of an apply."""
     case = CaseBuilder("held", seed)
     rng = case.rng
     config = bend_config(rng)
     event = 0x40
     for delay in [0] + list(range(170, 261, 10)) + [600]:
-        opening_event(case, event)
-        event += 1
+        if case.phases:
+            case.core_reset()
         config = rebend_event(case, event, config)
         event += 1
         case.end_phase(case.add_config(config), param=delay)
@@ -1011,8 +1037,6 @@ def case_tap(seed):
     case = CaseBuilder("tap", seed)
     rng = case.rng
     event = 0x30
-    opening_event(case, event)
-    event += 1
     for _ in range(2):
         bx = event_bx(rng)
         tracks = case.new_tracks(rm.MAX_TRACKS, bx)
@@ -1026,7 +1050,6 @@ def case_tap(seed):
 def case_bist(seed):
     case = CaseBuilder("bist", seed)
     rng = case.rng
-    opening_event(case, 0x54)
     bx = event_bx(rng)
     tracks = case.new_tracks(40, bx)
     case.hit_event(0x55, bx, make_hits(rng, tracks, case.configs[0], [6, 12], 30))
