@@ -119,10 +119,12 @@ at a time.
 ``scan_en`` selects shift and also holds every clock gate open. It must settle
 at least 10 ns, one shift period, before the next edge of ``clk`` or ``ring_clk``,
 in both directions. Sign-off times it in the ``shift`` mode of both levels, which
-leaves ``scan_en`` free, at both corners: from the pin, changing at the clock's
-mean arrival, to every scan flop's SE pin and every clock gate's test enable,
-against the 10 ns period. The flow gives it the same budget in its own mode. The
-final-netlist scan run has no cell delays, so it does not time ``scan_en``.
+leaves ``scan_en`` free, at both corners: from the pin to every scan flop's SE
+pin and every clock gate's test enable, for a change as late as 4 ns after a
+rising edge of ``clk`` (the scan inputs' budget below), so the tree is held to
+the 6 ns left of the period, inside the 10 ns that the rule gives. The tile is
+timed alone with 0.6 ns taken at its pin. The final-netlist scan run has no cell
+delays, so it does not time ``scan_en``.
 
 At the pins, from ``constraints/road_matcher/scan.sdc`` in the ``shift`` mode:
 ``scan_in`` may change up to 4 ns (40% of the shift period) after a rising edge

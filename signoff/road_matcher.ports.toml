@@ -30,13 +30,8 @@ output_ns = [0.0, 0.50]
 # Scan ports, 40% of the core period. Outside shift the SDC cuts scan_in and
 # scan_out, which only shifting uses.
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_en", "scan_in*"]
 input_pct = [0, 40]
-
-# scan_en changes at a shift edge and has the whole shift period to settle
-[[timing.port]]
-name = ["scan_en"]
-input_pct = [0, 0]
 
 [[timing.port]]
 name = ["scan_out*"]

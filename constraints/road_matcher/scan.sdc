@@ -6,10 +6,11 @@ set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$scan_side -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_side -min 0 [get_ports {scan_in[*]}]
 
-# scan_en changes at a shift edge and must settle before the next one. Shift
-# and the flow leave it free, and it reaches every scan flop and clock gate, so
-# it gets the whole period there. The other modes hold it.
-set_input_delay {*}$scan_side -max 0 [get_ports scan_en]
+# scan_en has the scan inputs' budget, so shift, which leaves it free, times
+# its tree to every scan flop and clock gate against the rest of the shift
+# period. The flow gives the tree the whole period by a multicycle.
+set enable_budget [expr {$top_mode eq "flow" ? 0.0 : $scan_budget}]
+set_input_delay {*}$scan_side -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$scan_side -min 0 [get_ports scan_en]
 
 set_output_delay {*}$scan_side -max $scan_budget [get_ports {scan_out[*]}]
