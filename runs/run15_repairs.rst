@@ -1,0 +1,78 @@
+Run 15: make signoff on the repaired RTL, from an empty build folder
+====================================================================
+
+Run 15 lays the repaired design out in a fresh clone with build/ a link to an
+empty folder. The tile was built first at commit 19b03e6, whose tile inputs
+equal those of every later commit (its shift mode leaves ``scan_en`` free). The
+top's repaired RTL makes node 0 take a ring byte only while ``ring_in_ready`` is
+high, starts the apply hold only at an apply, keeps the counter capture still
+across a core reset, decides events more than eight apart by waiting, and
+treats the first hit event after a core reset apart.
+
+``make signoff`` started at 679058a and was stopped in the top's tree step:
+CI's early check then found the top's shift mode giving ``scan_en`` an input
+delay of 0, which sign-off does not accept (``fail input_delay/shift: scan_en:
+[0, 0] ns as written at SS (max above 0)``). At 4048626 ``scan_en`` keeps the
+scan inputs' 40% budget, and the top is built again from synthesis by ``make
+top-final top-eco top-eco-last``, since the constraints are inputs of every
+stage. The tile's steps were current by their stamps and ran nothing.
+
+Times (UTC, 28 December)
+------------------------
+
+===============================================  ==============  ========
+step                                             from, to        time
+===============================================  ==============  ========
+tile: synthesis to fill and GDS                  04:31 to 05:29  58 min
+tile: ECO, chains, clock                         05:29 to 05:41  12 min
+top: views, synthesis to placement               05:41 to 05:50  9 min
+tile: ``signoff run -j 4`` at 679058a            05:41 to 06:12  31 min
+top: first try, stopped in the tree step         05:41 to 06:37
+tile: ``signoff run -j 4 --record`` at db2ea43   06:17 to 06:48  31 min
+top: synthesis again, at 4048626                 from 06:37
+===============================================  ==============  ========
+
+The tile
+--------
+
+The tile's RTL is unchanged, and its database comes out as run 14's did. The
+ECO found nothing to repair::
+
+    before slow setup 69.71 ps hold 28.10 ps
+    before fast setup 245.08 ps hold 6.88 ps
+    routed slow setup 69.71 ps hold 28.08 ps
+    routed fast setup 245.09 ps hold 6.87 ps
+
+In the shift mode, sign-off now times ``scan_en`` to all 4,990 SE pins
+(9,980 setup and hold items). From ``build/signoff/road_tile/timing/shift``,
+the worst of them:
+
+=========  ======================  =====================================
+corner     setup (10 ns period)    hold
+=========  ======================  =====================================
+SS         +8,268 ps               +35.5 ps (``u_decode/lane_time_high[22]``)
+FF         +8,764 ps               +22.7 ps (same pin)
+=========  ======================  =====================================
+
+Its input delay is the core ports' 600 ps, so the tile leaves the top 9.4 ns
+of the shift period for the spine.
+
+The tile's first sign-off run, at 679058a, failed only its record check, on
+the two figures that the free ``scan_en`` moves: 35,156 timed endpoints
+against 30,166 recorded, and 7 exceptions against 8 (the case analysis that
+shift no longer sets). The run at db2ea43, with the bench's new tests, wrote
+the new figures to runs/signoff.csv and passed every other check::
+
+    SIGNOFF PASS road_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with setup +69.7 ps at SS, hold +6.9 ps at FF, 6.73 mW in the workload (the
+bench's workload run changed) and 145,548 um of wire.
+
+The top
+-------
+
+In the first try, synthesis gave 24,387 cells of the top's own (run 14:
+23,974), under the ceiling of 30,000, and the placed top met setup in func at
+SS by +4.1 ps with ideal clocks (``make top-timing TOP_TIMING_STAGE=place``),
+on the core reset synchronizer's path to ``hit_ready``, as in earlier runs. No
+path of the new pairing logic was among the worst.

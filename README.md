@@ -35,7 +35,19 @@ top, whose tree step gives every clock gate a point of its own (run 13,
 VSS. Its build folder began from run 11's tile and placed top, and no
 `--release` run was made on it, so the release stays at cae3238.
 
-The RTL is frozen at commit ac5904f (see the specification, RTL freeze).
+The RTL was frozen at commit ac5904f. Since then the top's RTL has been
+repaired for five failing cases, each named in its commit and tested by the
+bench (the specification, RTL freeze): node 0 took a ring byte offered while
+`ring_in_ready` was low, a broadcast to another address opened the apply hold,
+a loss of 128 or more events on one link shifted the pairing for good, the rest
+of an event cut by a core reset opened an event with any number, and a core
+reset during a snapshot handshake reloaded the counter capture. The shift mode
+of both levels now leaves `scan_en` free, so that sign-off times the enable
+tree against the 10 ns shift period. Release 1.0, run 13 and the figures below
+are of the RTL before these repairs. The repaired design is being laid out
+again in run 15 ([runs/run15_repairs.rst](runs/run15_repairs.rst)), whose
+tile, with the new constraints, passes its sign-off run; the repaired top has
+not been signed off, and at this commit `make signoff` has not passed.
 
 ## Targets and results
 
@@ -136,6 +148,25 @@ Closed in this revision:
 Open. None of these is a sign-off miss, so [signoff/pending](signoff/pending)
 is empty:
 
+- The repaired top has not been through sign-off. Run 15 lays it out from an
+  empty build folder ([runs/run15_repairs.rst](runs/run15_repairs.rst)); until
+  it passes, release 1.0 and run 13 stand for the RTL before the repairs only.
+- The pairing reads 8-bit event numbers, so a run of more than 247 lost events
+  on one link comes back within eight of the other link's numbers and is taken
+  modulo 256. After a core reset, the rest of a cut event whose first beat
+  carries the next event's number in lane 0 pairs with that event's tracks when
+  the source pauses before the next header (doc/interface.rst, Event pairing).
+  The bench tests neither case.
+- The bench's weak points, as found while writing the tests for the repairs:
+  the core resets in the middle of traffic in `resets` phases 1, 5 and 6 are not
+  given to the model, so the bench accepts any outcome for the events offered
+  partly before them; `crossing`'s two configurations are equal in tile 2, so a
+  bind fault confined to that tile cannot show; only the snapshot offsets 13 to
+  22 ns separate a capture that moves from one that stays; the apply after a
+  broadcast is tested with address 0x04 only.
+- The bench's twelve runs take about 40 s together on a loaded machine (38 to
+  49 s measured through `signoff`), around the 40 s that sign-off asks for.
+
 - A from-scratch `make signoff` in one go has not been made, at the release
   commit or at 40756ff. Run 12's build steps were current by their stamps,
   run 11, which built its databases from a clean clone, had its ECO made
@@ -146,7 +177,10 @@ is empty:
   at FF -1.98 ps on one scan path between the core reset synchronizer's two
   stages (`u_core_reset.u_sync.q` SI), where runs 11 and 13 closed; the
   top's sign-off and the own scripts on it have not run
-  ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)).
+  ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)). Hold repair
+  may not buffer that net, since it is a synchronizer's kept first-stage net,
+  so the top's ECO now gives such a scan input a buffer of its own on its
+  branch; no routed top has been through that step yet.
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
