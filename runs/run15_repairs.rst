@@ -29,6 +29,7 @@ top: views, synthesis to placement               05:41 to 05:50  9 min
 tile: ``signoff run -j 4`` at 679058a            05:41 to 06:12  31 min
 top: first try, stopped in the tree step         05:41 to 06:37
 tile: ``signoff run -j 4 --record`` at db2ea43   06:17 to 06:48  31 min
+tile: ``signoff run --release``                  06:49 to 07:18  29 min
 top: synthesis again, at 4048626                 from 06:37
 ===============================================  ==============  ========
 
@@ -66,7 +67,12 @@ the new figures to runs/signoff.csv and passed every other check::
     SIGNOFF PASS road_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 with setup +69.7 ps at SS, hold +6.9 ps at FF, 6.73 mW in the workload (the
-bench's workload run changed) and 145,548 um of wire.
+bench's workload run changed) and 145,548 um of wire. ``signoff run --release``
+on the same tile, in the checkout at 4048626 with those figures in
+runs/signoff.csv (the files of 243414c that the tile's run reads), passes as
+well::
+
+    SIGNOFF PASS road_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
 The top
 -------
