@@ -20,18 +20,23 @@ stage. The tile's steps were current by their stamps and ran nothing.
 Times (UTC, 28 December)
 ------------------------
 
-===============================================  ==============  ========
-step                                             from, to        time
-===============================================  ==============  ========
-tile: synthesis to fill and GDS                  04:31 to 05:29  58 min
-tile: ECO, chains, clock                         05:29 to 05:41  12 min
-top: views, synthesis to placement               05:41 to 05:50  9 min
-tile: ``signoff run -j 4`` at 679058a            05:41 to 06:12  31 min
-top: first try, stopped in the tree step         05:41 to 06:37
-tile: ``signoff run -j 4 --record`` at db2ea43   06:17 to 06:48  31 min
-tile: ``signoff run --release``                  06:49 to 07:18  29 min
-top: synthesis again, at 4048626                 from 06:37
-===============================================  ==============  ========
+==============================================  ==============  ========
+step                                            from, to        time
+==============================================  ==============  ========
+tile: synthesis to fill and GDS                 04:31 to 05:29  58 min
+tile: ECO, chains, clock                        05:29 to 05:41  12 min
+top: views, synthesis to placement              05:41 to 05:50  9 min
+tile: ``signoff run -j 4`` at 679058a           05:41 to 06:12  31 min
+top: first try, stopped in the tree step        05:41 to 06:37
+tile: ``signoff run -j 4 --record`` at db2ea43  06:17 to 06:48  31 min
+tile: ``signoff run --release``                 06:49 to 07:18  29 min
+top at 4048626: synthesis to placement          06:37 to 06:47  10 min
+top: tree step                                  06:47 to 07:30  43 min
+top: global route                               07:30 to 07:45  15 min
+top: detailed route                             07:45 to 08:41  56 min
+top: fill, extraction, GDS                      08:41 to 08:52  11 min
+top: ECO                                        from 08:52
+==============================================  ==============  ========
 
 The tile
 --------
@@ -82,3 +87,36 @@ In the first try, synthesis gave 24,387 cells of the top's own (run 14:
 SS by +4.1 ps with ideal clocks (``make top-timing TOP_TIMING_STAGE=place``),
 on the core reset synchronizer's path to ``hit_ready``, as in earlier runs. No
 path of the new pairing logic was among the worst.
+
+The top built again at 4048626 places as the first try did (func +4.1 ps at SS,
+hold +1.2 ps at FF with ideal clocks), and ``signoff run --early`` on the
+placed database passes its constraint and tap checks (78,795 timed endpoints,
+30 exceptions). Global route ends with 0 overflow and 793,088 um. The tree step
+added 4,554 hold buffers and global route 473 more for 430 endpoints, and
+left setup in func at SS at -95.1 ps (TNS -2,140 ps, ``make top-timing
+TOP_TIMING_STAGE=grt``); shift met setup by 3,687 ps and hold by 10.0 ps at
+FF. The worst path runs from lockup latch ``scan_lockup_4_5`` to the SI pin of
+``u_binner/g_buffer[2].g_entry[0].low_q[3]``, a half cycle from the latch's
+falling edge. The stitch clocks that latch from the leaf of the reader's
+``bc_hit`` registers (``clknet_leaf_112_clk_core_root_net_regs``), which the
+tree step leaves about 445 ps after the capturing flop's clock at SS. That leaf
+is among the late ones that the ECO moves toward the mean.
+
+Detailed routing ends with 0 violations and 720,755 um of wire. The ECO's first
+reading of the extracted top, in the flow's own constraints, is::
+
+    before slow setup -60.46 ps hold -0.23 ps
+    before fast setup 131.22 ps hold -10.34 ps
+    before slew violations 7 capacitance 0
+
+against run 14's -6.2 ps of setup and -19.2 ps (SS) and -11.2 ps (FF) of
+hold. The routed top, drawn by ``flow/road_matcher/picture.py`` from its
+6_final.def, is ``doc/images/road_matcher_routed_run15.png``: the same
+floorplan as run 11's, banks west, the merge in its strip, and the tiles in two
+rows about the spine.
+
+Not yet run on the repaired top: the ECO to its end, the last ECO, the
+top's sign-off, flat timing, the clock report, the final-netlist simulations,
+the scan-input proof and the hand-off. The tile's sign-off figures at the
+top's sign-off will be those above; the top's own record figures will move
+(timed endpoints, exceptions and cells at least) and need ``--record``.
