@@ -115,7 +115,24 @@ hold. The routed top, drawn by ``flow/road_matcher/picture.py`` from its
 floorplan as run 11's, banks west, the merge in its strip, and the tiles in two
 rows about the spine.
 
-Not yet run on the repaired top: the ECO to its end, the last ECO, the
+The ECO's repair session, before its route, reads::
+
+    repaired slow setup 4.54 ps hold 20.08 ps
+    repaired fast setup 131.22 ps hold 11.41 ps
+    repaired slew violations 0 capacitance 0
+
+and its new step for scan inputs that hold repair may not reach gave four
+synchronizers' second-stage SI pins a buffer each (``u_ring_node``'s request,
+quiet and acknowledge synchronizers and ``u_ring_reset``), which then read
++22.8 to +26.1 ps with the new buffers unrouted::
+
+    scan input u_ring_node.u_request_sync.q$_DFF_P_/SI: 22.80 ps, buffer scan_hold_1
+    scan inputs given a hold buffer: 4
+
+These are the session's estimates; the routed and extracted result had not
+come out when this record was written.
+
+Not yet run on the repaired top: the ECO's route sessions and verdict, the last ECO, the
 top's sign-off, flat timing, the clock report, the final-netlist simulations,
 the scan-input proof and the hand-off. The tile's sign-off figures at the
 top's sign-off will be those above; the top's own record figures will move
