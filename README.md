@@ -180,7 +180,8 @@ is empty:
   ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)). Hold repair
   may not buffer that net, since it is a synchronizer's kept first-stage net,
   so the top's ECO now gives such a scan input a buffer of its own on its
-  branch; no routed top has been through that step yet.
+  branch. In run 15's ECO the step buffered four such SI pins; the ECO's
+  routed and extracted result had not come out at this commit.
 - The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
   clock delay buffers near (188, 73) um, where the tree's delay chains
   stand together.
