@@ -11,7 +11,13 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/road_matcher/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_VIEWS := $(TOP_WORK)/tile_views
 TOP_MODES := func shift capture bist
-TOP_CORES := 8
+# The top's flow steps take 14 of the machine's 15 cores. In make signoff
+# the tile's sign-off run (four threads) runs beside the top's first half
+# hour, its placement and the start of its tree step, and the top's routes
+# and ECO run alone. Flat timing, beside the top's sign-off run, takes
+# TOP_CHECK_CORES.
+TOP_CORES := 14
+TOP_CHECK_CORES := 4
 
 TOP_RTL ?= rtl/common/road_pkg.sv \
            $(filter-out rtl/common/road_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -345,7 +351,7 @@ top-flat: top-final
 		FLAT_TOP_NETLIST=$(TOP_SIGNED)/6_final.v FLAT_TOP_SPEF=$(TOP_SIGNED)/6_final.spef \
 		FLAT_TILE_NETLIST=$(TILE_SIGNED)/6_final.v FLAT_TILE_SPEF=$(TILE_SIGNED)/6_final.spef \
 		FLAT_REPORT=$(TOP_WORK)/flat/$(mode)_$(corner).txt \
-		sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/top/flat_timing.tcl \
+		sta -no_init -no_splash -threads $(TOP_CHECK_CORES) -exit scripts/top/flat_timing.tcl \
 		> $(TOP_WORK)/flat/$(mode)_$(corner).log 2>&1; echo "$(mode) $(corner) exit $$?" >> $(TOP_WORK)/flat/status.txt;))
 	cat $(TOP_WORK)/flat/*_slow.txt $(TOP_WORK)/flat/*_fast.txt
 	! grep -v 'exit 0$$' $(TOP_WORK)/flat/status.txt
