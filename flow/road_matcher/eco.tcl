@@ -107,8 +107,42 @@ if {$::env(ECO_DRC_REPORT) ne ""} {
 # ECO_CLOCK_GROUP, each behind a BUFx4 at the group's middle, as the trst_n
 # fanout is at placement. Every load of such a net gets the same one
 # buffer, so the net's loads stay balanced among themselves.
-source flow/road_matcher/split_groups.tcl
+#
+# The groups are cut where the loads stand furthest apart, not at the
+# middle of their count, and the tree builder's dummy loads (clkload*,
+# which drive nothing) stay on the net. Run 16's ECO halved one leaf's 11
+# loads by count, so that one BUFx4 drove four lockup latches at x = 349 um,
+# a flop 62 um away and an INVx13 dummy load: its pins read 63 to 74 ps at
+# the typical corner against the 60 ps limit.
 source flow/road_matcher/clock_slew.tcl
+
+# Loads {object x y} sorted along the longer side of their spread and cut
+# at the widest gap between neighbours, among the cuts that leave each side
+# at most size loads (or, for more than twice size, each side a third or
+# more), and each side again until every group holds at most size.
+proc split_clock_groups {loads size} {
+  set count [llength $loads]
+  if {$count <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set low [expr {$count <= 2 * $size ? max(1, $count - $size) : ($count + 2) / 3}]
+  set cut $low
+  set widest -1.0
+  for {set left $low} {$left <= $count - $low} {incr left} {
+    set gap [expr {[lindex $sorted $left $index] - [lindex $sorted [expr {$left - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $left
+    }
+  }
+  return [concat [split_clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_clock_groups [lrange $sorted $cut end] $size]]
+}
 
 # net_name is the database's name, with its escapes
 proc split_clock_net {net_name size index} {
@@ -130,6 +164,7 @@ proc split_clock_net {net_name size index} {
       eco::note "clock net $net_name reaches the macro [[$iterm getInst] getName], left alone"
       return 0
     }
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
@@ -138,7 +173,7 @@ proc split_clock_net {net_name size index} {
     return 0
   }
   set part 0
-  foreach group [split_groups $loads $size] {
+  foreach group [split_clock_groups $loads $size] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
     insert_buffer -net [get_nets $net_name] \
