@@ -94,17 +94,14 @@ modes = ["shift", "capture"]
 from = ["rst_n", "ring_rst_n"]
 reason = "In scan modes test_mode bypasses the reset synchronizers, so rst_n and ring_rst_n are scan inputs that the tester holds through shift and through the capture pulse. Their paths are bounded to one period of their clock."
 
-# A chain whose top segment ends on a ring flop enters its tile through a
-# lockup latch on ring_clk. Run 9's stitch had no such link, and sign-off
-# failed this entry there as matching nothing; run 11's has one
-# (scan_lockup_19_3 into u_tile_4.scan_in[3]). The stitch orders chains by
-# place, so whether a build has the link follows its placement.
-[[crossing]]
-scheme = "other"
-modes = ["func", "capture", "bist"]
-from = ["scan_lockup_*"]
-to = ["u_tile_*.scan_in*"]
-reason = "Scan link from a ring-clock lockup latch into a tile chain. Outside shift scan_en keeps every tile flop on its functional input, and in shift clk and ring_clk come from one source and are timed together."
+# A chain whose top segment ends on a ring flop would enter its tile through
+# a lockup latch on ring_clk (run 11's stitch had one, scan_lockup_19_3 into
+# u_tile_4.scan_in[3]). The stitch orders chains by place, so whether a
+# build has such a link follows its placement; run 16's has none, and
+# sign-off fails an entry that matches nothing, so none is listed. A build
+# whose stitch makes the link fails crossings on it until it is listed here,
+# as scheme "other" in func, capture and bist: outside shift scan_en keeps
+# every tile flop on its functional input.
 
 # Reserved bits of the stream words
 [[allow]]
