@@ -27,6 +27,9 @@ top: ECO, first try (failed its verdict)        16:15 to 17:25  70 min
 top: last ECO, first try (stopped)              17:25 to 17:30
 top: ECO at 55c1757                             17:31 to 18:36  65 min
 top: last ECO                                   18:36 to 19:27  51 min
+top: ``signoff run -j 8 --record``              19:28 to 20:12  44 min
+top: own scripts (beside the sign-off run)      19:28 to 20:15  47 min
+tile: ``signoff run -j 4 --release``            from 20:15
 ==============================================  ==============  ========
 
 On 14 threads the top's detailed route took 23 minutes (run 15, on 8: 56)
@@ -119,4 +122,76 @@ ps, slew 5%)::
 with the route clean after six sessions. Its repair reached only 8.4 ps of
 the 15 ps hold margin at FF, and the route took setup at SS from 10.5 to
 3.2 ps and hold at SS from 15.2 to 1.5 ps: both are thin, and sign-off's
-reading is the one that counts.
+reading is the one that counts. The routed top, drawn by
+``flow/road_matcher/picture.py`` from the last ECO's 6_final.def, is
+``doc/images/road_matcher_routed_run16.png``: the floorplan of runs 11 and 15.
+
+The top's sign-off
+------------------
+
+``signoff run signoff/road_matcher.toml -j 8 --record`` in the clone at
+55c1757, after the last ECO, wrote the top's figures to runs/signoff.csv and
+failed three checks::
+
+    SIGNOFF FAIL road_matcher (not signed off): 27 passed; failed: crossings, ir, clocks; not applicable: antenna, rebuilt, faults, record
+    figures: ... synth_cells=24367 cell_area_um2=6885.5 wire_length_um=7.2942e+05 power_mw=144.68 setup_slack_ns=0.003352 hold_slack_ns=0.001526 timed_endpoints=80853 exceptions=30 excepted_endpoints=5469
+
+- ``crossings``: the entry for a scan link from a ring-clock lockup latch
+  into a tile chain (``scan_lockup_*`` to ``u_tile_*.scan_in*``) matched
+  nothing, as in run 9: run 16's stitch has no such link. The entry is
+  taken out of signoff/road_matcher.crossings.toml, and ``signoff run
+  --only crossings`` on the same top then passes (23 of 23 items).
+- ``clocks``: port skew of ``clk`` at SS, 56.9 ps in func and capture and
+  57.2 ps in bist against 50 ps: 26 of 462 port registers arrive over 50 ps
+  before the mean of 837.9 ps, the worst ``u_hit_input.main_beat[83]`` at
+  781 ps. The ECO's port-skew step had read a mean late arrival of 893.2 ps
+  on the routed top before its changes; why the two means differ by 55 ps
+  has not been looked for.
+- ``ir``: 2.03% (14.2 mV) on VSS against 1.8%, and 1.38% on VDD, both worst
+  at ``clkbuf_leaf_129_clk_core_root_net`` (116.9, 72.9) um among the banks.
+
+Every other check passed, among them ``slack`` (setup +3.4 ps at SS on
+``hit_keep[1]`` to ``u_hit_input.hit_ready``; hold +1.5 ps at SS on
+``u_tile_0/rank_mask[28]`` to ``u_rank_merge/g_land[0].g_entry[2].stored_entry[39]``,
++8.4 ps at FF on ``u_ring_node``'s quiet synchronizer), ``routing``, ``drc``,
+``lvs``, ``levels``, ``bench``, ``mutants`` and ``gatesim``. The two misses
+stand in signoff/pending.
+
+The top's own scripts
+---------------------
+
+=================  ======  ==================================================
+script             exit    result
+=================  ======  ==================================================
+top-sources        0       the bump sources equal signoff/road_matcher.sources.toml
+top-clock          2       ``ring_clk`` at FF: tiles 0 to 3 at +55.3 to +56.0 ps
+                           from the top's 186 ring registers (bound 50 ps);
+                           tiles 4 to 7 at +38.6 to +45.2 ps; at SS -9.2 to
+                           -32.4 ps. ``clk``: tiles -40.3 to -30.5 ps (SS),
+                           +4.4 to +13.3 ps (FF); banks -37.9 to -4.7 ps (FF)
+top-flat           2       hold -4.5 ps at SS in every mode (the sign-off
+                           slack path above, read on the tile's netlist);
+                           shift at FF -27.8 ps, TNS -14,344 ps, on
+                           ``u_tile_7/u_config.cfg_*`` D pins; setup met
+                           (+18.0 ps SS in func)
+final-sims         0       scan shift at both levels, BIST passing
+                           and reporting its planted fault (bank 5, address
+                           77), four-state check: all pass
+scan-in-proof      0       4 and 32 scan inputs end only on SI pins
+handoff            0       manifest and read-back pass
+=================  ======  ==================================================
+
+The ECO's clock balance for ``ring_clk`` (flow/road_matcher/clock_balance.tcl)
+read the tiles at +73.6 ps with both trunk delay stages, +56.6 ps with one
+and -72.9 ps with none, and took one off: whole stages (31 ps at SS, 17 ps at
+FF) are too coarse for the tiles' spread across the corners. The shift
+miss at FF lies inside tile 7, on the ring-to-core copy paths, whose hold
+depends on where ``ring_clk`` lands at the tile against ``clk``; the top's
+sign-off reads the tile through its views and does not see it.
+
+Verdict
+-------
+
+Run 16's top is not signed off. Open from it: port skew and IR drop at
+sign-off, ``ring_clk``'s tile offset at FF, flat hold at SS (-4.5 ps) and in
+shift at FF (-27.8 ps).

@@ -55,3 +55,5 @@ top_run14_route,road_matcher,route,40756ff,7,,,-6.2,,-19.2,0,0,"make signoff in 
 top_run14_eco,road_matcher,eco,40756ff,7,,,11.8,0,-2.0,,0,"run 14's top after the ECO (2669 cells, 18142 nets; setup +11.55 ps, hold -6.38 ps FF) and the last ECO (27 hold endpoints, RSZ-0064): setup +11.81 ps SS, hold +16.31 ps SS and -1.98 ps FF on u_core_reset.u_sync.q SI (scan path between the reset synchronizer's stages); route clean; sign-off not yet run (runs/run14_from_scratch.rst)"
 tile_run15,road_tile,signoff,db2ea43,7,,4420,69.7,0,6.9,0,0,"tile built at 19b03e6 (inputs as at every later commit; shift leaves scan_en free): signoff run --record at db2ea43 SIGNOFF PASS road_tile 28 checks (record written); scan_en timed at 4990 SE pins in shift, setup +8268 ps SS, hold +22.7 ps FF; timed endpoints 35156, exceptions 7; 6.73 mW and signoff run --release SIGNOFF PASS road_tile 29 checks (runs/run15_repairs.rst)"
 top_run15_route,road_matcher,route,4048626,7,,,-60.5,,-10.3,0,0,"repaired RTL (24387 own cells at synthesis), top built again from synthesis at 4048626 on run 15's tile: placed func +4.1 ps SS (ideal clocks); 4554 hold buffers at the tree step, 473 at global route (430 endpoints), 0 overflow, GRT func -95.1 ps SS on scan_lockup_4_5 to a binner SI pin (latch on the bc_hit leaf); detailed route 0 violations, 720755 um; routed (ECO's first reading) setup -60.46 ps SS, hold -0.23 ps SS and -10.34 ps FF, slew 7; ECO, last ECO and sign-off not yet run (runs/run15_repairs.rst)"
+tile_run16,road_tile,signoff,53318dd,7,,4420,72.3,0,5.6,0,0,"make signoff from an empty build folder (tile on 8 threads, 14:14 to 15:02): SIGNOFF PASS road_tile 29 checks in make signoff against the recorded figures; ECO found nothing to mend; 6.734 mW (runs/run16_signoff.rst)"
+top_run16,road_matcher,signoff,55c1757,7,,6885.5,3.4,0,1.5,0,0,"top from an empty folder on 14 threads (route 23 min, 720657 um, 0 violations); ECO's first try failed its clock-pin slew at TT (a clock split by count, fixed at 55c1757) and ran again; last ECO setup +3.2 ps SS, hold +1.5 ps SS, +8.4 ps FF; signoff run --record SIGNOFF FAIL road_matcher 27 passed: port skew 57.2 ps SS, IR VSS 2.03%, a stale crossing entry (taken out); top-clock (ring_clk +56.0 ps FF) and top-flat (hold -4.5 ps SS, -27.8 ps FF shift) fail; final-sims, scan-in-proof, handoff pass (runs/run16_signoff.rst)"

@@ -44,10 +44,15 @@ of an event cut by a core reset opened an event with any number, and a core
 reset during a snapshot handshake reloaded the counter capture. The shift mode
 of both levels now leaves `scan_en` free, so that sign-off times the enable
 tree against the 10 ns shift period. Release 1.0, run 13 and the figures below
-are of the RTL before these repairs. The repaired design is being laid out
-again in run 15 ([runs/run15_repairs.rst](runs/run15_repairs.rst)), whose
-tile, with the new constraints, passes its sign-off run; the repaired top has
-not been signed off, and at this commit `make signoff` has not passed.
+are of the RTL before these repairs. The repaired design was laid out again
+from an empty build folder in run 16 ([runs/run16_signoff.rst](runs/run16_signoff.rst)):
+its tile passes sign-off (SIGNOFF PASS road_tile, 29 checks, in `make
+signoff`), and its top, after the ECO and the last ECO, fails sign-off on
+two misses that stand in [signoff/pending](signoff/pending): clock port
+skew at SS (57.2 ps against 50 ps) and IR drop on VSS (2.03% against
+1.8%). Its own scripts fail too: `make top-clock` (`ring_clk` at FF) and
+`make top-flat` (hold). At this commit `make signoff` does not pass, and the
+repaired design is not signed off.
 
 ## Targets and results
 
@@ -139,18 +144,34 @@ Closed in this revision:
   equivalent under the drive that the top gives its tiles, and 27 moves
   some reads earlier, which the specification leaves free. Neither gets a
   bench check, and the bench is unchanged.
-- The routed top meets `make top-clock` at both corners: `ring_clk`'s tiles
-  lie -21.3 to -1.3 ps from the top's ring registers at SS and +33.4 to
-  +46.5 ps at FF (run 9b: up to +58.4 ps at FF).
+- Run 11's routed top meets `make top-clock` at both corners: `ring_clk`'s
+  tiles lie -21.3 to -1.3 ps from the top's ring registers at SS and +33.4
+  to +46.5 ps at FF (run 9b: up to +58.4 ps at FF). Run 16's does not (Open).
 - Corner spacing after the ECO's held route, the trunk stages, and the
   clock-pin slew gate, as in earlier revisions (runs/top_run9b.rst).
 
-Open. None of these is a sign-off miss, so [signoff/pending](signoff/pending)
-is empty:
+Open. The first two are sign-off misses and stand in
+[signoff/pending](signoff/pending):
 
-- The repaired top has not been through sign-off. Run 15 lays it out from an
-  empty build folder ([runs/run15_repairs.rst](runs/run15_repairs.rst)); until
-  it passes, release 1.0 and run 13 stand for the RTL before the repairs only.
+- Run 16's top (the repaired RTL, [runs/run16_signoff.rst](runs/run16_signoff.rst))
+  fails sign-off's port skew of `clk` at SS: 26 of 462 port registers
+  arrive more than 50 ps before the mean, the worst
+  `u_hit_input.main_beat[83]` 57.2 ps early in bist (56.9 ps in func and
+  capture). The ECO's port-skew step read a mean 55 ps later than sign-off
+  does on the final top; why has not been looked for.
+- Run 16's top drops 2.03% on VSS against the 1.8% share, worst at
+  `clkbuf_leaf_129_clk_core_root_net` (116.9, 72.9) um among the banks
+  (run 11: 1.75% at the clock delay buffers near (188, 73) um).
+- Run 16's own scripts: `make top-clock` fails, with `ring_clk`'s tiles 0
+  to 3 at +55.3 to +56.0 ps from the top's ring registers at FF (bound 50
+  ps; -9.2 to -32.4 ps at SS). The ECO's clock balance could not bring both
+  corners within 50 ps with whole delay stages and took one of two off. `make
+  top-flat` fails on hold: -4.5 ps at SS in every mode, on
+  `u_rank_merge/g_land[0].g_entry[*].stored_entry[39]`, and -27.8 ps at FF
+  in shift on tile 7's configuration registers (`u_tile_7/u_config.cfg_*`,
+  the ring-to-core copy paths inside the tile, which the top's sign-off
+  reads only through the tile's views). Until these pass, release 1.0 and
+  run 13 stand for the RTL before the repairs only.
 - The pairing reads 8-bit event numbers, so a run of more than 247 lost events
   on one link comes back within eight of the other link's numbers and is taken
   modulo 256. After a core reset, the rest of a cut event whose first beat
@@ -180,11 +201,11 @@ is empty:
   ([runs/run14_from_scratch.rst](runs/run14_from_scratch.rst)). Hold repair
   may not buffer that net, since it is a synchronizer's kept first-stage net,
   so the top's ECO now gives such a scan input a buffer of its own on its
-  branch. In run 15's ECO the step buffered four such SI pins; the ECO's
-  routed and extracted result had not come out at this commit.
-- The top's IR drop on VSS is 1.75% against the 1.8% share, worst at the
-  clock delay buffers near (188, 73) um, where the tree's delay chains
-  stand together.
+  branch. In run 16's ECO the step buffered five such SI pins, and sign-off's
+  slack check passes on its result. Run 16 began as one `make signoff` from
+  an empty build folder; the tile's steps and sign-off ran in it, and after
+  the ECO's clock-slew fault its top's ECO, last ECO, sign-off run
+  (`--record`) and own scripts were run by make target in the same order.
 - Global route's estimate puts the register clock pins 38 ps (FF) to 59 ps
   (SS) later than the extraction, by different amounts on different
   branches (runs/top_run11.rst), so the routed top loses up to 34 ps of the
