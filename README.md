@@ -47,7 +47,7 @@ tree against the 10 ns shift period. Release 1.0, run 13 and the figures below
 are of the RTL before these repairs. The repaired design was laid out again
 from an empty build folder in run 16 ([runs/run16_signoff.rst](runs/run16_signoff.rst)):
 its tile passes sign-off (SIGNOFF PASS road_tile, 29 checks, in `make
-signoff`), and its top, after the ECO and the last ECO, fails sign-off on
+signoff` and with `--release`), and its top, after the ECO and the last ECO, fails sign-off on
 two misses that stand in [signoff/pending](signoff/pending): clock port
 skew at SS (57.2 ps against 50 ps) and IR drop on VSS (2.03% against
 1.8%). Its own scripts fail too: `make top-clock` (`ring_clk` at FF) and
@@ -97,20 +97,22 @@ own script named there, on run 11's databases in `make signoff` at cae3238
 | flat timing | no negative slack | met in every mode at both corners: setup +26.0 ps (func and capture at SS), hold +3.6 ps (SS) and +6.3 ps (FF), shift hold +10.7 ps (FF); every driver annotated | run 11, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
-(`scripts/figures.py`, `scripts/readme_figures.py`), each with its run.
+(`scripts/figures.py`, `scripts/readme_figures.py`), each with its run; these
+are of run 16's databases (the repaired RTL, not signed off), where the table
+above is of run 11's.
 
 <!-- figures: begin -->
 | target | specification | measured | run |
 |---|---|---|---|
-| tile utilization | 52%, cells, taps and macros over the core | 52.1% of a 8,539 um2 core | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.odb of 2026-12-26 19:17 UTC |
-| tile SLVT share | at most 25% of cells | 0.3% of 29,929 cells | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.v of 2026-12-26 19:17 UTC |
-| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from road_tile.chains of 2026-12-27 10:28 UTC |
-| tile core clock | port registers within 30 ps of the mean | clk: 315 ps insertion, 53 ps skew, port registers -22 ps (slow); 176 ps insertion, 32 ps skew, port registers -14 ps (fast) | `make tile-figures`, commit cae3238, 2026-12-27 10:34 UTC, from slow.txt of 2026-12-27 08:29 UTC |
-| top utilization | 53%, cells, taps and macros over the core | 53.3% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.odb of 2026-12-27 05:40 UTC |
-| top SLVT share | at most 25% of cells | 9.5% of 38,770 cells | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from 6_final.v of 2026-12-27 05:40 UTC |
-| top scan chains | 32 chains, lengths within 2% | 32 chains of 1469 to 1471 flops, 0.14% apart | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from road_matcher.chains of 2026-12-27 09:51 UTC |
-| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 816 ps insertion, 266 ps skew, tiles and banks at worst -36 ps (slow); 476 ps insertion, 122 ps skew, tiles and banks at worst -21 ps (fast) | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from slow.txt of 2026-12-27 09:03 UTC |
-| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit cae3238, 2026-12-27 10:34 UTC, from run.test=workload.log of 2026-12-27 09:06 UTC |
+| tile utilization | 52%, cells, taps and macros over the core | 52.1% of a 8,539 um2 core | `make tile-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from 6_final.odb of 2026-12-28 15:00 UTC |
+| tile SLVT share | at most 25% of cells | 0.3% of 29,931 cells | `make tile-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from 6_final.v of 2026-12-28 15:00 UTC |
+| tile scan chains | 4 chains, lengths within 2% | 4 chains of 1228 to 1229 flops, 0.08% apart | `make tile-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from road_tile.chains of 2026-12-28 20:12 UTC |
+| tile core clock | port registers within 30 ps of the mean | clk: 315 ps insertion, 53 ps skew, port registers -22 ps (slow); 176 ps insertion, 32 ps skew, port registers -13 ps (fast) | `make tile-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from slow.txt of 2026-12-28 15:02 UTC |
+| top utilization | 53%, cells, taps and macros over the core | 53.5% of a 161,176 um2 core, macros 79,013 um2 | `make top-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from 6_final.odb of 2026-12-28 19:22 UTC |
+| top SLVT share | at most 25% of cells | 9.9% of 41,344 cells | `make top-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from 6_final.v of 2026-12-28 19:22 UTC |
+| top scan chains | 32 chains, lengths within 2% | 32 chains of 1471 to 1473 flops, 0.14% apart | `make top-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from road_matcher.chains of 2026-12-28 19:51 UTC |
+| top core clock | tiles' and banks' registers within 50 ps of the top's mean | clk: 838 ps insertion, 286 ps skew, tiles and banks at worst -49 ps (slow); 489 ps insertion, 133 ps skew, tiles and banks at worst -38 ps (fast) (miss) | `make top-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from slow.txt of 2026-12-28 19:29 UTC |
+| latency, last hit word read to first candidate | at most 24 cycles | 18 cycles, the workload bench's last_read_to_candidate_cycles | `make top-figures`, commit 55c1757, 2026-12-28 20:35 UTC, from run.test=workload.log of 2026-12-28 19:31 UTC |
 <!-- figures: end -->
 
 ## What is closed and what is open
