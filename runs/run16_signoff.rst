@@ -29,7 +29,7 @@ top: ECO at 55c1757                             17:31 to 18:36  65 min
 top: last ECO                                   18:36 to 19:27  51 min
 top: ``signoff run -j 8 --record``              19:28 to 20:12  44 min
 top: own scripts (beside the sign-off run)      19:28 to 20:15  47 min
-tile: ``signoff run -j 4 --release``            from 20:15
+tile: ``signoff run -j 4 --release``            20:15 to 20:35  20 min
 ==============================================  ==============  ========
 
 On 14 threads the top's detailed route took 23 minutes (run 15, on 8: 56)
@@ -57,6 +57,11 @@ with setup +72.3 ps at SS, hold +5.6 ps at FF, 35,156 timed endpoints,
 145,540 um of wire and 6.734 mW in the workload. ``make tile-clock``: 4,605
 registers, 314.9 ps mean insertion, 53.4 ps skew, port registers -22.1 ps at
 worst (SS); ``ring_clk`` -11.5 ps at worst.
+
+``signoff run signoff/road_tile.toml --release`` on the same tile, at
+55c1757 with the recorded figures, passes as well::
+
+    SIGNOFF PASS road_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
 The top, up to its route
 ------------------------
