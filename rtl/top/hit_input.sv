@@ -1,13 +1,17 @@
 // Hit stream pin registers with a skid entry behind a registered ready.
 // A header must not be taken while eight events hold the bank slots, so we count
 // the events taken here and not yet released, and keep hit_ready low whenever
-// the next beat starts an event and none is left.
+// the next beat starts an event and none is left. We also record whether the
+// last beat taken at the pins ended an event. The record survives a core reset,
+// so a stream that the reset cut has the rest of its event taken and dropped
+// here, and the binner only ever sees whole events.
 
 module hit_input
   import road_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic position_clear_n,
   input  logic scan_en,
   input  logic enable,
   input  logic [1:0] events_released,
@@ -31,13 +35,36 @@ module hit_input
   logic main_valid;
   logic skid_valid;
   logic take;
+  logic pass;
   logic main_free;
   logic skid_next;
+  logic inside_event;
+  logic cut_event;
 
   assign pin_beat = {hit_last, hit_keep, hit_data};
   assign take = hit_valid & hit_ready;
+  assign pass = take & ~cut_event;
   assign main_free = ~main_valid | beat_ready;
-  assign skid_next = skid_valid ? ~main_free : (take & ~main_free);
+  assign skid_next = skid_valid ? ~main_free : (pass & ~main_free);
+
+  // Stream position
+  // In the first cycle of a core reset our hit_ready is still high while the
+  // pin's is already low, so the record follows beats only while rst_n is high.
+  always_ff @(posedge clk) begin
+    if (!position_clear_n) begin
+      inside_event <= 1'b0;
+    end else if (rst_n && take) begin
+      inside_event <= ~hit_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_event <= inside_event;
+    end else if (take && hit_last) begin
+      cut_event <= 1'b0;
+    end
+  end
 
   // Events taken and not yet released
   logic expect_header;
@@ -56,8 +83,8 @@ module hit_input
   assign full_opened = events_kept >= 4'(EVENT_SLOTS - 1);
 
   assign pin_header = hit_keep == '0;
-  assign opens_event = take & expect_header & pin_header;
-  assign expect_next = take ? ((expect_header & ~pin_header) | hit_last) : expect_header;
+  assign opens_event = pass & expect_header & pin_header;
+  assign expect_next = pass ? ((expect_header & ~pin_header) | hit_last) : expect_header;
   assign events_next = events_kept + 4'(opens_event);
 
   // Handshake
@@ -69,7 +96,7 @@ module hit_input
       expect_header <= 1'b1;
       events_open <= '0;
     end else begin
-      main_valid <= skid_valid | take | (main_valid & ~beat_ready);
+      main_valid <= skid_valid | pass | (main_valid & ~beat_ready);
       skid_valid <= skid_next;
       hit_ready <= enable & ~skid_next & ~(expect_next & (opens_event ? full_opened : full_kept));
       expect_header <= expect_next;

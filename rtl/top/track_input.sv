@@ -1,8 +1,12 @@
-// Track stream pin registers with a skid entry behind a registered ready
+// Track stream pin registers with a skid entry behind a registered ready.
+// We record whether the last beat taken at the pins ended an event, and keep the
+// record through a core reset, so that the rest of an event that the reset cut
+// is taken and dropped here and pairing only ever sees whole events.
 
 module track_input (
   input  logic clk,
   input  logic rst_n,
+  input  logic position_clear_n,
   input  logic scan_en,
   input  logic enable,
   input  logic track_valid,
@@ -23,13 +27,36 @@ module track_input (
   logic main_valid;
   logic skid_valid;
   logic take;
+  logic pass;
   logic main_free;
   logic skid_next;
+  logic inside_event;
+  logic cut_event;
 
   assign pin_beat = {track_last, track_data};
   assign take = track_valid & track_ready;
+  assign pass = take & ~cut_event;
   assign main_free = ~main_valid | beat_ready;
-  assign skid_next = skid_valid ? ~main_free : (take & ~main_free);
+  assign skid_next = skid_valid ? ~main_free : (pass & ~main_free);
+
+  // Stream position
+  // In the first cycle of a core reset our track_ready is still high while the
+  // pin's is already low, so the record follows beats only while rst_n is high.
+  always_ff @(posedge clk) begin
+    if (!position_clear_n) begin
+      inside_event <= 1'b0;
+    end else if (rst_n && take) begin
+      inside_event <= ~track_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_event <= inside_event;
+    end else if (take && track_last) begin
+      cut_event <= 1'b0;
+    end
+  end
 
   // Handshake
   always_ff @(posedge clk) begin
@@ -38,7 +65,7 @@ module track_input (
       skid_valid <= 1'b0;
       track_ready <= 1'b0;
     end else begin
-      main_valid <= skid_valid | take | (main_valid & ~beat_ready);
+      main_valid <= skid_valid | pass | (main_valid & ~beat_ready);
       skid_valid <= skid_next;
       track_ready <= enable & ~skid_next;
     end
