@@ -23,8 +23,6 @@ module binner
   output logic [2:0] open_slot,
   output logic [7:0] open_number,
   output logic [11:0] open_bx,
-  output logic open_doubtful,
-  output logic header_waiting,
   output logic event_commit,
   output logic [2:0] commit_slot,
   output logic [SECTORS*6-1:0] commit_words,
@@ -99,29 +97,6 @@ module binner
   assign open_slot = free_slot;
   assign open_number = beat_data[HDR_EVENT_LSB +: 8];
   assign open_bx = beat_data[HDR_BX_LSB +: 12];
-
-  // The first event after a core reset is marked, since a reset that cuts an
-  // event leaves its next keep-zero beat to be taken as a header.
-  logic after_reset;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after_reset <= 1'b1;
-    end else if (opening) begin
-      after_reset <= 1'b0;
-    end
-  end
-
-  assign open_doubtful = after_reset;
-
-  // Header waiting at the input, for the first event after a reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_waiting <= 1'b0;
-    end else begin
-      header_waiting <= beat_valid & header & ~in_event;
-    end
-  end
 
   // The slot's word counts are committed a cycle after the last beat, from the
   // sector counters, which hold the event's totals until the next header.

@@ -2,9 +2,7 @@
 // A slot is held from its header until the reader's last read or a drop. Drops
 // free the oldest unpaired slot while older, paired ones are still held, so the
 // order of arrival is kept in an age matrix rather than by slot number. The
-// oldest and second-oldest unpaired events are registered, so they lag the slot
-// state by a cycle. Each slot also keeps the binner's mark of the first event
-// after a core reset.
+// oldest unpaired event is registered, so it lags the slot state by a cycle.
 
 module event_table
   import road_pkg::*;
@@ -18,7 +16,6 @@ module event_table
   input  logic [2:0] open_slot,
   input  logic [7:0] open_number,
   input  logic [11:0] open_bx,
-  input  logic open_doubtful,
   input  logic event_commit,
   input  logic [2:0] commit_slot,
   input  logic [SECTORS*6-1:0] commit_words,
@@ -26,11 +23,8 @@ module event_table
   output logic oldest_valid,
   output logic oldest_new,
   output logic oldest_stored,
-  output logic oldest_doubtful,
   output logic [7:0] oldest_number,
   output logic [11:0] oldest_bx,
-  output logic second_valid,
-  output logic [7:0] second_number,
   input  logic pair,
   input  logic drop,
   output logic pair_waiting,
@@ -47,7 +41,6 @@ module event_table
   logic [EVENT_SLOTS-1:0] committed;
   logic [EVENT_SLOTS-1:0] stored;
   logic [EVENT_SLOTS-1:0] paired;
-  logic [EVENT_SLOTS-1:0] doubtful;
   logic [EVENT_SLOTS-1:0] older [EVENT_SLOTS];
   logic [7:0] number [EVENT_SLOTS];
   logic [11:0] bx [EVENT_SLOTS];
@@ -87,13 +80,11 @@ module event_table
       oldest_valid <= 1'b0;
       oldest_new <= 1'b0;
       oldest_stored <= 1'b0;
-      oldest_doubtful <= 1'b0;
     end else begin
       oldest <= first;
       oldest_valid <= |candidate;
       oldest_new <= |(first & ~oldest);
       oldest_stored <= |(first & stored);
-      oldest_doubtful <= |(first & doubtful);
     end
   end
 
@@ -101,44 +92,6 @@ module event_table
     oldest_slot <= first_slot;
     oldest_number <= number[first_slot];
     oldest_bx <= bx[first_slot];
-  end
-
-  // Second-oldest unpaired event
-  logic [EVENT_SLOTS-1:0] rest;
-  logic [EVENT_SLOTS-1:0] second;
-  logic [2:0] second_slot;
-
-  assign rest = candidate & ~first;
-
-  always_comb begin
-    second = '0;
-    for (int i = 0; i < EVENT_SLOTS; i++) begin
-      logic beaten;
-      beaten = 1'b0;
-      for (int j = 0; j < EVENT_SLOTS; j++) begin
-        beaten = beaten | (rest[j] & older[j][i]);
-      end
-      second[i] = rest[i] & ~beaten;
-    end
-  end
-
-  always_comb begin
-    second_slot = '0;
-    for (int i = 0; i < EVENT_SLOTS; i++) begin
-      second_slot = second_slot | (3'(i) & {3{second[i]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_valid <= 1'b0;
-    end else begin
-      second_valid <= |rest;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second_number <= number[second_slot];
   end
 
   // Lowest free slot
@@ -190,11 +143,9 @@ module event_table
         committed[i] <= 1'b0;
         stored[i] <= 1'b0;
         paired[i] <= 1'b0;
-        doubtful[i] <= 1'b0;
       end else begin
         if (opened) begin
           held[i] <= 1'b1;
-          doubtful[i] <= open_doubtful;
         end
         if (closed) begin
           committed[i] <= 1'b1;
@@ -294,6 +245,5 @@ module event_table
   one_pending_pair: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pair && pair_waiting));
   no_open_on_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(event_open && held[open_slot]));
   drop_when_stored: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) drop |-> |(oldest & held & stored & ~paired));
-  one_doubtful: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(held & doubtful));
 
 endmodule

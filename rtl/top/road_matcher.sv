@@ -225,8 +225,6 @@ module road_matcher
   logic [2:0] open_slot;
   logic [7:0] open_number;
   logic [11:0] open_bx;
-  logic open_doubtful;
-  logic header_waiting;
   logic event_commit;
   logic [2:0] commit_slot;
   logic [SECTORS*6-1:0] commit_words;
@@ -258,8 +256,6 @@ module road_matcher
     .open_slot(open_slot),
     .open_number(open_number),
     .open_bx(open_bx),
-    .open_doubtful(open_doubtful),
-    .header_waiting(header_waiting),
     .event_commit(event_commit),
     .commit_slot(commit_slot),
     .commit_words(commit_words),
@@ -278,11 +274,8 @@ module road_matcher
   logic oldest_valid;
   logic oldest_new;
   logic oldest_stored;
-  logic oldest_doubtful;
   logic [7:0] oldest_number;
   logic [11:0] oldest_bx;
-  logic second_valid;
-  logic [7:0] second_number;
   logic pair;
   logic drop;
   logic pair_waiting;
@@ -302,7 +295,6 @@ module road_matcher
     .open_slot(open_slot),
     .open_number(open_number),
     .open_bx(open_bx),
-    .open_doubtful(open_doubtful),
     .event_commit(event_commit),
     .commit_slot(commit_slot),
     .commit_words(commit_words),
@@ -310,11 +302,8 @@ module road_matcher
     .oldest_valid(oldest_valid),
     .oldest_new(oldest_new),
     .oldest_stored(oldest_stored),
-    .oldest_doubtful(oldest_doubtful),
     .oldest_number(oldest_number),
     .oldest_bx(oldest_bx),
-    .second_valid(second_valid),
-    .second_number(second_number),
     .pair(pair),
     .drop(drop),
     .pair_waiting(pair_waiting),
@@ -584,12 +573,8 @@ module road_matcher
     .oldest_valid(oldest_valid),
     .oldest_new(oldest_new),
     .oldest_stored(oldest_stored),
-    .oldest_doubtful(oldest_doubtful),
     .oldest_number(oldest_number),
     .oldest_bx(oldest_bx),
-    .second_valid(second_valid),
-    .second_number(second_number),
-    .header_waiting(header_waiting),
     .pair(pair),
     .drop(drop),
     .pair_waiting(pair_waiting),

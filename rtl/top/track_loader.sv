@@ -1,12 +1,11 @@
 // Pairing of track events with stored hit events, and the track bus to the tiles.
-// Equal event numbers pair, numbers up to eight apart drop the event behind, and
-// further apart the head that has waited longer is dropped, and so is its stream
-// until the numbers meet or cross. The first hit event after a core reset may be
-// the rest of a cut event with any number, so it pairs on its own only once it
-// is stored and no next header is in sight, and is otherwise judged against the
-// next event. Loading opens every tile's pending set, sends track n to tile
-// n mod 8, closes the set and waits for every set_ready, reading tile status
-// only a spine round trip after the last command to the tiles.
+// Equal event numbers pair. Otherwise, when only one head carries the number
+// expected on its stream (one past that stream's last event paired or dropped),
+// the other stream has lost events and that head is dropped, and in any other
+// case the head behind by 1 to 127 is dropped. Loading opens every tile's
+// pending set, sends track n to tile n mod 8, closes the set and waits for every
+// set_ready, reading tile status only a spine round trip after the last command
+// to the tiles.
 
 module track_loader
   import road_pkg::*;
@@ -21,12 +20,8 @@ module track_loader
   input  logic oldest_valid,
   input  logic oldest_new,
   input  logic oldest_stored,
-  input  logic oldest_doubtful,
   input  logic [7:0] oldest_number,
   input  logic [11:0] oldest_bx,
-  input  logic second_valid,
-  input  logic [7:0] second_number,
-  input  logic header_waiting,
   output logic pair,
   output logic drop,
   input  logic pair_waiting,
@@ -108,67 +103,28 @@ module track_loader
     end
   end
 
-  // Track head and its age against the hit head
-  logic taking;
-  logic track_waiting;
-  logic track_new;
-  logic track_held;
-  logic track_aged;
-  logic tracks_older;
-
-  assign taking = beat_valid & beat_ready;
-  assign track_waiting = beat_valid & ((state == IDLE) | (state == CLOSE) | (state == SETTLE));
-  assign track_new = track_waiting & ~track_held;
-
-  // oldest_new says that the hit head took over a cycle ago, so a track head
-  // counts as older only if it was already waiting in the cycle before that.
-  // A tie goes to the hit head.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      track_held <= 1'b0;
-      track_aged <= 1'b0;
-      tracks_older <= 1'b0;
-    end else begin
-      track_held <= track_waiting & ~beat_ready;
-      track_aged <= track_waiting & track_held & ~beat_ready;
-      if (oldest_new) begin
-        tracks_older <= track_aged;
-      end else if (track_new) begin
-        tracks_older <= 1'b0;
-      end
-    end
-  end
-
   // Number comparison, modulo 256
+  logic taking;
   logic [7:0] track_number;
   logic [7:0] distance;
-  logic [7:0] second_distance;
-  logic [7:0] last_distance;
-  logic catch_tracks;
-  logic catch_hits;
-  logic below_last;
-  logic at_last;
+  logic hit_expected_valid;
+  logic track_expected_valid;
+  logic [7:0] hit_expected;
+  logic [7:0] track_expected;
 
+  assign taking = beat_valid & beat_ready;
   assign track_number = beat_data[TRK_EVENT_LSB +: 8];
   assign distance = track_number - oldest_number;
-  assign second_distance = track_number - second_number;
-  assign below_last = distance < last_distance;
-  assign at_last = distance == last_distance;
 
   // We register the comparison and decide a cycle later, to keep the
   // subtractors off the track ready path. It stays true while the track beat
-  // waits and the hit head does not change, which oldest_new and the gap after
-  // a drop cover.
+  // waits and neither the hit head nor an expected number changes, which
+  // oldest_new, compared and the gap after a drop cover.
   logic compared;
   logic same_event;
   logic tracks_ahead;
-  logic hits_ahead;
-  logic passed;
-  logic second_seen;
-  logic second_same;
-  logic second_ahead;
-  logic header_recent;
-  logic header_seen;
+  logic hit_in_order;
+  logic track_in_order;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,19 +136,10 @@ module track_loader
 
   always_ff @(posedge clk) begin
     same_event <= distance == '0;
-    tracks_ahead <= (distance[7:4] == '0) & (distance[3] ? distance[2:0] == '0 : distance[2:0] != '0);
-    hits_ahead <= &distance[7:3];
-    passed <= catch_tracks ? below_last : ~below_last & ~at_last;
-    second_seen <= second_valid;
-    second_same <= second_distance == '0;
-    second_ahead <= &second_distance[7:3];
-    header_recent <= header_waiting;
+    tracks_ahead <= ~distance[7];
+    hit_in_order <= hit_expected_valid & (oldest_number == hit_expected);
+    track_in_order <= track_expected_valid & (track_number == track_expected);
   end
-
-  // A header that the binner takes shows in second_seen three cycles later,
-  // and header_waiting is a cycle old, so we hold it one more cycle to cover
-  // the gap.
-  assign header_seen = header_waiting | header_recent;
 
   // Outcome
   logic pending_free;
@@ -201,48 +148,23 @@ module track_loader
   logic pair_rule;
   logic hit_rule;
   logic track_rule;
-  logic waited;
 
   assign pending_free = ~pair_waiting & status_valid & (&free_q);
   assign decide = (state == IDLE) & enable & beat_valid & compared & oldest_valid & ~oldest_new & pending_free & ~dropped;
 
-  // Rules, the doubtful first event ahead of the table
   always_comb begin
     pair_rule = 1'b0;
     hit_rule = 1'b0;
     track_rule = 1'b0;
-    waited = 1'b0;
-    if (oldest_doubtful) begin
-      if (tracks_ahead) begin
-        hit_rule = 1'b1;
-      end else if (!second_seen) begin
-        pair_rule = same_event & oldest_stored & ~header_seen;
-      end else if (second_same) begin
-        hit_rule = 1'b1;
-      end else if (same_event) begin
-        pair_rule = 1'b1;
-      end else if (second_ahead) begin
-        track_rule = 1'b1;
-      end else begin
-        hit_rule = 1'b1;
-      end
-    end else if (same_event) begin
+    if (same_event) begin
       pair_rule = 1'b1;
+    end else if (hit_in_order != track_in_order) begin
+      hit_rule = hit_in_order;
+      track_rule = track_in_order;
     end else if (tracks_ahead) begin
       hit_rule = 1'b1;
-    end else if (hits_ahead) begin
-      track_rule = 1'b1;
     end else begin
-      waited = 1'b1;
-      if (catch_tracks && !passed) begin
-        track_rule = 1'b1;
-      end else if (catch_hits && !passed) begin
-        hit_rule = 1'b1;
-      end else if (tracks_older) begin
-        track_rule = 1'b1;
-      end else begin
-        hit_rule = 1'b1;
-      end
+      track_rule = 1'b1;
     end
   end
 
@@ -262,20 +184,28 @@ module track_loader
   assign drop = decide & hit_rule & oldest_stored;
   assign track_drop = decide & track_rule;
 
-  // Catch-up after a drop decided by waiting
+  // Numbers expected next, one past the last event of each stream that was
+  // paired or dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      catch_tracks <= 1'b0;
-      catch_hits <= 1'b0;
-    end else if (pair || drop || track_drop) begin
-      catch_tracks <= waited & track_drop;
-      catch_hits <= waited & drop;
+      hit_expected_valid <= 1'b0;
+      track_expected_valid <= 1'b0;
+    end else begin
+      if (pair || drop) begin
+        hit_expected_valid <= 1'b1;
+      end
+      if (pair || track_drop) begin
+        track_expected_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (waited && (drop || track_drop)) begin
-      last_distance <= distance;
+    if (pair || drop) begin
+      hit_expected <= oldest_number + 8'd1;
+    end
+    if (pair || track_drop) begin
+      track_expected <= track_number + 8'd1;
     end
   end
 
@@ -407,10 +337,21 @@ module track_loader
 
   one_outcome: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({pair, drop, track_drop}));
   compare_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    decide |-> same_event == (distance == '0) && hits_ahead == (&distance[7:3]) && (!second_seen || second_same == (second_distance == '0)));
-  doubtful_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    pair && oldest_doubtful && !second_valid |-> oldest_stored && !header_waiting && !$past(header_waiting));
-  doubtful_matched: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    drop && oldest_doubtful && track_number == oldest_number |-> second_valid && second_number == track_number);
+    decide |-> same_event == (distance == '0) && tracks_ahead == !distance[7]
+      && hit_in_order == (hit_expected_valid && oldest_number == hit_expected)
+      && track_in_order == (track_expected_valid && track_number == track_expected));
+  pair_equal: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pair |-> track_number == oldest_number);
+
+  // Drops as the table gives them, from the numbers as they stand
+  hit_drop_by_table: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    drop |-> track_number != oldest_number
+      && ((hit_expected_valid && oldest_number == hit_expected) != (track_expected_valid && track_number == track_expected)
+        ? hit_expected_valid && oldest_number == hit_expected
+        : !distance[7]));
+  track_drop_by_table: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    track_drop |-> track_number != oldest_number
+      && ((hit_expected_valid && oldest_number == hit_expected) != (track_expected_valid && track_number == track_expected)
+        ? track_expected_valid && track_number == track_expected
+        : distance[7]));
 
 endmodule
