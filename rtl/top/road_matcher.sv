@@ -28,7 +28,11 @@ module road_matcher
   input  logic tms,
   input  logic tdi,
   output logic tdo,
+  // trst_n clears the TAP asynchronously and the stream position records
+  // through a synchronizer into clk.
+  // verilator lint_off SYNCASYNCNET
   input  logic trst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic scan_en,
   input  logic [31:0] scan_in,
   output logic [31:0] scan_out
@@ -97,6 +101,18 @@ module road_matcher
     // verilator lint_off PINCONNECTEMPTY
     .synced_n()
     // verilator lint_on PINCONNECTEMPTY
+  );
+
+  // The stream position records outlive a core reset, so only trst_n clears
+  // them, through its own synchronizer. clk must run while trst_n is low.
+  logic trst_synced_n;
+
+  sync_cell #(
+    .WIDTH(1)
+  ) u_trst_sync (
+    .clk(clk),
+    .d  (trst_n),
+    .q  (trst_synced_n)
   );
 
   // Tile resets through the spine
@@ -170,6 +186,7 @@ module road_matcher
   hit_input u_hit_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .position_clear_n(trst_synced_n),
     .scan_en(scan_en),
     .enable(port_enable),
     .events_released(events_released),
@@ -188,6 +205,7 @@ module road_matcher
   track_input u_track_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .position_clear_n(trst_synced_n),
     .scan_en(scan_en),
     .enable(port_enable),
     .track_valid(track_valid),
@@ -207,8 +225,6 @@ module road_matcher
   logic [2:0] open_slot;
   logic [7:0] open_number;
   logic [11:0] open_bx;
-  logic open_doubtful;
-  logic header_waiting;
   logic event_commit;
   logic [2:0] commit_slot;
   logic [SECTORS*6-1:0] commit_words;
@@ -240,8 +256,6 @@ module road_matcher
     .open_slot(open_slot),
     .open_number(open_number),
     .open_bx(open_bx),
-    .open_doubtful(open_doubtful),
-    .header_waiting(header_waiting),
     .event_commit(event_commit),
     .commit_slot(commit_slot),
     .commit_words(commit_words),
@@ -260,11 +274,8 @@ module road_matcher
   logic oldest_valid;
   logic oldest_new;
   logic oldest_stored;
-  logic oldest_doubtful;
   logic [7:0] oldest_number;
   logic [11:0] oldest_bx;
-  logic second_valid;
-  logic [7:0] second_number;
   logic pair;
   logic drop;
   logic pair_waiting;
@@ -284,7 +295,6 @@ module road_matcher
     .open_slot(open_slot),
     .open_number(open_number),
     .open_bx(open_bx),
-    .open_doubtful(open_doubtful),
     .event_commit(event_commit),
     .commit_slot(commit_slot),
     .commit_words(commit_words),
@@ -292,11 +302,8 @@ module road_matcher
     .oldest_valid(oldest_valid),
     .oldest_new(oldest_new),
     .oldest_stored(oldest_stored),
-    .oldest_doubtful(oldest_doubtful),
     .oldest_number(oldest_number),
     .oldest_bx(oldest_bx),
-    .second_valid(second_valid),
-    .second_number(second_number),
     .pair(pair),
     .drop(drop),
     .pair_waiting(pair_waiting),
@@ -566,12 +573,8 @@ module road_matcher
     .oldest_valid(oldest_valid),
     .oldest_new(oldest_new),
     .oldest_stored(oldest_stored),
-    .oldest_doubtful(oldest_doubtful),
     .oldest_number(oldest_number),
     .oldest_bx(oldest_bx),
-    .second_valid(second_valid),
-    .second_number(second_number),
-    .header_waiting(header_waiting),
     .pair(pair),
     .drop(drop),
     .pair_waiting(pair_waiting),
