@@ -11,12 +11,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import road_model as rm  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
-FORMAT_VERSION = 1
+FORMAT_VERSION = 2
 
 # Phase flags
 STALL_TRACKS = 1
 FILL_SLOTS = 2
-HOLD_HITS = 4
+TRACKS_FIRST = 4
 
 # Core reset after a SNAPSHOT, in clk cycles from the clk edge after its last
 # byte is taken. From 13 to 22 the reset leaves its synchronizer while the
@@ -30,6 +30,7 @@ MAX_RECORDS = 1024
 MAX_EXPECT_WORDS = 65536
 MAX_CONFIGS = 32
 MAX_PHASES = 128
+MAX_RESETS = 128
 
 
 # Configurations
@@ -230,7 +231,7 @@ class CaseBuilder:
         self.phase_hit_start = 0
         self.phase_track_start = 0
         self.next_id = 1
-        self.reset_beats = []
+        self.resets = []
 
     def add_config(self, config):
         self.configs.append(config)
@@ -321,10 +322,13 @@ class CaseBuilder:
         self.track_beats.extend(tuple(beat) for beat in beats)
 
     # Core resets
-    def core_reset(self, before=None):
-        """The bench resets the core ahead of hit beat `before`, by default
-        the next one to be added."""
-        self.reset_beats.append(len(self.hit_beats) if before is None else before)
+    def core_reset(self, hit_beat=None, track_beat=None, tap_reset=False):
+        """The bench resets the core once it has taken hit_beat hit beats and
+        track_beat track beats, by default all that were added so far."""
+        self.resets.append(rm.CoreReset(
+            hit_beat=len(self.hit_beats) if hit_beat is None else hit_beat,
+            track_beat=len(self.track_beats) if track_beat is None else track_beat,
+            tap_reset=tap_reset))
 
     # Phases
     def end_phase(self, config, hit_gap=0, track_gap=0, lag=-1, flags=0, param=0):
@@ -332,66 +336,12 @@ class CaseBuilder:
             hit_end=len(self.hit_beats), track_end=len(self.track_beats), config=config,
             hit_gap=hit_gap, track_gap=track_gap, lag=lag, flags=flags, param=param))
 
-    def phase_of(self, key, beat):
-        return next(phase for phase in self.phases if beat < phase[key])
-
-    # Older head under the waiting rule. The bench's phase flags decide which
-    # stream waits first, so the model takes it from here.
-    def older(self, hit_event, track_event):
-        hit_phase = self.phases.index(self.phase_of("hit_end", hit_event.first_beat))
-        track_phase = self.phases.index(self.phase_of("track_end", track_event.first_beat))
-        flags = self.phases[max(hit_phase, track_phase)]["flags"]
-        if flags & HOLD_HITS:
-            return rm.TRACK_STREAM
-        if flags & (STALL_TRACKS | FILL_SLOTS):
-            return rm.HIT_STREAM
-        raise ValueError(f"{self.name}: hit event {hit_event.event} and track event {track_event.event} "
-                         f"meet in a phase that holds neither stream")
-
-    # Whether the next header waits at the binner once the first event after a
-    # reset is stored. The bench drains a phase before it offers the next one,
-    # and with no gap it offers the next beat as soon as the last is taken.
-    def next_waiting(self, hit_event, track_event):
-        phase = self.phase_of("hit_end", hit_event.first_beat)
-        if hit_event.last_beat + 1 >= phase["hit_end"]:
-            return False
-        if phase["hit_gap"] == 0 and not phase["flags"] & HOLD_HITS:
-            return True
-        raise ValueError(f"{self.name}: whether a header follows hit event {hit_event.event} at once "
-                         f"depends on the phase's gaps")
-
-    # Hit beats as the core keeps them. The beats of an event that a core
-    # reset cuts leave no trace, as stray beats would, and the first event
-    # opened after each reset is marked for the model.
-    def kept_beats(self):
-        beats = list(self.hit_beats)
-        header = None
-        for index, (data, keep, last) in enumerate(self.hit_beats):
-            if index in self.reset_beats and header is not None:
-                for lost in range(header, index):
-                    beats[lost] = (0, 0xF, 0)
-                header = None
-            if header is None:
-                if keep == 0 and not last:
-                    header = index
-            elif last:
-                header = None
-        starts = [event.first_beat for event in rm.parse_hits(beats)]
-        first_after_reset = {0}
-        for reset in self.reset_beats:
-            later = [number for number, start in enumerate(starts) if start >= reset]
-            if later:
-                first_after_reset.add(later[0])
-        return beats, sorted(first_after_reset)
-
     # Output
     def build(self, out_dir):
-        beats, first_after_reset = self.kept_beats()
-        model = rm.Model(beats, self.track_beats, older=self.older, first_after_reset=first_after_reset,
-                         next_waiting=self.next_waiting)
+        model = rm.Model(self.hit_beats, self.track_beats, self.resets)
         records = model.records
-        if any(event.last_beat < 0 for event in model.hit_events + model.track_events):
-            raise ValueError(f"{self.name}: an event does not end")
+        if (self.hit_beats and not self.hit_beats[-1][2]) or (self.track_beats and not self.track_beats[-1][1]):
+            raise ValueError(f"{self.name}: the last event does not end")
 
         # Each phase's records end with a paired event, so nothing is left waiting
         record_index = 0
@@ -410,13 +360,6 @@ class CaseBuilder:
         if record_index != len(records):
             raise ValueError(f"{self.name}: records left after the last phase")
 
-        # Drops whose counts would depend on timing are kept out of the cases
-        for record in records:
-            if record.kind == rm.HIT_DROPPED and record.hit_event.dropped:
-                raise ValueError(f"{self.name}: dropped hit event {record.event} has dropped hits")
-            if record.kind == rm.TRACK_DROPPED and record.track_event.dropped:
-                raise ValueError(f"{self.name}: dropped track event {record.event} has dropped tracks")
-
         expect = []
         record_words = []
         for record in records:
@@ -434,7 +377,8 @@ class CaseBuilder:
 
         limits = [(len(self.hit_beats), MAX_HIT_BEATS), (len(self.track_beats), MAX_TRACK_BEATS),
                   (len(records), MAX_RECORDS), (len(expect), MAX_EXPECT_WORDS),
-                  (len(self.configs), MAX_CONFIGS), (len(self.phases), MAX_PHASES)]
+                  (len(self.configs), MAX_CONFIGS), (len(self.phases), MAX_PHASES),
+                  (len(self.resets), MAX_RESETS)]
         for size, limit in limits:
             if size > limit:
                 raise ValueError(f"{self.name}: {size} entries, the bench holds {limit}")
@@ -449,7 +393,7 @@ class CaseBuilder:
                 handle.write("\n")
 
         case = [FORMAT_VERSION, len(self.hit_beats), len(self.track_beats), len(records),
-                len(self.configs), len(self.phases), 0, 0]
+                len(self.configs), len(self.phases), len(self.resets), 0]
         for phase in self.phases:
             case += [phase["hit_end"], phase["track_end"], phase["record_end"], phase["config"],
                      phase["hit_gap"], phase["track_gap"], phase["lag"] & 0xFFFFFFFF,
@@ -459,6 +403,8 @@ class CaseBuilder:
         write("tracks.mem", [f"{last << 96 | data:025x}" for data, last in self.track_beats])
         write("records.mem", [" ".join(f"{word:08x}" for word in words) for words in record_words])
         write("expect.mem", [f"{word:016x}" for word in expect])
+        write("resets.mem", [f"{reset.hit_beat:08x} {reset.track_beat:08x} {reset.first_record:08x} "
+                             f"{int(reset.tap_reset):08x}" for reset in self.resets])
         configs = []
         for config in self.configs:
             image = config.register_image()
@@ -750,8 +696,8 @@ def case_overflow(seed):
         event += 1
     case.end_phase(0)
 
-    # The hit link loses 130 events. The hits are held until the first lost
-    # event's tracks wait, so the track head is the older one.
+    # The hit link loses 130 events, and the first lost event's tracks wait
+    # with no hit event open
     for number in range(130):
         tracks = case.new_tracks(number % 2, event_bx(rng))
         case.track_event(event, tracks)
@@ -759,7 +705,7 @@ def case_overflow(seed):
     for _ in range(10):
         short_event(case, event, case.configs[0])
         event += 1
-    case.end_phase(0, flags=HOLD_HITS)
+    case.end_phase(0, flags=TRACKS_FIRST)
 
     # The track link loses 130 events, and its next one comes once the lost
     # ones fill the slots
@@ -877,33 +823,47 @@ def case_resets(seed):
 
     def events(count):
         nonlocal event
+        spans = []
         for _ in range(count):
+            hit_start = len(case.hit_beats)
+            track_start = len(case.track_beats)
             bx = event_bx(rng)
             tracks = case.new_tracks(rng.randint(2, 30), bx)
             hits = make_hits(rng, tracks, reference, [2, 6, 10], rng.randint(0, 30))
             case.hit_event(event, bx, hits)
             case.track_event(event, tracks)
+            spans.append((hit_start, len(case.hit_beats), track_start, len(case.track_beats)))
             event += 1
+        return spans
+
+    def inside(start, end):
+        return rng.randint(start + 1, end - 1)
 
     # One phase a reset action, each with traffic across it and after it.
-    # Phase 1 opens after a core reset. The resets inside phases 1, 5 and 6
-    # fall wherever the bench's timing puts them, so the model is not told.
+    # Phase 1 opens after a core reset. In phases 1, 5 and 6 a core reset
+    # falls in mid-traffic once the sources have reached the beats given here.
     for number in range(7):
         if number == 1:
             case.core_reset()
-        events(10)
+        spans = events(10)
+        if number == 1:
+            case.core_reset(inside(*spans[5][:2]), inside(*spans[3][2:]))
+        elif number == 5:
+            case.core_reset(inside(*spans[4][:2]), inside(*spans[3][2:]), tap_reset=True)
+        elif number == 6:
+            case.core_reset(spans[5][1], inside(*spans[4][2:]))
         case.end_phase(config, hit_gap=100, track_gap=100, lag=2)
 
-    # A core reset cuts an event where the rest opens with a beat that reads
-    # as a header. The phase parameter is that beat's index.
+    # A core reset cuts an event just ahead of a beat that would read as a
+    # header if the binner expected one
     for skip in [0, 1, 5, 8, 9, 120, 200]:
         cut = cut_event(case, event, reference, skip)
-        case.core_reset(before=cut)
+        case.core_reset(hit_beat=cut)
         event += 1
         for _ in range(6):
             short_event(case, event, reference)
             event += 1
-        case.end_phase(config, param=cut)
+        case.end_phase(config)
     return case
 
 
@@ -1050,6 +1010,7 @@ def case_tap(seed):
 def case_bist(seed):
     case = CaseBuilder("bist", seed)
     rng = case.rng
+    case.core_reset()
     bx = event_bx(rng)
     tracks = case.new_tracks(40, bx)
     case.hit_event(0x55, bx, make_hits(rng, tracks, case.configs[0], [6, 12], 30))

@@ -1,8 +1,9 @@
 """Reference model of the road matcher, at the level of accepted beats.
 
-The model takes the hit and track beats that the block accepts, in order, and
-the configuration that each event runs with. It gives the events' pairing
-outcomes, the 16 candidate words of every paired event and the counter values.
+The model takes the hit and track beats that the block accepts, in order, the
+core resets between them and the configuration that each event runs with. It
+gives the events' pairing outcomes, the 16 candidate words of every paired
+event and the counter values.
 """
 
 from dataclasses import dataclass, field
@@ -54,14 +55,6 @@ TRACK_DROPPED = 3
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
-
-
-# Numbers at most this far apart decide a pairing by themselves
-NEAR = 8
-
-# Streams, as the older argument of pair_events names them
-HIT_STREAM = "hit"
-TRACK_STREAM = "track"
 
 
 def distance(a, b):
@@ -146,15 +139,19 @@ def decode_hit(word, lane):
     )
 
 
-def parse_hits(beats):
-    """Bin accepted hit beats (data, keep, last) into events.
+def parse_hits(beats, start=0, end=None):
+    """Bin hit beats (data, keep, last) start to end - 1 into events, the
+    binner expecting a header at start. Beat indices count from the start of
+    the list.
 
-    An event that has not ended when the beats run out is returned too, with
-    last_beat left at -1.
+    An event that has not ended at end is returned too, with last_beat left
+    at -1.
     """
     events = []
     current = None
-    for index, (data, keep, last) in enumerate(beats):
+    end = len(beats) if end is None else end
+    for index in range(start, end):
+        data, keep, last = beats[index]
         if current is None:
             if keep != 0:
                 continue
@@ -198,11 +195,13 @@ class TrackEvent:
     dropped: int = 0
 
 
-def parse_tracks(beats):
-    """Group accepted track beats (data, last) into events."""
+def parse_tracks(beats, start=0, end=None):
+    """Group track beats (data, last) start to end - 1 into events."""
     events = []
     current = None
-    for index, (data, last) in enumerate(beats):
+    end = len(beats) if end is None else end
+    for index in range(start, end):
+        data, last = beats[index]
         if current is None:
             current = TrackEvent(event=data & 0xFF, first_beat=index)
         if not (data >> 16) & 1:
@@ -235,102 +234,81 @@ class Record:
     counters: tuple = (0, 0, 0, 0, 0, 0)
 
 
-def pair_events(hit_events, track_events, older=None, first_after_reset=(0,), next_waiting=None):
-    """Pairing outcomes in the order the event table decides them.
+def pair_events(hit_events, track_events):
+    """Pairing outcomes in the order the event table decides them, from a core
+    reset on.
 
     Hit events with no track event left to decide them keep their slots, and
-    track events with no hit event left wait, so neither gives a record.
-
-    Numbers more than NEAR apart are decided by which head has waited longer,
-    which the model cannot see. older(hit_event, track_event) gives it as
-    HIT_STREAM or TRACK_STREAM, and without it such a decision raises
-    ValueError. first_after_reset holds the indices of the hit events opened
-    first after a core reset, 0 for the power-up reset.
-
-    A first event after a reset whose tracks match pairs on its own, unless the
-    next header had been offered to the binner by the time the event was stored
-    and its tracks waited at the head. Then it is judged against the next event,
-    which matters only when both share a number. next_waiting(hit_event,
-    track_event) tells which came first, True for the header, and without it
-    that decision raises ValueError.
+    track events with no hit event left wait, so neither gives a record. The
+    next number expected on each stream is unknown after a reset until an event
+    of that stream has been paired or dropped.
     """
     records = []
     hit_index = 0
     track_index = 0
-    doubtful = set(first_after_reset)
-    catch_up = None
-    last_distance = 0
+    next_hit = None
+    next_track = None
 
     while track_index < len(track_events) and hit_index < len(hit_events):
         hit_event = hit_events[hit_index]
         track_event = track_events[track_index]
-        ahead = distance(track_event.event, hit_event.event)
+        hit_in_order = hit_event.event == next_hit
+        track_in_order = track_event.event == next_track
 
-        # Doubtful first event, alone or judged by the hit event behind it
-        if hit_index in doubtful:
-            catch_up = None
-            second = hit_events[hit_index + 1].event if hit_index + 1 < len(hit_events) else None
-            if 1 <= ahead <= NEAR:
-                kind = HIT_DROPPED
-            elif ahead == 0 and track_event.event != second:
-                kind = PAIRED
-            elif ahead == 0:
-                if next_waiting is None:
-                    raise ValueError(f"hit events {hit_event.event} and {second} share a number, so the "
-                                     f"pairing of the first after a reset depends on timing")
-                waiting = next_waiting(hit_event, track_event)
-                if waiting not in (True, False):
-                    raise ValueError(f"next_waiting gave {waiting!r}, not True or False")
-                kind = HIT_DROPPED if waiting else PAIRED
-            elif second is None:
-                break
-            elif track_event.event == second:
-                kind = HIT_DROPPED
-            elif distance(track_event.event, second) >= 256 - NEAR:
-                kind = TRACK_DROPPED
-            else:
-                kind = HIT_DROPPED
-
-        # Numbers close enough to decide
-        elif ahead == 0:
+        if track_event.event == hit_event.event:
             kind = PAIRED
-            catch_up = None
-        elif ahead <= NEAR:
+        elif hit_in_order and not track_in_order:
             kind = HIT_DROPPED
-            catch_up = None
-        elif ahead >= 256 - NEAR:
+        elif track_in_order and not hit_in_order:
             kind = TRACK_DROPPED
-            catch_up = None
-
-        # Decided by waiting, then the same stream catches up until it passes
+        elif distance(track_event.event, hit_event.event) < 128:
+            kind = HIT_DROPPED
         else:
-            passed = ((catch_up == TRACK_STREAM and ahead < last_distance)
-                      or (catch_up == HIT_STREAM and ahead > last_distance))
-            if catch_up is None or passed:
-                if older is None:
-                    raise ValueError(f"events {hit_event.event} and {track_event.event} are {ahead} apart, "
-                                     f"so the older one depends on timing")
-                catch_up = older(hit_event, track_event)
-                if catch_up not in (HIT_STREAM, TRACK_STREAM):
-                    raise ValueError(f"older gave {catch_up!r}, not {HIT_STREAM!r} or {TRACK_STREAM!r}")
-            last_distance = ahead
-            kind = HIT_DROPPED if catch_up == HIT_STREAM else TRACK_DROPPED
+            kind = TRACK_DROPPED
 
         if kind == PAIRED:
             mismatches = sum(1 for track in track_event.tracks if track.bx != hit_event.bx)
             records.append(Record(PAIRED, hit_event.event, hit_event, track_event,
                                   (hit_event.dropped, track_event.dropped, 0, 0, mismatches, 1)))
-            hit_index += 1
-            track_index += 1
         elif kind == HIT_DROPPED:
             records.append(Record(HIT_DROPPED, hit_event.event, hit_event, None,
                                   (hit_event.dropped, 0, 1, 0, 0, 0)))
-            hit_index += 1
         else:
             records.append(Record(TRACK_DROPPED, track_event.event, None, track_event,
-                                  (0, track_event.dropped, 0, 1, 0, 0)))
+                                  (0, 0, 0, 1, 0, 0)))
+        if kind != TRACK_DROPPED:
+            next_hit = (hit_event.event + 1) % 256
+            hit_index += 1
+        if kind != HIT_DROPPED:
+            next_track = (track_event.event + 1) % 256
             track_index += 1
     return records
+
+
+# Core resets
+
+@dataclass
+class CoreReset:
+    """A core reset after the first hit_beat hit beats and track_beat track
+    beats were taken at the pins. With tap_reset, trst_n clears both streams'
+    positions to a boundary at the same time."""
+
+    hit_beat: int
+    track_beat: int
+    tap_reset: bool = False
+    first_record: int = 0
+
+
+def rest_of_cut_event(lasts, taken, cleared):
+    """Index of the first beat after a core reset that starts an event. When
+    the last beat taken before it had last low, the beats up to and including
+    the next one with last high are the rest of the cut event."""
+    if taken == 0 or cleared or lasts[taken - 1]:
+        return taken
+    for index in range(taken, len(lasts)):
+        if lasts[index]:
+            return index + 1
+    return len(lasts)
 
 
 def counter_values(records):
@@ -437,12 +415,48 @@ def track_beat(event, track_id=0, phi=0, curv=0, bx=0, empty=False, last=False):
 
 
 class Model:
-    """The whole block for a fixed pair of beat sequences."""
+    """The whole block for a fixed pair of beat sequences and the core resets
+    between them.
 
-    def __init__(self, hit_beats, track_beats, older=None, first_after_reset=(0,), next_waiting=None):
-        self.hit_events = parse_hits(hit_beats)
-        self.track_events = parse_tracks(track_beats)
-        self.records = pair_events(self.hit_events, self.track_events, older, first_after_reset, next_waiting)
+    Events with a beat taken before a core reset are finished before it, or
+    lost with it, so their records may be missing. Every record after the
+    reset must be seen. Each reset's first_record is the index of its first
+    record.
+    """
+
+    def __init__(self, hit_beats, track_beats, resets=()):
+        self.resets = list(resets)
+        self.hit_events = []
+        self.track_events = []
+        self.records = []
+        hit_lasts = [last for _, _, last in hit_beats]
+        track_lasts = [last for _, last in track_beats]
+        hit_start = 0
+        track_start = 0
+        hit_cleared = True
+        track_cleared = True
+        points = [(reset.hit_beat, reset.track_beat) for reset in self.resets]
+        points.append((len(hit_beats), len(track_beats)))
+        for number, (hit_end, track_end) in enumerate(points):
+            if hit_end < hit_start or track_end < track_start:
+                raise ValueError(f"core reset {number} comes before the beats of the one before it")
+            hit_events = [event for event in parse_hits(hit_beats, hit_start, hit_end) if event.last_beat >= 0]
+            track_events = [event for event in parse_tracks(track_beats, track_start, track_end)
+                            if event.last_beat >= 0]
+            self.hit_events += hit_events
+            self.track_events += track_events
+            self.records += pair_events(hit_events, track_events)
+            if number == len(self.resets):
+                break
+
+            # Each stream's position is kept through the reset, from the last
+            # beat taken since power-up or since trst_n cleared it
+            reset = self.resets[number]
+            reset.first_record = len(self.records)
+            hit_cleared = reset.tap_reset or (hit_cleared and hit_end == hit_start)
+            track_cleared = reset.tap_reset or (track_cleared and track_end == track_start)
+            hit_start = rest_of_cut_event(hit_lasts, hit_end, hit_cleared)
+            track_start = rest_of_cut_event(track_lasts, track_end, track_cleared)
 
     def candidates(self, record, config):
         return event_candidates(record.hit_event, record.track_event, config)

@@ -10,6 +10,7 @@ module road_matcher_tb;
   localparam int MAX_EXPECT_WORDS = 65536;
   localparam int MAX_CONFIGS = 32;
   localparam int MAX_PHASES = 128;
+  localparam int MAX_RESETS = 128;
   localparam int CONFIG_WORDS = 288;
   localparam int PACKETS = 4096;
 
@@ -22,7 +23,7 @@ module road_matcher_tb;
   localparam int TRACK_DROPPED = 3;
   localparam int STALL_TRACKS = 1;
   localparam int FILL_SLOTS = 2;
-  localparam int HOLD_HITS = 4;
+  localparam int TRACKS_FIRST = 4;
 
   // Ring packet fields and node registers
   localparam int RING_LATENCY = 10;
@@ -174,12 +175,14 @@ module road_matcher_tb;
   logic [31:0] record_mem [16 * MAX_RECORDS];
   logic [63:0] expect_mem [MAX_EXPECT_WORDS];
   logic [15:0] config_mem [CONFIG_WORDS * MAX_CONFIGS];
+  logic [31:0] reset_mem [4 * MAX_RESETS];
 
   int hit_count;
   int track_count;
   int record_count;
   int config_count;
   int phase_count;
+  int reset_count;
 
   bit hit_is_header [MAX_HIT_BEATS];
   bit track_is_first [MAX_TRACK_BEATS];
@@ -194,6 +197,10 @@ module road_matcher_tb;
     return int'(record_mem[16 * record + field]);
   endfunction
 
+  function automatic int reset_word(int reset, int field);
+    return int'(reset_mem[4 * reset + field]);
+  endfunction
+
   task automatic load_case();
     bit expect_header;
     int ordinal;
@@ -205,13 +212,15 @@ module road_matcher_tb;
     $readmemh({case_dir, "/records.mem"}, record_mem);
     $readmemh({case_dir, "/expect.mem"}, expect_mem);
     $readmemh({case_dir, "/configs.mem"}, config_mem);
-    if (case_mem[0] !== 32'd1)
+    $readmemh({case_dir, "/resets.mem"}, reset_mem);
+    if (case_mem[0] !== 32'd2)
       fail({"cannot read the case in ", case_dir});
     hit_count = int'(case_mem[1]);
     track_count = int'(case_mem[2]);
     record_count = int'(case_mem[3]);
     config_count = int'(case_mem[4]);
     phase_count = int'(case_mem[5]);
+    reset_count = int'(case_mem[6]);
 
     // Event boundaries as the binner sees them
     expect_header = 1'b1;
@@ -378,13 +387,10 @@ module road_matcher_tb;
     end
   endtask
 
-  // Records and counters
-  localparam int MUST = 0;
-  localparam int MAYBE = 1;
-  bit record_state [MAX_RECORDS];
+  // Records and counters, and the next core reset of the case
   int record_position;
-  int counter_low [6];
-  int counter_high [6];
+  int reset_line;
+  int counter_expected [6];
   int events_since_clear;
   int events_seen;
   longint first_beat_cycle [MAX_RECORDS];
@@ -397,18 +403,8 @@ module road_matcher_tb;
   endfunction
 
   task automatic consume_record(int record);
-    int counters [6];
     for (int index = 0; index < 6; index++)
-      counters[index] = record_word(record, 6 + index);
-    for (int index = 0; index < 6; index++) begin
-      counter_high[index] += counters[index];
-      if (record_state[record] == MUST)
-        counter_low[index] += counters[index];
-    end
-    if (record_state[record] == MAYBE) begin
-      counter_high[2] += 1;
-      counter_high[3] += 1;
-    end
+      counter_expected[index] += record_word(record, 6 + index);
   endtask
 
   logic [63:0] cand_beats [16];
@@ -429,6 +425,7 @@ module road_matcher_tb;
     int event_number;
     int found;
     int record;
+    int search_end;
     int base;
     int matched;
     int match_count;
@@ -437,20 +434,21 @@ module road_matcher_tb;
       if (cand_beats[beat][15:8] != cand_beats[0][15:8])
         fail($sformatf("event %0d: beat %0d carries event %0d", event_number, beat, cand_beats[beat][15:8]));
 
-    // Find the event among the records still open
+    // Find the event among the records still open. Records after the next
+    // core reset are not due before it.
+    search_end = record_count;
+    if (reset_line < reset_count && reset_word(reset_line, 2) < search_end)
+      search_end = reset_word(reset_line, 2);
     found = -1;
-    for (record = record_position; record < record_count; record++) begin
+    for (record = record_position; record < search_end; record++) begin
       if (record_word(record, 0) != PAIRED)
         continue;
-      if (record_word(record, 1) == event_number) begin
+      if (record_word(record, 1) == event_number)
         found = record;
-        break;
-      end
-      if (record_state[record] == MUST)
-        break;
+      break;
     end
     if (found < 0) begin
-      if (record < record_count)
+      if (record < search_end)
         fail($sformatf("candidates of event %0d arrived while event %0d (record %0d) was due",
                        event_number, record_word(record, 1), record));
       fail($sformatf("candidates of event %0d arrived and no event was due", event_number));
@@ -462,8 +460,6 @@ module road_matcher_tb;
     first_beat_record[events_seen] = found;
     events_seen++;
     events_since_clear++;
-    if (record_state[found] == MAYBE)
-      return;
 
     // Compare against each configuration the event may run with
     matched = -1;
@@ -1056,9 +1052,20 @@ module road_matcher_tb;
   endtask
 
   // Counter snapshot, checked against the records since the last core reset
+  function automatic string counter_name(int index);
+    case (index)
+      0: return "HITS_DROPPED";
+      1: return "TRACKS_DROPPED";
+      2: return "HIT_EVENTS_DROPPED";
+      3: return "TRACK_EVENTS_DROPPED";
+      4: return "BX_MISMATCHES";
+      default: return "EVENTS_DONE";
+    endcase
+  endfunction
+
   task automatic check_counters();
     logic [15:0] values [6];
-    logic [15:0] value;
+    int expected;
     int id;
     bit refused;
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -1074,39 +1081,45 @@ module road_matcher_tb;
     repeat (8) @(posedge ring_clk);
     read_counters(values);
     for (int index = 0; index < 6; index++) begin
-      value = values[index];
-      if (index == 5) begin
-        if (int'(value) != events_since_clear)
-          fail($sformatf("EVENTS_DONE reads %0d, %0d events were sent", value, events_since_clear));
-      end else if (int'(value) < counter_low[index] || int'(value) > counter_high[index]) begin
-        if (counter_low[index] == counter_high[index])
-          fail($sformatf("counter %02h reads %0d, expected %0d", REG_COUNTERS + index, value,
-                         counter_low[index]));
-        fail($sformatf("counter %02h reads %0d, expected %0d to %0d", REG_COUNTERS + index, value,
-                       counter_low[index], counter_high[index]));
-      end
+      expected = index == 5 ? events_since_clear : counter_expected[index];
+      if (int'(values[index]) == expected)
+        continue;
+      if (index == 5)
+        fail($sformatf("EVENTS_DONE reads %0d, %0d events were sent", values[index], expected));
+      fail($sformatf("counter %02h (%s) reads %0d, expected %0d", REG_COUNTERS + index, counter_name(index),
+                     values[index], expected));
     end
   endtask
 
-  // Core reset: counters clear, and every open record that was not offered
-  // whole after the reset may be dropped or cut short
   task automatic counters_cleared();
-    for (int index = 0; index < 6; index++) begin
-      counter_low[index] = 0;
-      counter_high[index] = 0;
-    end
+    for (int index = 0; index < 6; index++)
+      counter_expected[index] = 0;
     events_since_clear = 0;
   endtask
 
-  task automatic mark_open_records();
-    int hit_first;
-    int track_first;
-    for (int record = record_position; record < record_count; record++) begin
-      hit_first = record_word(record, 2);
-      track_first = record_word(record, 4);
-      if ((hit_first != -1 && hit_first < hit_pointer) || (track_first != -1 && track_first < track_pointer))
-        record_state[record] = MAYBE;
+  // Each core reset that the case names must come after exactly the beats it
+  // names. Records before its first one that have not come out by then were
+  // lost with the reset. A reset the case does not name may come only once
+  // every record has been checked.
+  task automatic core_reset_records();
+    int first;
+    if (reset_line >= reset_count) begin
+      if (record_position != record_count)
+        fail($sformatf("bench: a core reset that the case does not name, with %0d records left",
+                       record_count - record_position));
+      return;
     end
+    if (hit_pointer != reset_word(reset_line, 0) || track_pointer != reset_word(reset_line, 1))
+      fail($sformatf("bench: core reset %0d after hit beat %0d and track beat %0d, the case puts it after %0d and %0d",
+                     reset_line, hit_pointer, track_pointer, reset_word(reset_line, 0), reset_word(reset_line, 1)));
+    first = reset_word(reset_line, 2);
+    if (record_position > first)
+      fail($sformatf("bench: record %0d was checked before core reset %0d, whose records start at %0d",
+                     record_position - 1, reset_line, first));
+    if (record_position < first)
+      $display("core reset %0d: records %0d to %0d lost with it", reset_line, record_position, first - 1);
+    record_position = first;
+    reset_line++;
   endtask
 
   task automatic pulse_core_reset(int cycles);
@@ -1123,7 +1136,7 @@ module road_matcher_tb;
     rst_n = 1'b1;
     core_rise_cycle = clk_cycle;
     refuse_until_cycle = ring_cycle + 80;
-    mark_open_records();
+    core_reset_records();
     counters_cleared();
     repeat (3) @(posedge clk);
     core_reset_active = 1'b0;
@@ -1323,8 +1336,6 @@ module road_matcher_tb;
     int quiet;
     int record_end;
     int progress;
-    int missing;
-    bit must_left;
     record_end = phase_word(phase, 2);
     guard = 0;
     progress = hit_pointer + track_pointer;
@@ -1339,22 +1350,17 @@ module road_matcher_tb;
         fail($sformatf("phase %0d: streams stuck at hit beat %0d of %0d, track beat %0d of %0d",
                        phase, hit_pointer, hit_end, track_pointer, track_end));
     end
+
+    // Once the candidates have stopped, every paired event left is missing
     quiet = 0;
     while (record_position < record_end) begin
       @(posedge clk);
       quiet = cand_valid ? 0 : quiet + 1;
-      must_left = 1'b0;
-      for (int record = record_position; record < record_end; record++)
-        if (record_word(record, 0) == PAIRED && record_state[record] == MUST)
-          must_left = 1'b1;
       if (quiet > 3000) begin
-        missing = record_position;
-        for (int record = record_end - 1; record >= record_position; record--)
-          if (record_word(record, 0) == PAIRED && record_state[record] == MUST)
-            missing = record;
-        if (must_left)
-          fail($sformatf("phase %0d: event %0d (record %0d) produced no candidates", phase,
-                         record_word(missing, 1), missing));
+        for (int record = record_position; record < record_end; record++)
+          if (record_word(record, 0) == PAIRED)
+            fail($sformatf("phase %0d: event %0d (record %0d) produced no candidates", phase,
+                           record_word(record, 1), record));
         while (record_position < record_end) begin
           consume_record(record_position);
           record_position++;
@@ -1369,7 +1375,7 @@ module road_matcher_tb;
     $display("phase %0d at %0t", phase, $realtime);
     flags = phase_word(phase, 7) & 255;
     phase_setup(phase);
-    hit_enable = (flags & HOLD_HITS) == 0;
+    hit_enable = (flags & TRACKS_FIRST) == 0;
     track_enable = (flags & (STALL_TRACKS | FILL_SLOTS)) == 0;
     if (flags & STALL_TRACKS) begin
       while (hit_pointer < hit_end)
@@ -1378,7 +1384,7 @@ module road_matcher_tb;
     end
     if (flags & FILL_SLOTS)
       fill_slots(phase);
-    if (flags & HOLD_HITS)
+    if (flags & TRACKS_FIRST)
       track_head_first();
     phase_drain(phase, 20000);
     if (counters)
@@ -1404,8 +1410,8 @@ module road_matcher_tb;
     track_enable = 1'b1;
   endtask
 
-  // The phase's first track beat waits at the pairing point with no hit event
-  // open, and only then do the hits start, so that the track head is the older
+  // The phase's first track beat must wait at the pairing point with no hit
+  // event open, and only then do the hits start
   task automatic track_head_first();
     int waited;
     int guard;
@@ -1649,8 +1655,8 @@ module road_matcher_tb;
     config_write(phase_word(2, 3));
     rst_n = 1'b1;
     core_rise_cycle = clk_cycle;
+    core_reset_records();
     counters_cleared();
-    mark_open_records();
     apply_after_core_reset(phase_word(2, 3));
 
     // A second apply while the first waits for its event is refused by node 0
@@ -1784,6 +1790,36 @@ module road_matcher_tb;
     track_enable = 1'b1;
   endtask
 
+  // The sources stop at the beats after which the case puts the next core
+  // reset, so the bench knows exactly which beats were taken before it. The
+  // core meanwhile goes on with the events it holds.
+  task automatic stream_to_reset(int phase);
+    int guard;
+    int progress;
+    start_stream(phase);
+    if (reset_line >= reset_count)
+      fail($sformatf("bench: phase %0d needs a core reset that the case does not name", phase));
+    hit_end = reset_word(reset_line, 0);
+    track_end = reset_word(reset_line, 1);
+    guard = 0;
+    progress = -1;
+    while (hit_pointer < hit_end || track_pointer < track_end) begin
+      @(posedge clk);
+      guard = hit_pointer + track_pointer == progress ? guard + 1 : 0;
+      progress = hit_pointer + track_pointer;
+      if (guard > 20000)
+        fail($sformatf("phase %0d: streams stuck at hit beat %0d and track beat %0d, short of the core reset after %0d and %0d",
+                       phase, hit_pointer, track_pointer, hit_end, track_end));
+    end
+  endtask
+
+  // Called once the readies are low, so the sources offer the rest of the
+  // phase through the reset and from the first cycle after it
+  task automatic stream_resume(int phase);
+    hit_end = phase_word(phase, 0);
+    track_end = phase_word(phase, 1);
+  endtask
+
   task automatic wait_hit_beats(int count);
     int target;
     target = hit_pointer + count;
@@ -1822,11 +1858,11 @@ module road_matcher_tb;
     // Ring reset inside a long core reset
     ring_reset_in_core_reset(configuration);
 
-    // Phase 1: core reset alone, tracks behind their hits. The sources keep
-    // offering from the first cycle after the reset. An apply sent during the
-    // reset must not raise the readies, the one sent 1 us later must.
-    start_stream(1);
-    wait_hit_beats((hit_end - hit_pointer) / 3);
+    // Phase 1: core reset alone, tracks behind their hits, both links inside
+    // an event. An apply sent during the reset must not raise the readies,
+    // the one sent 1 us later must.
+    stream_to_reset(1);
+    repeat ($urandom_range(10)) @(posedge clk);
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
       begin
@@ -1834,6 +1870,7 @@ module road_matcher_tb;
         ring_apply(refused);
       end
     join
+    stream_resume(1);
     ring_read(8, 8'h00, value);
     apply_after_core_reset(configuration);
     phase_drain(1, 20000);
@@ -1882,14 +1919,17 @@ module road_matcher_tb;
       @(posedge clk);
     check_counters();
 
-    // Phase 5: all three together
-    start_stream(5);
-    wait_hit_beats((hit_end - hit_pointer) / 3);
+    // Phase 5: all three together, both links inside an event. trst_n puts
+    // both streams at a boundary, so the rest of each cut event is taken as
+    // a new one.
+    stream_to_reset(5);
+    repeat ($urandom_range(10)) @(posedge clk);
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
       pulse_ring_reset(RING_RESET_CYCLES);
       tap_reset(TAP_RESET_NS);
     join
+    stream_resume(5);
     restore_after_ring_reset(configuration);
     apply_after_core_reset(configuration);
     tap_idle(1);
@@ -1897,9 +1937,9 @@ module road_matcher_tb;
     phase_drain(5, 20000);
     check_counters();
 
-    // Phase 6: core reset while a new apply crosses into the core
-    start_stream(6);
-    wait_hit_beats((hit_end - hit_pointer) / 3);
+    // Phase 6: core reset while a new apply crosses into the core, the hit
+    // link at a boundary and the track link inside an event
+    stream_to_reset(6);
     config_write(2);
     config_push(2);
     fork
@@ -1910,39 +1950,24 @@ module road_matcher_tb;
         pulse_core_reset(CORE_RESET_CYCLES);
       end
     join
+    stream_resume(6);
     apply_after_core_reset(2);
     phase_drain(6, 20000);
     check_counters();
 
-    // Phases 7 on: an event cut by a core reset ahead of a beat that reads as a header
+    // Phases 7 on: an event cut by a core reset ahead of a beat with hit_keep zero
     for (int phase = 7; phase < phase_count; phase++)
       cut_by_core_reset(phase, configuration);
   endtask
 
-  // The hit source stops just ahead of a beat with hit_keep zero inside an
-  // event, the core is reset, and the source goes on from that beat, which the
-  // binner takes as a header. The six whole events after it must come out in full.
+  // A core reset cuts an event on one link or both, and the sources go on
+  // from the beats where they stopped
   task automatic cut_by_core_reset(int phase, int configuration);
-    int cut;
-    int guard;
-    cut = phase_word(phase, 7) >> 8;
-    $display("phase %0d at %0t, core reset ahead of hit beat %0d, whose event field is %02h", phase, $realtime, cut,
-             hit_mem[cut][7:0]);
-    phase_setup(phase);
-    hit_end = cut;
-    track_end = track_pointer;
-    hit_enable = 1'b1;
-    track_enable = 1'b1;
-    guard = 0;
-    while (hit_pointer < cut) begin
-      @(posedge clk);
-      guard++;
-      if (guard > 20000)
-        fail($sformatf("phase %0d: hit beats before the cut were not taken", phase));
-    end
+    stream_to_reset(phase);
+    $display("phase %0d: core reset after hit beat %0d and track beat %0d, next beats carry event %0d and %0d",
+             phase, hit_pointer, track_pointer, hit_mem[hit_pointer][7:0], track_mem[track_pointer][7:0]);
     pulse_core_reset(CORE_RESET_CYCLES);
-    hit_end = phase_word(phase, 0);
-    track_end = phase_word(phase, 1);
+    stream_resume(phase);
     config_write(configuration);
     apply_after_core_reset(configuration);
     phase_drain(phase, 20000);
@@ -1991,7 +2016,7 @@ module road_matcher_tb;
     rst_n = 1'b1;
     core_rise_cycle = clk_cycle;
     refuse_until_cycle = ring_cycle + 80;
-    mark_open_records();
+    core_reset_records();
     counters_cleared();
     repeat (3) @(posedge clk);
     core_reset_active = 1'b0;
@@ -2221,9 +2246,7 @@ module road_matcher_tb;
     int id;
     real fall;
     for (int index = 0; index < 5; index++) begin
-      if (counter_low[index] != counter_high[index])
-        fail($sformatf("bench: counter %02h is not known exactly before the snapshot", REG_COUNTERS + index));
-      old_counts[index] = 16'(counter_low[index]);
+      old_counts[index] = 16'(counter_expected[index]);
       zeros[index] = 16'd0;
     end
     old_counts[5] = 16'(events_since_clear);
@@ -2559,8 +2582,7 @@ module road_matcher_tb;
     sent_cycle.delete();
     for (int id = 0; id < PACKETS; id++)
       packet_answered[id] = 1'b1;
-    for (int record = 0; record < MAX_RECORDS; record++)
-      record_state[record] = MUST;
+    reset_line = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2611,6 +2633,8 @@ module road_matcher_tb;
     repeat (500) @(posedge clk);
     if (record_position != record_count)
       fail($sformatf("%0d of %0d records were checked", record_position, record_count));
+    if (reset_line != reset_count)
+      fail($sformatf("bench: %0d of the case's %0d core resets were applied", reset_line, reset_count));
     $display("%0d events checked, %0d clk cycles, %0d ring cycles", events_seen, clk_cycle, ring_cycle);
     $display("BENCH PASS");
     $finish;
