@@ -17,6 +17,7 @@ FORMAT_VERSION = 2
 STALL_TRACKS = 1
 FILL_SLOTS = 2
 TRACKS_FIRST = 4
+PACED = 8
 
 # Core reset after a SNAPSHOT, in clk cycles from the clk edge after its last
 # byte is taken. From 13 to 22 the reset leaves its synchronizer while the
@@ -24,9 +25,9 @@ TRACKS_FIRST = 4
 SNAPSHOT_OFFSETS = [0, 11] + list(range(13, 23)) + [26]
 
 # Bench array limits, as declared in tb/road_matcher_tb.sv
-MAX_HIT_BEATS = 8192
+MAX_HIT_BEATS = 16384
 MAX_TRACK_BEATS = 8192
-MAX_RECORDS = 1024
+MAX_RECORDS = 4096
 MAX_EXPECT_WORDS = 65536
 MAX_CONFIGS = 32
 MAX_PHASES = 128
@@ -1019,6 +1020,122 @@ def case_bist(seed):
     return case
 
 
+def case_losses(seed):
+    """Events lost on one link while the other carries them, both sources
+    queued or both paced, one track and a few hits an event. The numbers alone
+    decide which link lost them."""
+    case = CaseBuilder("losses", seed)
+    rng = case.rng
+    config = case.configs[0]
+    event = 0x10
+
+    def one_event(number, hits=True, tracks=True):
+        bx = event_bx(rng)
+        event_tracks = case.new_tracks(1, bx)
+        if hits:
+            case.hit_event(number, bx, make_hits(rng, event_tracks, config, [3, 4, 5], 1))
+        if tracks:
+            case.track_event(number, event_tracks)
+
+    for link in ["hit", "track"]:
+        for lost, paced in [(26, False), (127, False), (128, False), (130, False), (200, False), (200, True)]:
+            after = 264 if lost == 26 else 20
+            for number in range(10 + lost + after):
+                missing = 10 <= number < 10 + lost
+                one_event(event + number, hits=not (missing and link == "hit"),
+                          tracks=not (missing and link == "track"))
+            event += 10 + lost + after
+            if paced:
+                case.end_phase(0, lag=3, flags=PACED, param=200)
+            else:
+                case.end_phase(0)
+
+    # Both links lose events at once, the hit link the longer stretch in the
+    # second phase
+    for hit_lost, track_lost in [((10, 15), (12, 21)), ((10, 141), (12, 14))]:
+        for number in range(hit_lost[1] + 20):
+            one_event(event + number, hits=not hit_lost[0] <= number < hit_lost[1],
+                      tracks=not track_lost[0] <= number < track_lost[1])
+        event += hit_lost[1] + 20
+        case.end_phase(0)
+    return case
+
+
+def case_cut_hits(seed):
+    """A core reset cuts a hit event after its header and some hit beats. The
+    rest opens with a beat whose hit_keep is zero, and its hits lie in the next
+    event's windows. After the reset the track source offers the next four
+    events at once, and the hit source pauses for the phase parameter's
+    number of cycles after the rest before it offers them."""
+    case = CaseBuilder("cut_hits", seed)
+    rng = case.rng
+    config = case.add_config(physics_config(rng, changes=0.3))
+    reference = case.configs[config]
+    event = 0x30
+    plan = [(1, 300), (1, 500), (1, 700), (1, 1000), (0, 1000), (2, 300), (3, 800), (255, 600), (128, 400),
+            (rng.randrange(256), 450), (1, 0)]
+    for number, (offset, pause) in enumerate(plan):
+        bx = event_bx(rng)
+        tracks = case.new_tracks(rng.randint(4, 12), bx)
+        next_bx = event_bx(rng)
+        next_tracks = case.new_tracks(rng.randint(4, 12), next_bx)
+
+        # Own hits up to the cut, then the rest behind a keep-zero beat
+        case.hit_event(event, bx, make_hits(rng, tracks, reference, [2, 4], 2))
+        data, keep, _ = case.hit_beats[-1]
+        case.hit_beats[-1] = (data, keep, 0)
+        cut = len(case.hit_beats)
+        case.hit_event(event + offset, event_bx(rng), make_hits(rng, next_tracks, reference, [3, 5], 2))
+        if number % 2:
+            case.track_event(event, tracks)
+        case.core_reset(hit_beat=cut)
+        event += 1
+
+        for count in range(4):
+            if count == 0:
+                bx, tracks = next_bx, next_tracks
+            else:
+                bx = event_bx(rng)
+                tracks = case.new_tracks(rng.randint(4, 12), bx)
+            case.hit_event(event, bx, make_hits(rng, tracks, reference, [2, 4, 6], rng.randint(0, 8)))
+            case.track_event(event, tracks)
+            event += 1
+        case.end_phase(config, param=pause)
+    return case
+
+
+def case_cut_tracks(seed):
+    """A core reset cuts a track event of 20 to 49 tracks after two to five of
+    its beats. Its hits are whole, and its later beats carry another event
+    number. After the reset both sources offer the next six events at once."""
+    case = CaseBuilder("cut_tracks", seed)
+    rng = case.rng
+    config = case.add_config(physics_config(rng, changes=0.3))
+    reference = case.configs[config]
+    event = 0x50
+    offsets = [3, 1, 2, 4, 5, 6, 0, 7, 255, 128, rng.randrange(256)]
+    for offset in offsets:
+        bx = event_bx(rng)
+        tracks = case.new_tracks(rng.randint(20, 49), bx)
+        case.hit_event(event, bx, make_hits(rng, tracks, reference, [1, 2], 4))
+        start = len(case.track_beats)
+        case.track_event(event, tracks)
+        for index in range(start + 1, len(case.track_beats)):
+            data, last = case.track_beats[index]
+            case.track_beats[index] = ((data & ~0xFF) | ((event + offset) & 0xFF), last)
+        case.core_reset(track_beat=start + rng.randint(2, 5))
+        event += 1
+
+        for _ in range(6):
+            bx = event_bx(rng)
+            tracks = case.new_tracks(rng.randint(4, 16), bx)
+            case.hit_event(event, bx, make_hits(rng, tracks, reference, [2, 4, 6], rng.randint(0, 8)))
+            case.track_event(event, tracks)
+            event += 1
+        case.end_phase(config)
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(101),
     "mixed": lambda: case_mixed(202),
@@ -1030,6 +1147,9 @@ CASES = {
     "held": lambda: case_held(1010),
     "tap": lambda: case_tap(707),
     "bist": lambda: case_bist(808),
+    "losses": lambda: case_losses(1111),
+    "cut_hits": lambda: case_cut_hits(1212),
+    "cut_tracks": lambda: case_cut_tracks(1313),
 }
 
 

@@ -4,9 +4,9 @@
 module road_matcher_tb;
 
   // Bench limits, matched by model/gen_cases.py
-  localparam int MAX_HIT_BEATS = 8192;
+  localparam int MAX_HIT_BEATS = 16384;
   localparam int MAX_TRACK_BEATS = 8192;
-  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_RECORDS = 4096;
   localparam int MAX_EXPECT_WORDS = 65536;
   localparam int MAX_CONFIGS = 32;
   localparam int MAX_PHASES = 128;
@@ -24,6 +24,7 @@ module road_matcher_tb;
   localparam int STALL_TRACKS = 1;
   localparam int FILL_SLOTS = 2;
   localparam int TRACKS_FIRST = 4;
+  localparam int PACED = 8;
 
   // Ring packet fields and node registers
   localparam int RING_LATENCY = 10;
@@ -187,6 +188,7 @@ module road_matcher_tb;
   bit hit_is_header [MAX_HIT_BEATS];
   bit track_is_first [MAX_TRACK_BEATS];
   int track_event_ordinal [MAX_TRACK_BEATS];
+  int hit_event_ordinal [MAX_HIT_BEATS];
   int record_words [MAX_RECORDS];
 
   function automatic int phase_word(int phase, int field);
@@ -224,12 +226,15 @@ module road_matcher_tb;
 
     // Event boundaries as the binner sees them
     expect_header = 1'b1;
+    ordinal = 0;
     for (int index = 0; index < hit_count; index++) begin
       hit_is_header[index] = 1'b0;
+      hit_event_ordinal[index] = ordinal;
       if (expect_header) begin
         if (hit_mem[index][131:128] == 4'd0) begin
           hit_is_header[index] = 1'b1;
           expect_header = hit_mem[index][132];
+          ordinal++;
         end
       end else if (hit_mem[index][132]) begin
         expect_header = 1'b1;
@@ -314,6 +319,20 @@ module road_matcher_tb;
   int lag_hit_base;
   int lag_track_base;
 
+  // Paced phases: each link offers its k-th event of the phase no earlier
+  // than k intervals after the phase starts, the track link pace_lag
+  // intervals later
+  bit paced;
+  int pace_interval;
+  int pace_lag;
+  int pace_hit_base;
+  int pace_track_base;
+  longint pace_cycle;
+
+  function automatic bit pace_due(int events, int lag);
+    return clk_cycle >= pace_cycle + longint'(pace_interval) * longint'(events + lag);
+  endfunction
+
   always @(posedge clk) begin
     int next;
     next = hit_pointer;
@@ -324,7 +343,9 @@ module road_matcher_tb;
       hit_pointer = next;
     end
     if (!(hit_valid && !hit_ready)) begin
-      if (hit_enable && next < hit_end && $urandom_range(999) >= hit_gap) begin
+      if (hit_enable && next < hit_end
+          && (!paced || !hit_is_header[next] || pace_due(hit_event_ordinal[next] - pace_hit_base, 0))
+          && $urandom_range(999) >= hit_gap) begin
         hit_valid <= #(input_delay) 1'b1;
         hit_data <= #(input_delay) hit_mem[next][127:0];
         hit_keep <= #(input_delay) hit_mem[next][131:128];
@@ -352,7 +373,9 @@ module road_matcher_tb;
       track_pointer = next;
     end
     if (!(track_valid && !track_ready)) begin
-      if (track_enable && next < track_end && track_may_start(next) && $urandom_range(999) >= track_gap) begin
+      if (track_enable && next < track_end && track_may_start(next)
+          && (!paced || !track_is_first[next] || pace_due(track_event_ordinal[next] - pace_track_base, pace_lag))
+          && $urandom_range(999) >= track_gap) begin
         track_valid <= #(input_delay) 1'b1;
         track_data <= #(input_delay) track_mem[next][95:0];
         track_last <= #(input_delay) track_mem[next][96];
@@ -396,6 +419,29 @@ module road_matcher_tb;
   longint first_beat_cycle [MAX_RECORDS];
   int first_beat_record [MAX_RECORDS];
 
+  // A tallying test goes on past a wrong event to the end of its phase, so
+  // that the phase's summary shows the whole fault
+  bit tally;
+  int current_phase;
+  int phase_record_end;
+  int phase_paired;
+  int phase_right;
+  int event_faults;
+  int events_shown;
+  bit phase_stuck;
+  int phases_failed;
+  string first_phase_fault;
+
+  task automatic event_fault(string reason);
+    if (!tally)
+      fail(reason);
+    if (event_faults < 12)
+      $display("EVENT FAULT: %s", reason);
+    else if (event_faults == 12)
+      $display("EVENT FAULT: further faults of phase %0d are counted only", current_phase);
+    event_faults++;
+  endtask
+
   function automatic string candidate_text(logic [63:0] word);
     return $sformatf("%016h (id %0d event %0d tile %0d slot %0d mask %08h count %0d rank %0d)",
                      word, word[7:0], word[15:8], word[18:16], word[21:19], word[53:22], word[59:54],
@@ -432,34 +478,46 @@ module road_matcher_tb;
     event_number = int'(cand_beats[0][15:8]);
     for (int beat = 1; beat < 16; beat++)
       if (cand_beats[beat][15:8] != cand_beats[0][15:8])
-        fail($sformatf("event %0d: beat %0d carries event %0d", event_number, beat, cand_beats[beat][15:8]));
+        event_fault($sformatf("event %0d: beat %0d carries event %0d", event_number, beat, cand_beats[beat][15:8]));
+    if (events_seen < MAX_RECORDS)
+      first_beat_cycle[events_seen] = cand_first_cycle;
+    events_seen++;
+    events_since_clear++;
 
-    // Find the event among the records still open. Records after the next
-    // core reset are not due before it.
-    search_end = record_count;
+    // Find the event among the records still open: the next paired one, or
+    // in a tallying test any paired one up to the end of the phase. Records
+    // after the next core reset are not due before it.
+    search_end = tally ? phase_record_end : record_count;
     if (reset_line < reset_count && reset_word(reset_line, 2) < search_end)
       search_end = reset_word(reset_line, 2);
     found = -1;
     for (record = record_position; record < search_end; record++) begin
       if (record_word(record, 0) != PAIRED)
         continue;
-      if (record_word(record, 1) == event_number)
+      if (record_word(record, 1) == event_number) begin
         found = record;
-      break;
+        break;
+      end
+      if (!tally)
+        break;
     end
     if (found < 0) begin
-      if (record < search_end)
-        fail($sformatf("candidates of event %0d arrived while event %0d (record %0d) was due",
-                       event_number, record_word(record, 1), record));
-      fail($sformatf("candidates of event %0d arrived and no event was due", event_number));
+      if (!tally && record < search_end)
+        event_fault($sformatf("candidates of event %0d arrived while event %0d (record %0d) was due",
+                              event_number, record_word(record, 1), record));
+      else
+        event_fault($sformatf("candidates of event %0d arrived and no such event was due", event_number));
+      return;
     end
-    for (record = record_position; record <= found; record++)
+    for (record = record_position; record <= found; record++) begin
+      if (record < found && record_word(record, 0) == PAIRED)
+        event_fault($sformatf("event %0d (record %0d) produced no candidates before event %0d",
+                              record_word(record, 1), record, event_number));
       consume_record(record);
+    end
     record_position = found + 1;
-    first_beat_cycle[events_seen] = cand_first_cycle;
-    first_beat_record[events_seen] = found;
-    events_seen++;
-    events_since_clear++;
+    if (events_seen <= MAX_RECORDS)
+      first_beat_record[events_seen - 1] = found;
 
     // Compare against each configuration the event may run with
     matched = -1;
@@ -473,15 +531,20 @@ module road_matcher_tb;
       end
     end
     if (matched < 0) begin
-      base = record_word(found, 12) + 16 * config_list[config_position];
-      $display("event %0d (record %0d) differs; expected with configuration %0d (of %0d possible):",
-               event_number, found, config_list[config_position], config_list_size - config_position);
-      for (int beat = 0; beat < 16; beat++)
-        if (cand_beats[beat] !== expect_mem[base + beat])
-          $display("  beat %2d expected %s\n           seen     %s", beat,
-                   candidate_text(expect_mem[base + beat]), candidate_text(cand_beats[beat]));
-      fail($sformatf("candidates of event %0d differ from the model", event_number));
+      if (events_shown < 2) begin
+        events_shown++;
+        base = record_word(found, 12) + 16 * config_list[config_position];
+        $display("event %0d (record %0d) differs; expected with configuration %0d (of %0d possible):",
+                 event_number, found, config_list[config_position], config_list_size - config_position);
+        for (int beat = 0; beat < 16; beat++)
+          if (cand_beats[beat] !== expect_mem[base + beat])
+            $display("  beat %2d expected %s\n           seen     %s", beat,
+                     candidate_text(expect_mem[base + beat]), candidate_text(cand_beats[beat]));
+      end
+      event_fault($sformatf("candidates of event %0d differ from the model", event_number));
+      return;
     end
+    phase_right++;
     if (match_count > 1)
       ambiguous_events++;
     if (matched != config_position)
@@ -1066,6 +1129,8 @@ module road_matcher_tb;
   task automatic check_counters();
     logic [15:0] values [6];
     int expected;
+    int counter_faults;
+    string reason;
     int id;
     bit refused;
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -1080,15 +1145,32 @@ module road_matcher_tb;
       fail("SNAPSHOT refused 20 times");
     repeat (8) @(posedge ring_clk);
     read_counters(values);
+    counter_faults = 0;
     for (int index = 0; index < 6; index++) begin
       expected = index == 5 ? events_since_clear : counter_expected[index];
       if (int'(values[index]) == expected)
         continue;
       if (index == 5)
-        fail($sformatf("EVENTS_DONE reads %0d, %0d events were sent", values[index], expected));
-      fail($sformatf("counter %02h (%s) reads %0d, expected %0d", REG_COUNTERS + index, counter_name(index),
-                     values[index], expected));
+        reason = $sformatf("EVENTS_DONE reads %0d, %0d events were sent", values[index], expected);
+      else
+        reason = $sformatf("counter %02h (%s) reads %0d, expected %0d", REG_COUNTERS + index, counter_name(index),
+                           values[index], expected);
+      if (!tally)
+        fail(reason);
+      $display("COUNTER FAULT: %s", reason);
+      counter_faults++;
     end
+    if (tally && (event_faults > 0 || counter_faults > 0)) begin
+      reason = $sformatf("phase %0d: %0d of %0d events came out as the model has them, %0d event faults, %0d counters differ",
+                         current_phase, phase_right, phase_paired, event_faults, counter_faults);
+      $display("PHASE FAULT: %s", reason);
+      if (phases_failed == 0)
+        first_phase_fault = reason;
+      phases_failed++;
+    end
+    if (phase_stuck)
+      fail($sformatf("%0d of %0d phases run differ from the model (%s)", phases_failed, current_phase + 1,
+                     first_phase_fault));
   endtask
 
   task automatic counters_cleared();
@@ -1118,6 +1200,9 @@ module road_matcher_tb;
                      record_position - 1, reset_line, first));
     if (record_position < first)
       $display("core reset %0d: records %0d to %0d lost with it", reset_line, record_position, first - 1);
+    for (int record = record_position; record < first; record++)
+      if (record_word(record, 0) == PAIRED)
+        phase_paired--;
     record_position = first;
     reset_line++;
   endtask
@@ -1329,7 +1414,40 @@ module road_matcher_tb;
     track_lag = phase_word(phase, 6);
     lag_hit_base = hit_headers_taken;
     lag_track_base = track_pointer < track_count ? track_event_ordinal[track_pointer] : 0;
+
+    // In a paced phase the lag counts intervals
+    paced = (phase_word(phase, 7) & PACED) != 0;
+    if (paced) begin
+      pace_interval = phase_word(phase, 7) >> 8;
+      pace_lag = track_lag;
+      pace_hit_base = hit_pointer < hit_count ? hit_event_ordinal[hit_pointer] : 0;
+      pace_track_base = track_pointer < track_count ? track_event_ordinal[track_pointer] : 0;
+      pace_cycle = clk_cycle;
+      track_lag = -1;
+    end
+
+    current_phase = phase;
+    phase_record_end = phase_word(phase, 2);
+    phase_paired = 0;
+    phase_right = 0;
+    event_faults = 0;
+    events_shown = 0;
+    phase_stuck = 1'b0;
+    for (int record = record_position; record < phase_record_end; record++)
+      if (record_word(record, 0) == PAIRED)
+        phase_paired++;
   endtask
+
+  // A source that waits for its event's time in a paced phase is not stuck
+  function automatic bit pace_holding();
+    if (!paced)
+      return 1'b0;
+    if (hit_pointer < hit_end && hit_is_header[hit_pointer]
+        && !pace_due(hit_event_ordinal[hit_pointer] - pace_hit_base, 0))
+      return 1'b1;
+    return track_pointer < track_end && track_is_first[track_pointer]
+           && !pace_due(track_event_ordinal[track_pointer] - pace_track_base, pace_lag);
+  endfunction
 
   task automatic phase_drain(int phase, int limit);
     int guard;
@@ -1342,13 +1460,16 @@ module road_matcher_tb;
     while (hit_pointer < hit_end || track_pointer < track_end) begin
       @(posedge clk);
       guard++;
-      if (hit_pointer + track_pointer != progress) begin
+      if (hit_pointer + track_pointer != progress || pace_holding()) begin
         progress = hit_pointer + track_pointer;
         guard = 0;
       end
-      if (guard > limit)
-        fail($sformatf("phase %0d: streams stuck at hit beat %0d of %0d, track beat %0d of %0d",
-                       phase, hit_pointer, hit_end, track_pointer, track_end));
+      if (guard > limit) begin
+        event_fault($sformatf("phase %0d: streams stuck at hit beat %0d of %0d, track beat %0d of %0d",
+                              phase, hit_pointer, hit_end, track_pointer, track_end));
+        phase_stuck = 1'b1;
+        break;
+      end
     end
 
     // Once the candidates have stopped, every paired event left is missing
@@ -1359,8 +1480,8 @@ module road_matcher_tb;
       if (quiet > 3000) begin
         for (int record = record_position; record < record_end; record++)
           if (record_word(record, 0) == PAIRED)
-            fail($sformatf("phase %0d: event %0d (record %0d) produced no candidates", phase,
-                           record_word(record, 1), record));
+            event_fault($sformatf("phase %0d: event %0d (record %0d) produced no candidates", phase,
+                                  record_word(record, 1), record));
         while (record_position < record_end) begin
           consume_record(record_position);
           record_position++;
@@ -1960,16 +2081,41 @@ module road_matcher_tb;
       cut_by_core_reset(phase, configuration);
   endtask
 
-  // A core reset cuts an event on one link or both, and the sources go on
-  // from the beats where they stopped
+  // A core reset cuts an event on one link or both. After it the hit source
+  // holds back the event behind the rest of a cut hit event for the phase
+  // parameter's number of cycles.
   task automatic cut_by_core_reset(int phase, int configuration);
+    int pause;
+    int rest_end;
+    int guard;
+    pause = phase_word(phase, 7) >> 8;
     stream_to_reset(phase);
     $display("phase %0d: core reset after hit beat %0d and track beat %0d, next beats carry event %0d and %0d",
              phase, hit_pointer, track_pointer, hit_mem[hit_pointer][7:0], track_mem[track_pointer][7:0]);
     pulse_core_reset(CORE_RESET_CYCLES);
     stream_resume(phase);
+    if (pause > 0) begin
+      rest_end = hit_pointer;
+      if (hit_pointer > 0 && !hit_mem[hit_pointer - 1][132]) begin
+        while (rest_end < hit_count - 1 && !hit_mem[rest_end][132])
+          rest_end++;
+        rest_end++;
+      end
+      hit_end = rest_end;
+    end
     config_write(configuration);
     apply_after_core_reset(configuration);
+    if (pause > 0) begin
+      guard = 0;
+      while (hit_pointer < hit_end) begin
+        @(posedge clk);
+        guard++;
+        if (guard > 20000)
+          fail($sformatf("phase %0d: the rest of the cut hit event was not taken", phase));
+      end
+      repeat (pause) @(posedge clk);
+      hit_end = phase_word(phase, 0);
+    end
     phase_drain(phase, 20000);
     check_counters();
   endtask
@@ -2453,6 +2599,26 @@ module road_matcher_tb;
     apply_after_core_reset(configuration);
   endtask
 
+  // Losses on one link or both, queued or paced. Every phase runs to its end
+  // and is summed up, so that a run shows each loss that pairs wrongly.
+  task automatic test_losses();
+    tally = 1'b1;
+    test_plain();
+  endtask
+
+  // One event cut by a core reset a phase, then whole events on both links
+  task automatic test_cuts();
+    int configuration;
+    tally = 1'b1;
+    start_up();
+    configuration = phase_word(0, 3);
+    apply_config(configuration);
+    config_strict(configuration);
+    wait_ready(4000);
+    for (int phase = 0; phase < phase_count; phase++)
+      cut_by_core_reset(phase, configuration);
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     int polls;
@@ -2582,7 +2748,15 @@ module road_matcher_tb;
     sent_cycle.delete();
     for (int id = 0; id < PACKETS; id++)
       packet_answered[id] = 1'b1;
+    tally = 1'b0;
+    current_phase = 0;
+    phase_record_end = 0;
+    phase_paired = 0;
+    phase_right = 0;
+    event_faults = 0;
+    phases_failed = 0;
     reset_line = 0;
+    paced = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2592,6 +2766,7 @@ module road_matcher_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("print=%d", print_words));
+    void'($value$plusargs("tally=%d", tally));
     trace_ring = 0;
     trace_core = 0;
     void'($value$plusargs("trace_ring=%d", trace_ring));
@@ -2626,8 +2801,12 @@ module road_matcher_tb;
       "held": test_held();
       "tap": test_tap();
       "bist": test_bist();
+      "losses": test_losses();
+      "cut_hits", "cut_tracks": test_cuts();
       default: fail({"unknown test ", test_name});
     endcase
+    if (phases_failed > 0)
+      fail($sformatf("%0d of %0d phases differ from the model (%s)", phases_failed, phase_count, first_phase_fault));
 
     // Nothing more may come out
     repeat (500) @(posedge clk);
