@@ -204,61 +204,46 @@ Event pairing
 Hit events and track events are paired by event number, in order. Let ``H`` be the
 oldest unpaired hit event that holds a bank slot (stored, or still being written),
 ``T`` the event of the track beat at the head of the track stream, and ``d`` the
-distance ``(T - H) mod 256``, 0 to 255.
+distance ``(T - H) mod 256``, 0 to 255. Each link also has an expected number: one
+more than the number of its last event that was paired or dropped by pairing. A
+core reset leaves both undefined until an event of that link has been paired or
+dropped. A head is called in sequence when its link's expected number is defined
+and equal to the head's number.
 
-=====================================  ===============================================
-case                                   outcome
-=====================================  ===============================================
-no unpaired hit event holds a slot     the track beat waits. The pin registers take
-                                       up to two more track beats before
-                                       ``track_ready`` falls.
-``T`` equals ``H``                     the tracks are loaded into the tiles for ``H``
-``d`` is 1 to 8                        hit event ``H`` is dropped once it is stored,
-                                       its slot freed, and counted in
-                                       ``HIT_EVENTS_DROPPED``; pairing is tried
-                                       again with the next hit event
-``d`` is 248 to 255                    the whole track event ``T`` is dropped and
-                                       counted in ``TRACK_EVENTS_DROPPED``
-``d`` is 9 to 247                      the older of the two is dropped as above,
-                                       decided by waiting (below)
-=====================================  ===============================================
+The first row that applies decides:
 
-Within eight the numbers decide, since the banks hold eight events. Further apart,
-an 8-bit number cannot tell a loss of ``d`` events on the track link from a loss of
-``256 - d`` on the hit link, so the event that has been at the head of its own
-stream longer is taken as the older. A track event is at the head from the cycle in
-which its first beat waits at the pairing point, and a hit event from the cycle in
-which it becomes the oldest unpaired one. If both became heads in the same cycle,
-the hit event counts as the older. Two events exactly 128 apart are decided in the
-same way. Once a drop has been decided by waiting, the same stream goes on being
-dropped one event at a time, without comparing heads again, until ``T`` equals
-``H``, ``d`` comes within eight, or the drops pass the other stream's head (``d``
-falls during track drops, or rises during hit drops). The next decision is then
-made afresh.
+==========================================  ==========================================
+case                                        outcome
+==========================================  ==========================================
+no unpaired hit event holds a slot          the track beat waits. The pin registers
+                                            take up to two more track beats before
+                                            ``track_ready`` falls.
+``T`` equals ``H``                          the tracks are loaded into the tiles for
+                                            ``H``
+``H`` in sequence, ``T`` not                the track link has skipped numbers: hit
+                                            event ``H`` is dropped once it is stored,
+                                            its slot freed, and counted in
+                                            ``HIT_EVENTS_DROPPED``
+``T`` in sequence, ``H`` not                the hit link has skipped numbers: the
+                                            whole track event ``T`` is dropped and
+                                            counted in ``TRACK_EVENTS_DROPPED``
+otherwise, ``d`` is 1 to 127                hit event ``H`` is dropped as above
+otherwise, ``d`` is 128 to 255              track event ``T`` is dropped as above
+==========================================  ==========================================
+
+After each drop the rows are applied again to the new heads. No row depends on how
+long either head has waited, so the outcome is the same for any timing of the two
+sources, paced or queued.
 
 For example, when the hit link loses events n+10 to n+139 while the track link
-carries every event, track event n+10 waits alone at the head until hit event n+140
-arrives. ``d`` is 126 and the track event has waited longer, so track events n+10 to
-n+139 are dropped, and n+140 and every later event pair with their own tracks. When
-the track link loses the same events instead, hit events n+10 to n+17 fill the eight
-slots before track event n+140 arrives, so hit events n+10 to n+139 are dropped as
-they come. Any run of up to 247 lost events on one link recovers in this way. A
-longer run comes back within eight of the other link's numbers and is taken modulo
-256.
-
-After a core reset the binner takes the first beat whose ``hit_keep`` is all zero as
-a header, and that beat may belong to an event that the reset cut, with any value in
-lane 0. The first hit event after a core reset therefore pairs on its number alone
-only in one case: when it equals ``T``, it pairs once it is stored, provided that no
-later hit event has opened and no header waits at the binner by then. Otherwise it
-is dropped if ``d`` is 1 to 8, and in every other case it waits until the next hit
-event ``H2`` has opened. It is then dropped if ``T`` equals ``H2``, paired if ``T``
-equals ``H``, and otherwise ``T`` is dropped when ``H2`` is ahead of it by one to
-eight, and ``H`` in every other case. Whole events that follow the rest of a cut
-event without a pause are therefore processed in full, whatever its first beat
-carried. The one exception is a cut event whose first beat carries the next event's
-number in lane 0 and whose source then pauses before the next header: it pairs with
-that event's tracks.
+carries every event, hit event n+140 meets track event n+10, which is in sequence
+while the hit event is not. Track events n+10 to n+139 are dropped one by one, and
+n+140 and every later event pair with their own tracks. When the track link loses
+the same events instead, hit events n+10 to n+139 are dropped. Any run of up to
+255 lost events on one link recovers in this way. A run of 256 or a multiple of it
+cannot be seen in an 8-bit number, and the events then pair 256 numbers apart.
+When both links lose events at once, neither head is in sequence and the nearer
+way round decides: two events exactly 128 apart drop the track event.
 
 A paired event produces exactly 16 candidate beats. A dropped event produces none.
 A track whose ``bx`` differs from its hit event's ``event_bx`` is processed normally
@@ -457,10 +442,11 @@ the previous snapshot, and one sent after an idle cycle returns the new one.
 ``APPLY`` and ``SNAPSHOT`` read as 0. A write to ``APPLY`` that is not a broadcast
 is taken and ignored.
 
-``STATUS[2]`` reads 1 whenever node 0 would refuse an apply: while an apply waits
-for its event, for the 32 ``ring_clk`` cycles after node 0 took an apply's byte 3,
-and from a core reset until its settling window has closed (below), whether or not
-an apply was sent. After a core reset it reads 1 from about 25 ns after ``rst_n``
+``STATUS[2]`` reads 1 while an apply waits for its event, for the 32 ``ring_clk``
+cycles after node 0 took an apply's byte 3, and from a core reset until its
+settling window has closed (below), whether or not an apply was sent. Node 0 also
+refuses an apply while ``STATUS[0]`` reads 1, since a node refuses every write
+while its copy is in progress. After a core reset it reads 1 from about 25 ns after ``rst_n``
 falls until about 300 ns after it rises, longer while node 0 has a packet in
 progress.
 
@@ -555,12 +541,20 @@ reset           minimum length   what it does
 The core and ring resets release one cycle after their synchronizer output rises,
 so the first transfer is taken at the earliest in the first cycle after ``rst_n``
 or ``ring_rst_n`` has been high for three cycles of its clock. A beat offered
-before then waits for its ready like any other. Events whose hit or track beats
-straddle a core reset may be dropped or processed from the beats received after
-the reset; every event offered whole after the reset is processed in full. The
-first track beat taken after a core reset starts a track event with the event
-number that it carries, and pairing treats it like any other (`Event pairing`_).
-The first hit event is treated as described there.
+before then waits for its ready like any other.
+
+Each stream keeps, through a core reset, whether the last beat taken at its pins
+ended an event (``hit_last`` or ``track_last`` high). If it did not, the reset has
+cut an event on that stream, and the beats that follow the reset, up to and
+including the next one with ``hit_last`` (``track_last``) high, are taken and
+dropped without a count. The next beat starts an event. Beats taken before the
+reset are lost with it, so an event that a core reset cuts on either link is lost
+whole, and every event offered whole on both links after the reset is processed in
+full with its own tracks, whatever the beats of a cut event carry. ``trst_n``
+clears this record to "at an event boundary", through a synchronizer into ``clk``,
+so ``clk`` must run while ``trst_n`` is held low at power-up (:doc:`integration`).
+A ``trst_n`` pulse with traffic running clears it too, and the next beat taken on
+each stream sets it again.
 
 Test access port
 ----------------
