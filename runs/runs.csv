@@ -57,3 +57,4 @@ tile_run15,road_tile,signoff,db2ea43,7,,4420,69.7,0,6.9,0,0,"tile built at 19b03
 top_run15_route,road_matcher,route,4048626,7,,,-60.5,,-10.3,0,0,"repaired RTL (24387 own cells at synthesis), top built again from synthesis at 4048626 on run 15's tile: placed func +4.1 ps SS (ideal clocks); 4554 hold buffers at the tree step, 473 at global route (430 endpoints), 0 overflow, GRT func -95.1 ps SS on scan_lockup_4_5 to a binner SI pin (latch on the bc_hit leaf); detailed route 0 violations, 720755 um; routed (ECO's first reading) setup -60.46 ps SS, hold -0.23 ps SS and -10.34 ps FF, slew 7; ECO, last ECO and sign-off not yet run (runs/run15_repairs.rst)"
 tile_run16,road_tile,signoff,53318dd,7,,4420,72.3,0,5.6,0,0,"make signoff from an empty build folder (tile on 8 threads, 14:14 to 15:02): SIGNOFF PASS road_tile 29 checks in make signoff against the recorded figures; ECO found nothing to mend; 6.734 mW (runs/run16_signoff.rst)"
 top_run16,road_matcher,signoff,55c1757,7,,6885.5,3.4,0,1.5,0,0,"top from an empty folder on 14 threads (route 23 min, 720657 um, 0 violations); ECO's first try failed its clock-pin slew at TT (a clock split by count, fixed at 55c1757) and ran again; last ECO setup +3.2 ps SS, hold +1.5 ps SS, +8.4 ps FF; signoff run --record SIGNOFF FAIL road_matcher 27 passed: port skew 57.2 ps SS, IR VSS 2.03%, a stale crossing entry (taken out); top-clock (ring_clk +56.0 ps FF) and top-flat (hold -4.5 ps SS, -27.8 ps FF shift) fail; final-sims, scan-in-proof, handoff pass (runs/run16_signoff.rst)"
+top_run16_trials,road_matcher,signoff,55c1757,7,,,,,,,,"sessions on run 16's top: bumps midway between the rails' M9 straps give VSS 1.72% (sign-off ir, was 2.03%); the ECO's port-skew step measured as sign-off does reproduces 837.9 ps and -56.9 ps; sizing the first kept ring_clk trunk stage predicts +48.2 ps (was +56.6); last ECO's hold estimate 0.76 to 1.28 times extraction (runs/run16_trials.rst)"

@@ -189,16 +189,60 @@ proc floorplan::banks {} {
 }
 
 # Bumps on the die, as {x y net}
+#
+# The array is shifted sideways so that each bump sits midway between a VDD
+# and a VSS strap of M9. Its 16 um pad then covers two straps of its own
+# rail, where a bump centred on a strap of its rail covers only that one,
+# and run 16's VSS drop (2.03%) came from pads of one strap.
 proc floorplan::bumps {} {
   variable bump_pitch
-  set die [[ord::get_db_block] getDieArea]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
   set die_ux [um [$die xMax]]
   set die_uy [um [$die yMax]]
+
+  # Strap centres of each rail on M9
+  set centres {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        dict lappend centres $net_name [expr {0.5 * ([um [$box xMin]] + [um [$box xMax]])}]
+      }
+    }
+  }
+  if {![dict exists $centres VDD] || ![dict exists $centres VSS]} {
+    utl::error FLW 4 "No M9 straps of VDD and VSS to place the bumps against."
+  }
+
+  # Midway between two neighbouring straps, nearest the first site
+  set gap ""
+  foreach vdd [dict get $centres VDD] {
+    foreach vss [dict get $centres VSS] {
+      if {$gap eq "" || abs($vss - $vdd) < $gap} {
+        set gap [expr {abs($vss - $vdd)}]
+      }
+    }
+  }
+  set site [expr {0.5 * $bump_pitch}]
+  set shift ""
+  foreach vdd [dict get $centres VDD] {
+    foreach vss [dict get $centres VSS] {
+      if {abs($vss - $vdd) > $gap + 0.01} continue
+      set offset [expr {0.5 * ($vdd + $vss) - $site}]
+      if {$shift eq "" || abs($offset) < abs($shift) - 0.01} {
+        set shift $offset
+      }
+    }
+  }
+
   set found {}
-  for {set i 0} {($i + 0.5) * $bump_pitch < $die_ux} {incr i} {
+  for {set i 0} {($i + 0.5) * $bump_pitch + $shift < $die_ux} {incr i} {
     for {set j 0} {($j + 0.5) * $bump_pitch < $die_uy} {incr j} {
       set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-      lappend found [list [expr {($i + 0.5) * $bump_pitch}] [expr {($j + 0.5) * $bump_pitch}] $net]
+      lappend found [list [expr {($i + 0.5) * $bump_pitch + $shift}] [expr {($j + 0.5) * $bump_pitch}] $net]
     }
   }
   return $found

@@ -1,19 +1,23 @@
 # Port registers' clock on the routed top, for the ECO
 #
 # Sign-off holds each register on a port path within 50 ps of the clock's
-# mean arrival at every corner. Run 7's routed top clocked three leaves of
-# the candidate output registers 56 to 64 ps after the mean at the slow
-# corner: at the tree step they had found no nearer net than 37 to 43 ps
-# late, behind a long-wire buffer of the tree's repair, and routing added
-# about 20 ps. Here, with the routed parasitics, each port register's
-# lowest movable clock cell (its leaf buffer or clock gate, or the first
-# cell above it whose input hangs on the free-running tree) that puts its
-# registers more than PORT_SKEW_WINDOW from their target takes its clock
-# from the free-running net within PORT_SKEW_REACH whose predicted arrival
-# comes closest: the arrival at the net's driver, the new wire, and the
-# cell's own delay to its registers. Input registers aim PORT_SKEW_LEAD
-# before the mean, as at the tree step. The moved nets are routed again
-# with the rest of the ECO and judged on the extraction after it.
+# mean arrival at every corner, each register's arrival taken midway
+# between its early and late latency and the mean over every register of
+# the clock (the measure of sign-off's sdc.tcl, which the SDC sources).
+# Here, with the routed parasitics and both corners loaded, each port
+# register's lowest movable clock cell (its leaf buffer or clock gate, or
+# the first cell above it whose input hangs on the free-running tree) that
+# puts its registers more than PORT_SKEW_WINDOW from their target at either
+# corner takes its clock from the free-running net within PORT_SKEW_REACH
+# whose predicted arrival comes closest at the worse corner: the arrival at
+# the net's driver, the new wire, and the cell's own delay to its
+# registers. Input registers aim PORT_SKEW_LEAD before the mean, as at the
+# tree step. The moved nets are routed again with the rest of the ECO and
+# judged on the extraction after it.
+#
+# Run 16's ECO judged the late arrival at the slow corner against the mean
+# of the registers below the core root (893.2 ps), where sign-off's mean
+# was 837.9 ps, and left 26 hit and track input registers 57 ps early.
 
 namespace eval port_skew {
   variable modules {u_hit_input u_track_input u_cand_output}
@@ -37,8 +41,14 @@ proc port_skew::driver {net} {
   return ""
 }
 
-proc port_skew::late_arrival {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+# Midway arrival (ps) of clk's rising edge at a pin, as {corner ps}
+proc port_skew::midway {iterm} {
+  set pin [get_pins [$iterm getName]]
+  set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $at clk]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $at clk] {expr {$seconds * 1e12}}]
 }
 
 proc port_skew::cell_input {inst} {
@@ -76,11 +86,30 @@ proc port_skew::subtree {root through_gates} {
 }
 
 proc port_skew::mean_arrival {registers} {
-  set sum 0.0
+  set sums {}
+  set count 0
   foreach iterm $registers {
-    set sum [expr {$sum + [late_arrival $iterm]}]
+    set at [midway $iterm]
+    if {![dict size $at]} continue
+    dict for {corner ps} $at {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $ps}]
+    }
+    incr count
   }
-  return [expr {$sum / max(1, [llength $registers])}]
+  return [dict map {corner sum} $sums {expr {$sum / max(1, $count)}}]
+}
+
+# The worst error over the corners of arrivals against targets
+proc port_skew::worst_error {arrivals targets} {
+  set worst 0.0
+  dict for {corner target} $targets {
+    set error [expr {[dict get $arrivals $corner] - $target}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
 }
 
 # Drivers that may take a moved cell: the tree's own buffers of x12 and
@@ -122,9 +151,9 @@ proc port_skew::repair {window reach lead {outlier 0}} {
   foreach net $free_nets {
     dict set free [$net getName] 1
   }
-  set mean [mean_arrival $all_registers]
-  eco::note [format "port skew: %d registers below the core root, mean late arrival %.1f ps" \
-    [llength $all_registers] $mean]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict map {corner seconds} $means {expr {$seconds * 1e12}}]
+  eco::note "port skew: [dict size $pins] registers of clk, mean arrival [join [lmap {corner ps} $mean {format "%s %.1f" $corner $ps}] {, }] ps"
 
   # Movable cells of the port registers
   set cells {}
@@ -164,29 +193,27 @@ proc port_skew::repair {window reach lead {outlier 0}} {
     set current [$input getNet]
     lassign [subtree [[$cell getFirstOutput] getNet] 1] own registers
     if {![llength $registers]} continue
-    set target $mean
     set inputs_only 1
     foreach iterm $registers {
       if {[lsearch -exact $input_modules [lindex [split [[$iterm getInst] getName] .] 0]] < 0} {
         set inputs_only 0
       }
     }
-    if {$inputs_only} {
-      set target [expr {$mean - $lead}]
-    }
+    set target [dict map {corner ps} $mean {expr {$inputs_only ? $ps - $lead : $ps}}]
     set arrival [mean_arrival $registers]
-    set error [expr {$arrival - $target}]
+    set error [worst_error $arrival $target]
     if {abs($error) <= [dict get $limits $name]} continue
     set skip {}
     foreach net $own {
       dict set skip [$net getName] 1
     }
     dict set skip [$current getName] 1
-    set own_delay [expr {$arrival - [late_arrival $input]}]
+    set at_input [midway $input]
+    set own_delay [dict map {corner ps} $arrival {expr {$ps - [dict get $at_input $corner]}}]
     lassign [$cell getLocation] x y
     set best ""
     set best_error [expr {abs($error)}]
-    set best_predicted $arrival
+    set best_predicted $error
     foreach net $free_nets {
       if {[dict exists $skip [$net getName]]} continue
       set net_driver [driver $net]
@@ -194,23 +221,26 @@ proc port_skew::repair {window reach lead {outlier 0}} {
       lassign [[$net_driver getInst] getLocation] dx dy
       set d [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
       if {$d > $reach} continue
-      set predicted [expr {[late_arrival $net_driver] + [predicted_wire $d] + $own_delay}]
-      if {abs($predicted - $target) < $best_error - 10.0} {
+      set at_driver [midway $net_driver]
+      set predicted [dict map {corner ps} $at_driver {
+        expr {$ps + [predicted_wire $d] + [dict get $own_delay $corner]}
+      }]
+      set predicted_error [worst_error $predicted $target]
+      if {abs($predicted_error) < $best_error - 10.0} {
         set best $net
-        set best_error [expr {abs($predicted - $target)}]
-        set best_predicted $predicted
+        set best_error [expr {abs($predicted_error)}]
+        set best_predicted $predicted_error
       }
     }
     if {$best eq ""} {
-      eco::note [format "port skew: %s, %d registers at %+.1f ps from %.1f ps, no nearer net" \
-        $name [llength $registers] $error $target]
+      eco::note [format "port skew: %s, %d registers at %+.1f ps from their target, no nearer net" \
+        $name [llength $registers] $error]
       continue
     }
     $input connect $best
     lappend moved $name
-    eco::note [format "port skew: %s, %d registers at %+.1f ps from %.1f ps, from %s to %s (predicted %+.1f ps)" \
-      $name [llength $registers] $error $target [$current getName] [$best getName] \
-      [expr {$best_predicted - $target}]]
+    eco::note [format "port skew: %s, %d registers at %+.1f ps from their target, from %s to %s (predicted %+.1f ps)" \
+      $name [llength $registers] $error [$current getName] [$best getName] $best_predicted]
   }
   return $moved
 }

@@ -233,7 +233,14 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # hit input register, where the top with the tiles' views met both. The
 # margins cover that difference between a tile's view and its netlist.
 TOP_LAST_RESULTS := $(TOP_WORK)/results/asap7/road_matcher/eco_last
-ECO_LAST_HOLD_MARGIN ?= 15
+# Run 16's last ECO repaired hold to 15.2 ps at SS on estimated wires, and
+# its route and extraction left 1.5 ps on a path whose tile output net
+# (u_tile_0/rank_mask[28]) the session estimated at 18.5 fF and the
+# extraction read at 12.9 fF. Over the 175 rerouted nets above 1 fF the
+# placement estimate ran from 0.76 to 1.28 times the extracted wire
+# capacitance (10th to 90th percentile), and flat timing reads hold inside
+# a tile 4 to 6 ps worse than its view. These paths have setup to spare.
+ECO_LAST_HOLD_MARGIN ?= 25
 ECO_LAST_SETUP_MARGIN ?= 10
 # A pin just over the limit after the ECO's extraction (run 10: 0.57 ps
 # over 320 ps) is repaired to 5% under it, as the tile's ECO does.
