@@ -47,12 +47,20 @@ tree against the 10 ns shift period. Release 1.0, run 13 and the figures below
 are of the RTL before these repairs. The repaired design was laid out again
 from an empty build folder in run 16 ([runs/run16_signoff.rst](runs/run16_signoff.rst)):
 its tile passes sign-off (SIGNOFF PASS road_tile, 29 checks, in `make
-signoff` and with `--release`), and its top, after the ECO and the last ECO, fails sign-off on
-two misses that stand in [signoff/pending](signoff/pending): clock port
-skew at SS (57.2 ps against 50 ps) and IR drop on VSS (2.03% against
-1.8%). Its own scripts fail too: `make top-clock` (`ring_clk` at FF) and
-`make top-flat` (hold). At this commit `make signoff` does not pass, and the
-repaired design is not signed off.
+signoff` and with `--release`), and its top, after the ECO and the last ECO,
+failed sign-off on clock port skew at SS (57.2 ps against 50 ps) and IR drop on
+VSS (2.03% against 1.8%), and its own scripts `make top-clock` (`ring_clk` at
+FF) and `make top-flat` (hold). The pairing was then repaired again: each link's
+next expected number now tells which link lost events, whatever the sources'
+timing, and the rest of an event cut by a core reset is dropped at the pin
+registers (doc/interface.rst, Event pairing and Resets; bench runs `losses`,
+`cut_hits` and `cut_tracks`). Only the top's RTL changed. The flow now places
+the bumps midway between the rails' M9 straps, measures port skew in the ECO as
+sign-off does, sizes a trunk delay stage in the ECO's clock balance, and gives
+the last ECO 25 ps of hold margin ([runs/run16_trials.rst](runs/run16_trials.rst)).
+None of this has been laid out: run 16 is of the RTL before this pairing repair,
+its misses stand in [signoff/pending](signoff/pending), and at this commit
+`make signoff` does not pass and the repaired design is not signed off.
 
 ## Targets and results
 
@@ -174,12 +182,9 @@ Open. The first two are sign-off misses and stand in
   the ring-to-core copy paths inside the tile, which the top's sign-off
   reads only through the tile's views). Until these pass, release 1.0 and
   run 13 stand for the RTL before the repairs only.
-- The pairing reads 8-bit event numbers, so a run of more than 247 lost events
-  on one link comes back within eight of the other link's numbers and is taken
-  modulo 256. After a core reset, the rest of a cut event whose first beat
-  carries the next event's number in lane 0 pairs with that event's tracks when
-  the source pauses before the next header (doc/interface.rst, Event pairing).
-  The bench tests neither case.
+- The pairing reads 8-bit event numbers, so a run of 256 lost events on one link
+  (or a multiple of 256) pairs events 256 numbers apart (doc/interface.rst,
+  Event pairing). The bench tests runs of up to 200.
 - The bench's weak points, as found while writing the tests for the repairs:
   the core resets in the middle of traffic in `resets` phases 1, 5 and 6 are not
   given to the model, so the bench accepts any outcome for the events offered
