@@ -217,8 +217,8 @@ stopped.
 
 After power-up the host must, in this order:
 
-1. hold ``trst_n`` low for 40 ns (``tck`` may be stopped), so the test modes are
-   off;
+1. hold ``trst_n`` low for 40 ns with ``clk`` running (``tck`` may be stopped),
+   so the test modes are off and each stream starts at an event boundary;
 2. hold ``rst_n`` low for 16 ``clk`` cycles and ``ring_rst_n`` low for 16
    ``ring_clk`` cycles;
 3. write the tile registers over the ring, or keep their reset values;
