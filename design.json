@@ -89,10 +89,7 @@
    "+test=held +seed=11",
    "+test=tap +seed=7",
    "+test=bist +seed=8",
-   "+test=bist +seed=9 +fault=5,77,13",
-   "+test=losses +seed=12",
-   "+test=cut_hits +seed=13",
-   "+test=cut_tracks +seed=14"
+   "+test=bist +seed=9 +fault=5,77,13"
   ]
  },
  "spec": "doc/interface.rst",

@@ -18,6 +18,7 @@ STALL_TRACKS = 1
 FILL_SLOTS = 2
 TRACKS_FIRST = 4
 PACED = 8
+CUT = 16
 
 # Core reset after a SNAPSHOT, in clk cycles from the clk edge after its last
 # byte is taken. From 13 to 22 the reset leaves its synchronizer while the
@@ -28,7 +29,7 @@ SNAPSHOT_OFFSETS = [0, 11] + list(range(13, 23)) + [26]
 MAX_HIT_BEATS = 16384
 MAX_TRACK_BEATS = 8192
 MAX_RECORDS = 4096
-MAX_EXPECT_WORDS = 65536
+MAX_EXPECT_WORDS = 131072
 MAX_CONFIGS = 32
 MAX_PHASES = 128
 MAX_RESETS = 128
@@ -721,6 +722,12 @@ def case_overflow(seed):
         short_event(case, event, case.configs[0])
         event += 1
     case.end_phase(0, flags=FILL_SLOTS)
+
+    # Events cut by core resets, then losses of every length class, in the
+    # same run, since sign-off takes twelve bench runs at most
+    add_cut_hits(case)
+    add_cut_tracks(case)
+    add_losses(case)
     return case
 
 
@@ -1020,11 +1027,10 @@ def case_bist(seed):
     return case
 
 
-def case_losses(seed):
+def add_losses(case):
     """Events lost on one link while the other carries them, both sources
     queued or both paced, one track and a few hits an event. The numbers alone
     decide which link lost them."""
-    case = CaseBuilder("losses", seed)
     rng = case.rng
     config = case.configs[0]
     event = 0x10
@@ -1058,16 +1064,14 @@ def case_losses(seed):
                       tracks=not track_lost[0] <= number < track_lost[1])
         event += hit_lost[1] + 20
         case.end_phase(0)
-    return case
 
 
-def case_cut_hits(seed):
+def add_cut_hits(case):
     """A core reset cuts a hit event after its header and some hit beats. The
     rest opens with a beat whose hit_keep is zero, and its hits lie in the next
     event's windows. After the reset the track source offers the next four
     events at once, and the hit source pauses for the phase parameter's
     number of cycles after the rest before it offers them."""
-    case = CaseBuilder("cut_hits", seed)
     rng = case.rng
     config = case.add_config(physics_config(rng, changes=0.3))
     reference = case.configs[config]
@@ -1100,15 +1104,13 @@ def case_cut_hits(seed):
             case.hit_event(event, bx, make_hits(rng, tracks, reference, [2, 4, 6], rng.randint(0, 8)))
             case.track_event(event, tracks)
             event += 1
-        case.end_phase(config, param=pause)
-    return case
+        case.end_phase(config, flags=CUT, param=pause)
 
 
-def case_cut_tracks(seed):
+def add_cut_tracks(case):
     """A core reset cuts a track event of 20 to 49 tracks after two to five of
     its beats. Its hits are whole, and its later beats carry another event
     number. After the reset both sources offer the next six events at once."""
-    case = CaseBuilder("cut_tracks", seed)
     rng = case.rng
     config = case.add_config(physics_config(rng, changes=0.3))
     reference = case.configs[config]
@@ -1132,8 +1134,7 @@ def case_cut_tracks(seed):
             case.hit_event(event, bx, make_hits(rng, tracks, reference, [2, 4, 6], rng.randint(0, 8)))
             case.track_event(event, tracks)
             event += 1
-        case.end_phase(config)
-    return case
+        case.end_phase(config, flags=CUT)
 
 
 CASES = {
@@ -1147,9 +1148,6 @@ CASES = {
     "held": lambda: case_held(1010),
     "tap": lambda: case_tap(707),
     "bist": lambda: case_bist(808),
-    "losses": lambda: case_losses(1111),
-    "cut_hits": lambda: case_cut_hits(1212),
-    "cut_tracks": lambda: case_cut_tracks(1313),
 }
 
 

@@ -7,7 +7,7 @@ module road_matcher_tb;
   localparam int MAX_HIT_BEATS = 16384;
   localparam int MAX_TRACK_BEATS = 8192;
   localparam int MAX_RECORDS = 4096;
-  localparam int MAX_EXPECT_WORDS = 65536;
+  localparam int MAX_EXPECT_WORDS = 131072;
   localparam int MAX_CONFIGS = 32;
   localparam int MAX_PHASES = 128;
   localparam int MAX_RESETS = 128;
@@ -25,6 +25,7 @@ module road_matcher_tb;
   localparam int FILL_SLOTS = 2;
   localparam int TRACKS_FIRST = 4;
   localparam int PACED = 8;
+  localparam int CUT = 16;
 
   // Ring packet fields and node registers
   localparam int RING_LATENCY = 10;
@@ -1562,7 +1563,10 @@ module road_matcher_tb;
         apply_config(phase_word(phase, 3));
         config_strict(phase_word(phase, 3));
       end
-      run_phase(phase, 1'b1);
+      if (phase_word(phase, 7) & CUT)
+        cut_by_core_reset(phase, phase_word(phase, 3));
+      else
+        run_phase(phase, 1'b1);
     end
   endtask
 
@@ -2599,26 +2603,6 @@ module road_matcher_tb;
     apply_after_core_reset(configuration);
   endtask
 
-  // Losses on one link or both, queued or paced. Every phase runs to its end
-  // and is summed up, so that a run shows each loss that pairs wrongly.
-  task automatic test_losses();
-    tally = 1'b1;
-    test_plain();
-  endtask
-
-  // One event cut by a core reset a phase, then whole events on both links
-  task automatic test_cuts();
-    int configuration;
-    tally = 1'b1;
-    start_up();
-    configuration = phase_word(0, 3);
-    apply_config(configuration);
-    config_strict(configuration);
-    wait_ready(4000);
-    for (int phase = 0; phase < phase_count; phase++)
-      cut_by_core_reset(phase, configuration);
-  endtask
-
   task automatic test_bist();
     logic [31:0] status;
     int polls;
@@ -2801,8 +2785,6 @@ module road_matcher_tb;
       "held": test_held();
       "tap": test_tap();
       "bist": test_bist();
-      "losses": test_losses();
-      "cut_hits", "cut_tracks": test_cuts();
       default: fail({"unknown test ", test_name});
     endcase
     if (phases_failed > 0)
