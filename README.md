@@ -53,8 +53,8 @@ VSS (2.03% against 1.8%), and its own scripts `make top-clock` (`ring_clk` at
 FF) and `make top-flat` (hold). The pairing was then repaired again: each link's
 next expected number now tells which link lost events, whatever the sources'
 timing, and the rest of an event cut by a core reset is dropped at the pin
-registers (doc/interface.rst, Event pairing and Resets; bench runs `losses`,
-`cut_hits` and `cut_tracks`). Only the top's RTL changed. The flow now places
+registers (doc/interface.rst, Event pairing and Resets; the pairing phases of
+the bench run `overflow`). Only the top's RTL changed. The flow now places
 the bumps midway between the rails' M9 straps, measures port skew in the ECO as
 sign-off does, sizes a trunk delay stage in the ECO's clock balance, and gives
 the last ECO 25 ps of hold margin ([runs/run16_trials.rst](runs/run16_trials.rst)).
