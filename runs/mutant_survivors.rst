@@ -142,3 +142,17 @@ The top's mutant check, run again on this revision with four threads, passed
 in 1,030 s as before, with 28 of 30 caught in all and 19 of 20 in control
 logic, and survivors 22, 27 and 110. The tile's mutant check was not run again,
 since its bench did not change.
+
+Survivors after the pairing repair
+----------------------------------
+
+The RTL of the pairing repair changes which mutants the check draws. On the
+repaired top (9fa42fe, ``signoff run --only mutants`` with eight threads, 681 s)
+29 of 30 were caught in all and 18 of 20 in control logic, with three
+survivors: 27, ``u_spine_rank_1.stored[38]`` stuck at 1 (``spine_stage.sv:25``),
+94, ``filling`` stuck at 1 in ``write[s] && filling`` of a binner write buffer
+entry (``binner.sv:243``), and 111, ``copy_ack`` inverted in ``u_tile_6``'s
+``copy_now`` (``tile_config.sv:319``), the same copy as survivor 110 above. The
+tile's check (196 s) caught 28 of 30 and 19 of 20, with survivor 99 as before.
+The three top survivors have not been worked yet: none has a new check or a
+proof, and each stands open.
