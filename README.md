@@ -160,28 +160,35 @@ Closed in this revision:
 - Corner spacing after the ECO's held route, the trunk stages, and the
   clock-pin slew gate, as in earlier revisions (runs/top_run9b.rst).
 
-Open. The first two are sign-off misses and stand in
-[signoff/pending](signoff/pending):
+Open. Each miss stands in [signoff/pending](signoff/pending):
 
-- Run 16's top (the repaired RTL, [runs/run16_signoff.rst](runs/run16_signoff.rst))
-  fails sign-off's port skew of `clk` at SS: 26 of 462 port registers
-  arrive more than 50 ps before the mean, the worst
+- No layout of the present RTL. Run 16 ([runs/run16_signoff.rst](runs/run16_signoff.rst))
+  is of the RTL before the last pairing repair, and the flow changes since
+  then ([runs/run16_trials.rst](runs/run16_trials.rst)) have been tried on
+  its databases only.
+- Run 16's top fails sign-off's port skew of `clk` at SS: 26 of 462 port
+  registers arrive more than 50 ps before the mean, the worst
   `u_hit_input.main_beat[83]` 57.2 ps early in bist (56.9 ps in func and
-  capture). The ECO's port-skew step read a mean 55 ps later than sign-off
-  does on the final top; why has not been looked for.
-- Run 16's top drops 2.03% on VSS against the 1.8% share, worst at
-  `clkbuf_leaf_129_clk_core_root_net` (116.9, 72.9) um among the banks
-  (run 11: 1.75% at the clock delay buffers near (188, 73) um).
+  capture). The ECO's port-skew step read a mean 55 ps later than sign-off,
+  because it took late arrivals over the registers below the core root; it
+  now measures as sign-off does, and its moves have not been routed.
+- Run 16's top dropped 2.03% on VSS, whose bumps each covered one M9 strap of
+  their rail. With the bumps midway between the rails' straps, sign-off's ir on
+  the same top reads 1.72%, worst at `clkbuf_leaf_129_clk_core_root_net`
+  among the banks, 0.08 points under the share.
 - Run 16's own scripts: `make top-clock` fails, with `ring_clk`'s tiles 0
   to 3 at +55.3 to +56.0 ps from the top's ring registers at FF (bound 50
-  ps; -9.2 to -32.4 ps at SS). The ECO's clock balance could not bring both
-  corners within 50 ps with whole delay stages and took one of two off. `make
-  top-flat` fails on hold: -4.5 ps at SS in every mode, on
-  `u_rank_merge/g_land[0].g_entry[*].stored_entry[39]`, and -27.8 ps at FF
-  in shift on tile 7's configuration registers (`u_tile_7/u_config.cfg_*`,
-  the ring-to-core copy paths inside the tile, which the top's sign-off
-  reads only through the tile's views). Until these pass, release 1.0 and
-  run 13 stand for the RTL before the repairs only.
+  ps; -9.2 to -32.4 ps at SS). The ECO's clock balance now also sizes the
+  first trunk stage kept, which predicts +48.2 ps on run 16. `make top-flat`
+  fails on hold: -4.5 ps at SS in every mode, on
+  `u_rank_merge/g_land[0].g_entry[*].stored_entry[39]` (the last ECO now
+  keeps 25 ps of hold margin), and -27.8 ps at FF in shift on D inputs of
+  tile 7's configuration registers fed from `ring_clk` registers
+  (`u_tile_7/u_config.cfg_*`), which the top's sign-off reads only through
+  the tile's views. No fix for the second is in place. Until these pass,
+  release 1.0 and run 13 stand for the RTL before the repairs only.
+- The top's mutant survivors 27, 94 and 111 of the repaired RTL have no new
+  check or proof yet ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The pairing reads 8-bit event numbers, so a run of 256 lost events on one link
   (or a multiple of 256) pairs events 256 numbers apart (doc/interface.rst,
   Event pairing). The bench tests runs of up to 200.
