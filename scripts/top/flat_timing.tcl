@@ -51,6 +51,21 @@ if {$mode in {func capture bist}} {
   set_max_delay [get_property [get_clocks ring_clk] period] -ignore_clock_latency -through $tile_scan_in
 }
 
+# In shift every scan flop takes SI: scan_en is high at each shift edge,
+# and the kit's SDFH next state, QN = (!D & !SE) | (!D & !SI) | (SE & !SI),
+# is !SI with SE high. A D input is captured only in capture, so shift
+# keeps the SI, SE and clock checks and drops the D checks. Those include
+# the tiles' ring_clk to clk copies, which shift times as one clock over two
+# of the top's trees.
+if {$mode eq "shift"} {
+  set scan_flops [get_lib_cells */SDFH*]
+  if {[llength $scan_flops] == 0} {
+    puts "flat_timing: FAIL no SDFH cells in the libraries"
+    exit 1
+  }
+  set_disable_timing -from CLK -to D $scan_flops
+}
+
 set failures {}
 source scripts/common/annotation.tcl
 lassign [parasitic_misses] missing unconnected
