@@ -243,7 +243,8 @@ class CaseBuilder:
         return self.rng.getrandbits(bits)
 
     # Hit stream
-    def hit_event(self, event, bx, hits=(), group3=0, idle_beats=0, sparse=0.0, trailer=False, in_order=False):
+    def hit_event(self, event, bx, hits=(), group3=0, idle_beats=0, sparse=0.0, trailer=False, in_order=False,
+                  idle_first=0):
         rng = self.rng
         header = (event & 0xFF) | (bx & 0xFFF) << 8 | self.garbage(12) << 20 | self.garbage(96) << 32
         lanes = [[] for _ in range(rm.LANES)]
@@ -273,6 +274,8 @@ class CaseBuilder:
                 beats.append([data, keep, 0])
         for _ in range(idle_beats):
             beats.insert(rng.randrange(len(beats) + 1), [self.garbage(128), 0, 0])
+        for _ in range(idle_first):
+            beats.insert(0, [self.garbage(128), 0, 0])
         if trailer or not beats or beats[-1][1] == 0:
             beats.append([self.garbage(128), 0, 0])
         self.hit_beats.append((header, 0, 0))
@@ -536,36 +539,78 @@ def leading_tile_event(case, event, config, leader):
     case.track_event(event, tracks)
 
 
-def bank_conflict_events(case, event, config, sector, pairs):
+def bank_words(beats, start=0):
+    """Words that the events of beats start onward write into each bank: a
+    sector's kept hits, two to a word."""
+    words = [0] * rm.SECTORS
+    for hit_event in rm.parse_hits(beats, start):
+        counts = [0] * rm.SECTORS
+        for hit in hit_event.hits:
+            counts[hit.sector] += 1
+        for sector in range(rm.SECTORS):
+            words[sector] += (counts[sector] + 1) // 2
+    return words
+
+
+def bank_conflict_events(case, event, config, sector, entry, idle, words):
     """Two banks full in one event, so that the reader takes bank `sector`
     every other cycle, then an event whose hits are all in that sector and
-    arrive while the first is read. Its odd last hit is flushed right after a
-    pair, so that the bank takes three writes in four cycles. The number of
-    pairs sets which buffer entry holds the pair."""
+    arrive while the first is read. Its odd last hit is flushed in the cycle
+    after the write of its last pair, and the reader may take the bank in
+    that cycle, so the pair still waits in the buffer when the flush comes.
+    The number of pairs puts that pair into buffer entry `entry`, and `idle`
+    keep-zero beats behind the header move the tail by a cycle against the
+    reads. words holds each bank's count of words written since the core
+    reset and is kept up to date."""
     rng = case.rng
     companion = (sector + 1) % rm.SECTORS
     bx = event_bx(rng)
-    tracks = case.new_tracks(rm.CANDIDATES, bx)
+    tracks = case.new_tracks(rm.TILES, bx)
     hits = [(number_sector, rng.randrange(4), rng.randrange(8), rng.randrange(96), rng.randrange(rm.ORBIT_BINS))
             for number_sector in (sector, companion) for _ in range(rm.SECTOR_HITS)]
-    case.hit_event(event, bx, hits)
+
+    # The idle beats give the reader time to finish the previous pair of
+    # events, so that every pair starts from the same state.
+    start = len(case.hit_beats)
+    case.hit_event(event, bx, hits, idle_beats=48)
     case.track_event(event, tracks)
+    for bank, count in enumerate(bank_words(case.hit_beats, start)):
+        words[bank] += count
 
     bx = event_bx(rng)
     tracks = case.new_tracks(rm.CANDIDATES, bx)
     for track in tracks:
         track.phi = ((rm.CELLS_PER_SECTOR * sector + rng.randrange(rm.CELLS_PER_SECTOR)) << 16) // rm.WHEEL_CELLS
         track.curv = rng.randint(-100, 100)
-    hits = []
-    while len(hits) < 2 * pairs + 1:
-        number = rng.randrange(len(tracks))
-        station = rng.randrange(rm.STATIONS)
-        window = rm.track_windows(tracks[number], config, number % rm.TILES)[station]
-        cell_index, time = window_hit(rng, window)
-        if cell_index // rm.CELLS_PER_SECTOR == sector:
-            hits.append((sector, station, rng.randrange(8), cell_index % rm.CELLS_PER_SECTOR, time))
-    case.hit_event(event + 1, bx, hits)
+
+    # The entries take a bank's words in turn from the core reset on
+    pairs = rng.randint(10, 14) * 2 + (words[sector] + 1 + entry) % 2
+
+    def sector_hit():
+        while True:
+            number = rng.randrange(len(tracks))
+            station = rng.randrange(rm.STATIONS)
+            window = rm.track_windows(tracks[number], config, number % rm.TILES)[station]
+            cell_index, time = window_hit(rng, window)
+            if cell_index // rm.CELLS_PER_SECTOR == sector:
+                return (sector, station, rng.randrange(8), cell_index % rm.CELLS_PER_SECTOR, time)
+
+    # The high half of the last pair must show in the candidates
+    hits = [sector_hit() for _ in range(2 * pairs + 1)]
+    track_event = rm.TrackEvent(event=event + 1, first_beat=0, tracks=tracks)
+    while True:
+        every = [rm.Hit(*hit) for hit in hits]
+        kept = every[:2 * pairs - 1] + every[2 * pairs:]
+        with_hit = rm.event_candidates(rm.HitEvent(event + 1, bx, 0, hits=every), track_event, config)
+        without = rm.event_candidates(rm.HitEvent(event + 1, bx, 0, hits=kept), track_event, config)
+        if with_hit != without:
+            break
+        hits[2 * pairs - 1] = sector_hit()
+    start = len(case.hit_beats)
+    case.hit_event(event + 1, bx, hits, in_order=True, idle_first=idle)
     case.track_event(event + 1, tracks)
+    for bank, count in enumerate(bank_words(case.hit_beats, start)):
+        words[bank] += count
 
 
 def case_mixed(seed):
@@ -609,12 +654,18 @@ def case_mixed(seed):
         event += 1
     case.end_phase(0, hit_gap=100, track_gap=100, lag=1)
 
-    # Writes into a bank that the reader takes every other cycle
-    for pairs in [rng.randint(9, 12) * 2, rng.randint(9, 12) * 2 + 1]:
-        for sector in range(rm.SECTORS):
-            bank_conflict_events(case, event, case.configs[0], sector, pairs)
-            event += 2
-    case.end_phase(0, hit_gap=150)
+    # Writes into a bank that the reader takes every other cycle, with the
+    # last pair in each entry of each bank and the tail at both alignments.
+    # Each event's tracks wait for the next event's header, so that the first
+    # event of a pair is read while the second arrives. The case has no core
+    # reset, so the bank counts run from the start.
+    words = bank_words(case.hit_beats)
+    plan = [(sector, entry, idle) for sector in range(rm.SECTORS) for entry in range(2) for idle in range(2)]
+    rng.shuffle(plan)
+    for sector, entry, idle in plan:
+        bank_conflict_events(case, event, case.configs[0], sector, entry, idle, words)
+        event += 2
+    case.end_phase(0, lag=1)
 
     # Half widths of 512 cells and more, last since their registers differ
     # from both other configurations nearly everywhere
