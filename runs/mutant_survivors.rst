@@ -154,5 +154,97 @@ survivors: 27, ``u_spine_rank_1.stored[38]`` stuck at 1 (``spine_stage.sv:25``),
 entry (``binner.sv:243``), and 111, ``copy_ack`` inverted in ``u_tile_6``'s
 ``copy_now`` (``tile_config.sv:319``), the same copy as survivor 110 above. The
 tile's check (196 s) caught 28 of 30 and 19 of 20, with survivor 99 as before.
-The three top survivors have not been worked yet: none has a new check or a
-proof, and each stands open.
+We then worked the three top survivors on the repaired RTL, which did not
+change. Mutant 94 got a better test and is caught. Mutants 27 and 111 still
+survive, and we found no stimulus within the specification that shows them at
+the ports.
+
+Mutant 94 holds ``filling`` at 1 in ``g_buffer[5].g_entry[1]``, so that entry
+takes the ``upper`` flag of every write into bank 5, also of a write into entry
+0. The flag marks the high half of a word as a hit. It goes wrong only when
+entry 1 holds a pair that still waits to drain while entry 0 takes an odd last
+hit, whose flag is 0, and the pair's second hit then never reaches the tiles. A
+pair waits for a cycle only when the reader takes the bank (Road matcher
+interface, Bank rules), so the odd hit must be flushed in the cycle after the
+pair's write, with a read of bank 5 in that cycle. The last two beats of the
+event must carry the sector's last two hits and be taken in consecutive cycles.
+
+The mixed run's phase for writes into a bank that the reader takes every other
+cycle was meant to do this, but both of its rounds put the pair into the same
+entry of each bank, because the words of the first round, its flush included,
+moved the starting entry of the second and undid the change in its number of
+pairs.
+Its random gaps also left the alignment with the reads to chance. A copy of the
+RTL with a monitor on the binner counted the cycles where a waiting pair met a
+flush of the other flag value during a read. The two mixed runs reached 5 and 9
+of the 24 bank entries, and no run reached entry 1 of bank 5. The phase now has
+48 pairs of events, one for each bank, entry and alignment, and each pair starts
+with the reader idle (Testbench cases, Writes that meet reads). Both mixed runs
+now reach all 24 entries, each once. With mutant 94 applied by hand to a copy of
+the RTL, both mixed runs fail on event 88, where four tracks lose layer bit 13
+(station 1, layer 5).
+
+===================================  ==============  ==============
+check                                before          after
+===================================  ==============  ==============
+bank entries reached, mixed seed 1   5 of 24         24 of 24
+bank entries reached, mixed seed 2   9 of 24         24 of 24
+mixed, seed 1, clk cycles            29,467          34,277
+mixed, seed 2, clk cycles            29,687          34,477
+bench runs, simulated time           29.5 s          31.0 s
+top mutants, all / control           29/30, 18/20    29/30, 19/20
+tile mutants, all / control          28/30, 19/20    28/30, 19/20
+===================================  ==============  ==============
+
+The bench passed at both levels on the original RTL
+(``signoff run signoff/road_matcher.toml -j 3 --only bench`` in 50 s and the same
+for ``road_tile.toml`` in 53 s, twelve runs each). The top's mutant check
+(``signoff run signoff/road_matcher.toml -j 3 --only mutants``, three threads,
+1,121 s) drew the same mutants and caught 94 with ``test=mixed,seed=2``.
+Survivors 27 and 111 remain. The tile's check reads the same cases, so we ran
+it too (three threads, 285 s). It kept survivors 12, 25 and 99.
+
+Mutant 27 holds tile 7's ``set_ready`` at 1 where ``u_spine_rank_0`` takes it, as
+described above. The repair of the track loader changed only the pairing
+decision ahead of ``OPEN``, and the path from the close of the pending sets to the
+first beat is as before. The loader cannot leave ``SETTLE`` until 9 cycles after
+``CLOSE``, and the first beat reaches a tile 9 cycles after it leaves. Tile 7's
+set is ready 14 cycles after its last track, which reaches the tile at the
+latest in the cycle before the close. We measured the slack of every first beat
+at tile 7, the cycles from its set becoming ready to the beat, with a monitor in
+a copy of the RTL and the mutant applied by hand.
+
+The table gives the least slack in cycles.
+
+=======================================  ===========  ========  =========
+case                                     first beats  original  mutant 27
+=======================================  ===========  ========  =========
+the twelve bench runs                    1,700        12        6
+60 events of 8 to 56 tracks, track gaps  60           12        0
+of 60 to 95% (scratch case)
+=======================================  ===========  ========  =========
+
+In the scratch case 16 of the 60 first beats under the mutant reached tile 7 in
+the cycle its set became ready, each 9 cycles after the loader left ``SETTLE`` at
+the hold-off's limit, and none came earlier. All twelve bench runs and the scratch
+case passed on the mutant, with the track store's check that a set is ready at its
+first beat. A later track only makes tile 7 ready earlier against the close, so
+no stimulus can bring the first beat ahead of its set, and the mutant only moves
+some reads earlier, which the specification leaves free. We added no phase for
+it, since it would not catch the mutant.
+
+Mutant 111 inverts ``copy_ack`` in ``u_tile_6``'s ``copy_now``. Tile 6 then copies
+one cycle later and again in every cycle while its request is seen, and when a
+bind falls in that time its ``cfg_copied`` stays set after the bind. With the
+mutant applied by hand, tile 6's first copy came 9 cycles before tile 7's in all
+195 applies of the twelve runs (10 in the original), and 15 of 188 binds fell
+while tile 6 was still copying. The registers it copies cannot change meanwhile,
+because ring writes are refused until the handshake has closed. The apply waits
+for tile 7's copy, which follows tile 6's on the ring, and a packet that tile 6
+refuses is not taken by tile 7, so a flag left set in tile 6 never decides a
+bind. All twelve runs passed on the mutant with the same cycle counts as the
+original. The earlier reasoning for mutant 110 therefore holds, with the repeated
+copies added, and no stimulus was found that shows it.
+
+The monitors, the hand-applied mutants and the scratch case are not in the
+repository.
