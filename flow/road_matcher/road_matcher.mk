@@ -225,8 +225,8 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 # splits, and the slew, setup and hold margins ECO_LAST_SLEW_MARGIN (percent
 # of the limit), ECO_LAST_SETUP_MARGIN and ECO_LAST_HOLD_MARGIN (ps).
 # Run 9's ECO left one hold miss of 1.5 ps at FF in sign-off, where its own
-# two-corner session read the same -1.48 ps. Without misses it adds
-# nothing, and its route sessions then find nothing to route.
+# two-corner session read the same -1.48 ps. With every path above its
+# margins it adds nothing, and its route sessions then find nothing to route.
 # Run 9's last ECO repaired hold to 5 ps and left setup alone; flat timing
 # (make top-flat) on its result read hold 8.9 ps worse than its session on
 # three tile input paths (-3.4 ps at FF) and setup 0.4 ps short at SS on a
@@ -275,14 +275,11 @@ $(TOP_LAST_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_last
 	cat $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
 	! grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco_last/eco_status.txt
 
-# Where the ECO left no miss at all, there is nothing to mend: the last ECO
-# is not run, and sign-off reads the ECO's result.
-top-eco-last: $(TOP_ECO_RESULTS)/6_final.gds
-	if grep -q '^FAIL' $(TOP_WORK)/reports/asap7/road_matcher/eco/eco_status.txt; then \
-		$(MAKE) --no-print-directory $(TOP_LAST_RESULTS)/6_final.gds; \
-	else \
-		echo "top-eco-last: the ECO left no miss; sign-off reads the ECO's result"; \
-	fi
+# The last ECO runs whether or not the ECO's own verdict left a miss. Run
+# 17's ECO read setup +2.72 ps at SS in the flow's constraints, and sign-off
+# read -0.57 ps on an input path (hit_keep[2] to u_hit_input.events_open[2]),
+# so the margins above, not the ECO's verdict, decide what is mended.
+top-eco-last: $(TOP_LAST_RESULTS)/6_final.gds
 
 # The top that sign-off reads: the last ECO's, else the ECO's, else the flow's
 TOP_SIGNED = $(if $(wildcard $(TOP_LAST_RESULTS)/6_final.odb),$(TOP_LAST_RESULTS),$(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS)))
