@@ -58,3 +58,5 @@ top_run15_route,road_matcher,route,4048626,7,,,-60.5,,-10.3,0,0,"repaired RTL (2
 tile_run16,road_tile,signoff,53318dd,7,,4420,72.3,0,5.6,0,0,"make signoff from an empty build folder (tile on 8 threads, 14:14 to 15:02): SIGNOFF PASS road_tile 29 checks in make signoff against the recorded figures; ECO found nothing to mend; 6.734 mW (runs/run16_signoff.rst)"
 top_run16,road_matcher,signoff,55c1757,7,,6885.5,3.4,0,1.5,0,0,"top from an empty folder on 14 threads (route 23 min, 720657 um, 0 violations); ECO's first try failed its clock-pin slew at TT (a clock split by count, fixed at 55c1757) and ran again; last ECO setup +3.2 ps SS, hold +1.5 ps SS, +8.4 ps FF; signoff run --record SIGNOFF FAIL road_matcher 27 passed: port skew 57.2 ps SS, IR VSS 2.03%, a stale crossing entry (taken out); top-clock (ring_clk +56.0 ps FF) and top-flat (hold -4.5 ps SS, -27.8 ps FF shift) fail; final-sims, scan-in-proof, handoff pass (runs/run16_signoff.rst)"
 top_run16_trials,road_matcher,signoff,55c1757,7,,,,,,,,"sessions on run 16's top: bumps midway between the rails' M9 straps give VSS 1.72% (sign-off ir, was 2.03%); the ECO's port-skew step measured as sign-off does reproduces 837.9 ps and -56.9 ps; sizing the first kept ring_clk trunk stage predicts +48.2 ps (was +56.6); last ECO's hold estimate 0.76 to 1.28 times extraction (runs/run16_trials.rst)"
+tile_run17,road_tile,signoff,9a180a9,7,,4420,72.3,0,5.6,0,0,"run 16's tile database reused by its content stamps in make signoff at c586b5b; signoff run --release at 9a180a9: SIGNOFF PASS road_tile 29 checks, IR 0.32%, 6.73 mW (runs/run17_signoff.rst)"
+top_run17,road_matcher,signoff,9a180a9,7,,6827.4,-0.57,-0.57,9.2,0,0,"present RTL (24095 own cells at synthesis) from synthesis at c586b5b: 2642 hold buffers at the tree step, 303 at global route, 0 overflow, route 0 violations 716944 um; ECO setup +2.72 ps SS, hold +12.0 SS/+9.2 FF in the flow's SDC; signoff run: SIGNOFF FAIL road_matcher 27 passed, setup -0.57 ps SS (hit_keep[2]), IR VDD 1.92%, record, stale port-skew row (port skew 41.2 ps passes); top-clock ring_clk +59.8 ps FF; top-flat, final-sims, scan-in-proof, handoff pass; last ECO started, not routed when recorded (runs/run17_signoff.rst)"
