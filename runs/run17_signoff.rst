@@ -101,12 +101,16 @@ while the rows 0.54 um above and below stay at 4.4 to 4.6 mV. That row is
 the first above ``u_bank_4``'s north edge, and sign-off's current listing
 shows no M2 to M3 via of VDD between x = 106.3 and 130.1 um on any rail up
 to y = 73.17 um: the grid's M3 straps stop short over the bank's top rows,
-so this row is fed along 24 um of rail from the two ends. It holds the bank's
-clock buffer, ``clkbuf_leaf_126`` and two delay buffers of the bank tree.
-Run 16's worst point (``clkbuf_leaf_129``, 116.9, 72.9 um on VSS) lies on
-the same rows. The fix is in the power grid over the banks' edge rows (or a
-placement keep-out on rows without M3 vias), which restarts the top from its
-floorplan, and was not made in this run.
+so this row is fed along 24 um of rail from the two ends. The bank stands
+from y = 29.47 to 71.47 um. Its rows stop 1.08 um short of it
+(``MACRO_ROWS_HALO_Y``), but the bank's grid in pdn.tcl takes a halo of 2.0 um,
+inside which the top grid's M2 to M5 vias are left out, so the two VDD rails
+of the rows between 72.55 and 73.47 um get none across the bank's width. The
+row holds the bank's clock buffer, ``clkbuf_leaf_126`` and two delay buffers of
+the bank tree. Run 16's worst point (``clkbuf_leaf_129``, 116.9, 72.9 um on
+VSS) lies on the same rows. The fix is a bank grid halo no wider than the
+rows' halo (or rows kept out of the grid's halo), which restarts the top
+from its floorplan and was not made in this run.
 
 The own scripts on the ECO's result
 -----------------------------------

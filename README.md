@@ -139,12 +139,14 @@ Open. Each miss stands in [signoff/pending](signoff/pending):
   margin 10 ps, hold margin 25 ps) whatever the ECO's verdict says. Run 17's
   last ECO was started by its own target on the ECO's result; it is not part
   of the figures above ([runs/run17_signoff.rst](runs/run17_signoff.rst)).
-- IR drop on VDD, 1.92% against 1.8%, on the one cell row above
-  `u_bank_4`'s north edge. Its rail has no M2 to M3 via for 24 um, because
-  the M3 straps stop over the bank's top rows, and it holds the bank's clock
-  buffers. Run 16's worst point lay on the same rows. The fix is in the grid
-  (or a placement keep-out) over the banks' edge rows and starts the top from
-  its floorplan.
+- IR drop on VDD, 1.92% against 1.8%, on the cell row above `u_bank_4`'s
+  north edge. The bank's grid in flow/road_matcher/pdn.tcl takes a halo of
+  2.0 um, in which the top grid's M2 to M5 vias are left out, while the rows
+  stop only 1.08 um from the bank (`MACRO_ROWS_HALO_Y`). The rails of the two
+  rows in between are fed from the bank's corners over 24 um, and this one
+  holds the bank's clock buffers. Run 16's worst point lay on the same rows.
+  The fix (a grid halo no wider than the rows' halo) starts the top from its
+  floorplan.
 - `ring_clk`'s tiles at FF: the west tiles (0 to 3) are +56.7 to +59.8 ps
   from the top's ring registers against 50 ps, while the east tiles are 37 to
   45 ps early at SS. The ECO's balance sizes only the common trunk stage,
