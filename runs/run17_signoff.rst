@@ -100,8 +100,8 @@ nine instances over 1.8% all stand at y = 72.63 um between x = 115.8 and
 while the rows 0.54 um above and below stay at 4.4 to 4.6 mV. That row is
 the first above ``u_bank_4``'s north edge, and sign-off's current listing
 shows no M2 to M3 via of VDD between x = 106.3 and 130.1 um on any rail up
-to y = 73.17 um: the grid's M3 straps stop short over the bank's top rows,
-so this row is fed along 24 um of rail from the two ends. The bank stands
+to y = 73.17 um (the lowest cuts of the grid's M2 to M5 via stacks), so
+this row is fed along 24 um of rail from the two ends. The bank stands
 from y = 29.47 to 71.47 um. Its rows stop 1.08 um short of it
 (``MACRO_ROWS_HALO_Y``), but the bank's grid in pdn.tcl takes a halo of 2.0 um,
 inside which the top grid's M2 to M5 vias are left out, so the two VDD rails
