@@ -26,7 +26,8 @@ top: fill, extraction, GDS                      05:24 to 05:31  7 min
 top: ECO                                        05:31 to 06:43  72 min
 top: ``signoff run -j 8`` and own scripts       06:43 to 07:27  44 min
 tile: ``signoff run -j 3 --release``            05:31 to 06:01  30 min
-top: last ECO, made by its own target           from 07:29
+top: last ECO, made by its own target           07:29 to 09:30  121 min
+top: ``signoff run --only``, top-clock, top-flat  09:30 to 09:51  21 min
 ==============================================  ==============  ========
 
 The tile
@@ -164,15 +165,45 @@ On run 17 the last ECO was started by its own target
 The hold repair worked through 3,865 endpoints under the 25 ps margin in
 about 50 minutes and stopped at 15.3 ps at FF on
 ``u_test_control.u_done_sync.q``, a synchronizer's second stage whose input
-net repair may not buffer. It routes 26,869 nets again, 26,089 of them as
-neighbours of changed cells. When this record was written its route
-sessions were still running, so no figure of its routed result is given and
-the top's figures above are of the ECO's result.
+net repair may not buffer. It routed 26,869 nets again, 26,089 of them as neighbours of changed cells,
+clean after six sessions, and added 3,583 cells::
+
+    PASS setup_ps 9.31
+    PASS hold_ps 13.48
+    PASS route clean
+    PASS clock_nets_over_slew_typical 0
+
+The clone was moved to c975dfe (documents, pending rows and the rule
+above), and ``signoff run signoff/road_matcher.toml -j 8 --only
+slack,clocks,electrical,routing,ir --out build/signoff_last`` read the last
+ECO's result::
+
+    SIGNOFF FAIL road_matcher (not signed off): 3 passed; failed: slack; open: ir
+
+=======================  ==============  ==============
+item                     ECO             last ECO
+=======================  ==============  ==============
+setup, SS                -0.57 ps        +9.3 ps
+hold, SS                 +12.0 ps        +18.1 ps
+hold, FF                 +9.2 ps         +13.5 ps
+port skew ``clk``, SS    41.2 ps         45.9 ps
+IR drop VDD              1.92%           1.92%
+IR drop VSS              1.70%           1.69%
+flat timing, worst       +2.9 ps setup   +5.6 ps hold
+``ring_clk`` tiles, FF   +59.8 ps        +59.7 ps
+=======================  ==============  ==============
+
+``slack`` failed only on the pending row for setup, which nothing failed
+under any more, and the row is taken out. Electrical, clocks and routing
+passed. ``make top-clock`` failed as before on ``ring_clk`` at FF, and ``make
+top-flat`` passed in every mode at both corners. The full sign-off (DRC,
+LVS, bench, equivalence, gate-level runs), ``--record``, the final-netlist
+runs and the hand-off were not run on the last ECO's result in this session.
 
 Verdict
 -------
 
-Run 17's tile is signed off. Its top is not: setup -0.57 ps at SS, IR drop
-1.92% on VDD and the unrecorded figures fail sign-off, and ``make
-top-clock`` fails on ``ring_clk`` at FF. Everything else passes at both
-levels, flat timing and the final-netlist runs included.
+Run 17's tile is signed off. Its top is not: after the last ECO, IR drop on
+VDD (1.92%) fails sign-off, the recorded figures are still run 16's, and
+``make top-clock`` fails on ``ring_clk`` at FF. Setup, hold, port skew,
+slew and routing pass on the last ECO's result, and flat timing passes.

@@ -60,3 +60,4 @@ top_run16,road_matcher,signoff,55c1757,7,,6885.5,3.4,0,1.5,0,0,"top from an empt
 top_run16_trials,road_matcher,signoff,55c1757,7,,,,,,,,"sessions on run 16's top: bumps midway between the rails' M9 straps give VSS 1.72% (sign-off ir, was 2.03%); the ECO's port-skew step measured as sign-off does reproduces 837.9 ps and -56.9 ps; sizing the first kept ring_clk trunk stage predicts +48.2 ps (was +56.6); last ECO's hold estimate 0.76 to 1.28 times extraction (runs/run16_trials.rst)"
 tile_run17,road_tile,signoff,9a180a9,7,,4420,72.3,0,5.6,0,0,"run 16's tile database reused by its content stamps in make signoff at c586b5b; signoff run --release at 9a180a9: SIGNOFF PASS road_tile 29 checks, IR 0.32%, 6.73 mW (runs/run17_signoff.rst)"
 top_run17,road_matcher,signoff,9a180a9,7,,6827.4,-0.57,-0.57,9.2,0,0,"present RTL (24095 own cells at synthesis) from synthesis at c586b5b: 2642 hold buffers at the tree step, 303 at global route, 0 overflow, route 0 violations 716944 um; ECO setup +2.72 ps SS, hold +12.0 SS/+9.2 FF in the flow's SDC; signoff run: SIGNOFF FAIL road_matcher 27 passed, setup -0.57 ps SS (hit_keep[2]), IR VDD 1.92%, record, stale port-skew row (port skew 41.2 ps passes); top-clock ring_clk +59.8 ps FF; top-flat, final-sims, scan-in-proof, handoff pass; last ECO started, not routed when recorded (runs/run17_signoff.rst)"
+top_run17_last,road_matcher,eco,c975dfe,7,,,9.3,0,13.5,0,0,"last ECO on run 17's ECO result (hold margin 25 ps, setup 10 ps): 3583 cells added, 26869 nets rerouted, route clean; signoff --only slack,clocks,electrical,routing,ir: setup +9.3 ps SS, hold +18.1 SS/+13.5 FF, port skew 45.9 ps, IR VDD 1.92% (open), VSS 1.69%; top-flat passes; top-clock ring_clk +59.7 ps FF; DRC, LVS, bench, --record not run on it (runs/run17_signoff.rst)"

@@ -38,14 +38,16 @@ did not change.
 signoff` in a clean clone (tile database of run 16, whose inputs are
 unchanged; top from synthesis at c586b5b, sign-off and own scripts at
 9a180a9). The tile passes sign-off, in `make signoff` and with `--release`
-(SIGNOFF PASS road_tile, 29 checks). The top after its ECO fails sign-off on
-three items, each in [signoff/pending](signoff/pending): setup -0.57 ps at SS
-on one input path, IR drop on VDD 1.92% against 1.8% on one cell row above a
-bank, and the recorded figures, which are still run 16's. Of the own
-scripts, `make top-clock` fails (`ring_clk`'s west tiles +59.8 ps at FF
-against 50 ps); flat timing, the final-netlist simulations, the scan-input
-proof and the hand-off pass. The figures below are of run 17 unless a row
-names another run.
+(SIGNOFF PASS road_tile, 29 checks). The top's full sign-off, on its ECO's
+result, failed on setup (-0.57 ps at SS on one input path), IR drop on VDD
+(1.92% against 1.8% on one cell row above a bank) and the recorded figures,
+which are still run 16's. The last ECO then mended the setup miss: sign-off's
+slack, clocks, electrical and routing checks pass on its result, and IR drop
+on VDD stays at 1.92%. Of the own scripts, `make top-clock` fails
+(`ring_clk`'s west tiles +59.7 ps at FF against 50 ps); flat timing, the
+final-netlist simulations, the scan-input proof and the hand-off pass. The
+open items stand in [signoff/pending](signoff/pending). The figures below
+are of run 17 unless a row names another run.
 
 ## Targets and results
 
@@ -56,8 +58,13 @@ with its figure. "tile run" is `signoff run signoff/road_tile.toml
 road_tile, 29 checks). "top run" is `signoff run signoff/road_matcher.toml`
 inside `make signoff` on run 17's top after its ECO, with the bench and cases
 of 9a180a9 (SIGNOFF FAIL road_matcher, 27 passed, failed slack, ir, record and
-the stale pending row of port skew). "run 17" in the last column is the own
-script named there, on run 17's databases in the same `make signoff`.
+the stale pending row of port skew). "last ECO" is `signoff run
+signoff/road_matcher.toml --only slack,clocks,electrical,routing,ir` on the
+last ECO's result at c975dfe (slack, clocks, electrical and routing pass, IR
+open); its DRC, LVS, bench, equivalence and gate-level checks were not run.
+"run 17" in the last column is the own script named there, on run 17's
+databases in the same `make signoff`, and for top-clock and top-flat on the
+last ECO's result.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,18 +81,18 @@ script named there, on run 17's databases in the same `make signoff`.
 | mutants | 85% of 30, 70% of 20 in control | tile 28/30 and 19/20; top 29/30 and 19/20 (survivors 27 and 111, [runs/mutant_survivors.rst](runs/mutant_survivors.rst)) | tile run, top run |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 99.9% | tile run, top run |
 | RTL bench | every run passes, under 40 s | every run passes at both levels; 31.5 s of simulation in the tile run, 31.9 s in the top run | tile run, top run |
-| top setup at 1.0 GHz, SS | no negative slack | -0.57 ps in func, capture and bist on `hit_keep[2]` to `u_hit_input.events_open[2]` (miss; the ECO's own reading +2.72 ps) | top run, `signoff` slack |
-| top hold, every corner | no negative slack | +12.0 ps (SS), +9.2 ps (FF), +18.3 ps (TT), every mode | top run, `signoff` slack |
-| top slew, capacitance | Liberty and SDC limits | met at every pin, clock pins within 60 ps at TT | top run, `signoff` electrical and clocks |
-| top port skew | 50 ps on `clk` | 41.2 ps (SS), 0 of 466 port registers over | top run, `signoff` clocks |
-| top IR drop, power | 1.8% | 1.92% on VDD (miss, one cell row above `u_bank_4`), 1.70% on VSS; 144.4 mW in the workload at TT | top run, `signoff` ir and power |
+| top setup at 1.0 GHz, SS | no negative slack | +9.3 ps, every mode (after the ECO alone -0.57 ps on `hit_keep[2]` to `u_hit_input.events_open[2]`, top run) | last ECO, `signoff` slack |
+| top hold, every corner | no negative slack | +18.1 ps (SS), +13.5 ps (FF), +22.5 ps (TT), every mode | last ECO, `signoff` slack |
+| top slew, capacitance | Liberty and SDC limits | met at every pin, clock pins within 60 ps at TT | last ECO, `signoff` electrical and clocks |
+| top port skew | 50 ps on `clk` | 45.9 ps (SS, bist), 0 of 466 port registers over | last ECO, `signoff` clocks |
+| top IR drop, power | 1.8% | 1.92% on VDD (miss, one cell row above `u_bank_4`), 1.69% on VSS; 144.4 mW in the workload at TT (top run) | last ECO, `signoff` ir and power |
 | top DRC, LVS, routing | clean | routing check clean (0 router violations), DRC passes in the 336 of 1,680 windows that the deck ran, LVS passes (metal traced to the pins; the banks are black boxes) | top run, `signoff` routing, drc, lvs |
 | top's own cells | plan 24,000 synthesized, ceiling 30,000 | 24,095 synthesized, 22,281 placed without buffers and ties (`signoff` size passes) | top run, `signoff` size |
 | all cells placed | about 223,000 | 220,657 | top run, `signoff` levels |
 | top outline | rectangle at 53%, die 160,400 to 166,600 um2 | 839.21 x 197.37 um die (165,636 um2) | top run, `signoff` goals and placement |
-| top clock | tiles and banks within 50 ps of the top's mean | `clk`: tiles -37.9 to -27.8 ps (SS) and +6.7 to +15.6 ps (FF), banks -30.4 to +2.5 ps (SS); `ring_clk`'s tiles -44.6 to -2.1 ps (SS) and +26.1 to +59.8 ps (FF), tiles 0 to 3 over (miss) | run 17, `make top-clock` |
+| top clock | tiles and banks within 50 ps of the top's mean | `clk`: tiles -37.2 to -27.2 ps (SS) and +6.1 to +15.0 ps (FF), banks -31.4 to +1.0 ps (SS); `ring_clk`'s tiles -44.5 to -2.2 ps (SS) and +26.3 to +59.7 ps (FF), tiles 0 to 3 over (miss) | run 17 after the last ECO, `make top-clock` |
 | final-netlist scan, BIST and four-state runs | pass, and fail with bank and address | all pass on run 17's final netlists: 32 chains shifted through the TAP, BIST passing and reporting its planted fault at bank 5, address 77, no control output unknown after reset | run 17, `make final-sims` |
-| flat timing | no negative slack | met in every mode at both corners: setup +2.9 ps (SS), hold +5.1 ps (SS) and +5.6 ps (FF), shift hold +16.2 ps (SS) and +9.2 ps (FF); every driver annotated | run 17, `make top-flat` |
+| flat timing | no negative slack | met in every mode at both corners: setup +9.3 ps (SS), hold +12.3 ps (SS) and +5.6 ps (FF), shift hold +11.3 ps (SS) and +9.7 ps (FF); every driver annotated | run 17 after the last ECO, `make top-flat` |
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run; these
@@ -134,11 +141,12 @@ Closed in this revision:
 
 Open. Each miss stands in [signoff/pending](signoff/pending):
 
-- The top's setup at SS, -0.57 ps on one input path, after an ECO whose own
-  reading was +2.72 ps. `make top-eco-last` now runs the last ECO (setup
-  margin 10 ps, hold margin 25 ps) whatever the ECO's verdict says. Run 17's
-  last ECO was started by its own target on the ECO's result; it is not part
-  of the figures above ([runs/run17_signoff.rst](runs/run17_signoff.rst)).
+- The last ECO's result has had only sign-off's slack, clocks, electrical,
+  routing and IR checks and the own top-clock and top-flat; the full
+  sign-off, the final-netlist runs and the hand-off ran on the ECO's result.
+  `make top-eco-last` now runs the last ECO (setup margin 10 ps, hold margin
+  25 ps) after every ECO, since the ECO's own verdict passed a path that
+  sign-off read 0.57 ps short ([runs/run17_signoff.rst](runs/run17_signoff.rst)).
 - IR drop on VDD, 1.92% against 1.8%, on the cell row above `u_bank_4`'s
   north edge. The bank's grid in flow/road_matcher/pdn.tcl takes a halo of
   2.0 um, in which the top grid's M2 to M5 vias are left out, while the rows
