@@ -18,8 +18,10 @@ set ring_period 10000.0
 
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+set setup_uncertainty 30.0
+set hold_uncertainty 8.0
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk ring_clk}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -116,9 +118,14 @@ if {$tile_mode ne "shift"} {
 # The first stages take 124 ps of hold uncertainty: that skew and 12 ps to
 # spare. At the slow corner the same skew read up to 160.1 ps, and every
 # hold check there was met with 80 ps, the data paths being slower too.
+# An uncertainty set on a pin takes the place of the clock's at the checks
+# that the pin clocks, for setup and hold each, and a side that the pin's
+# command leaves out has none. So the first stages take the clocks' setup
+# uncertainty as well.
 if {$tile_mode in {shift flow}} {
     set sync_first_stages [get_pins -quiet {*_sync.meta*/CLK}]
     if {[llength $sync_first_stages]} {
+        set_clock_uncertainty -setup $setup_uncertainty $sync_first_stages
         set_clock_uncertainty -hold 124 $sync_first_stages
     }
 }
