@@ -13,6 +13,7 @@ namespace eval eco {
   variable masters
   variable signatures
   variable changed
+  variable rerouted 0
 }
 
 # Routed database with the flow's parasitics at each corner
@@ -195,6 +196,7 @@ proc eco::legalize {} {
 proc eco::reroute {} {
   variable signatures
   variable changed
+  variable rerouted
   set block [ord::get_db_block]
   set neighbours [dict create]
   set reach 0.0

@@ -14,7 +14,16 @@ eco::start
 eco::repair
 eco::legalize
 eco::reroute
-eco::route tile
+# With no net to route again, the wires stand as the flow's route left
+# them, clean. Read back from the routed database, the router recomputes
+# the pins' access and can stop on a pin that the flow's route reached
+# (DRT-1231, on a scan flop's SE pin of the tile at 7ed06af, where the ECO
+# had changed nothing).
+if {$::eco::rerouted > 0} {
+  eco::route tile
+} else {
+  eco::note "no net rerouted, so no detailed route: the flow's routing stands"
+}
 eco::finish
 close $::eco::report
 
