@@ -64,3 +64,4 @@ top_run17_last,road_matcher,eco,c975dfe,7,,,9.3,0,13.5,0,0,"last ECO on run 17's
 tile_run18,road_tile,signoff,d518825,7,,4420,72.3,0,5.6,0,0,"run 17's tile database reused by its content stamps; signoff run -j 3 --record with the bench of the position-record repair: SIGNOFF PASS road_tile 28 checks; power 6.36 mW in the workload (was 6.73 mW, bench bring-up now pulses bist_mode) (runs/run18_signoff.rst)"
 top_run18,road_matcher,eco,733135e,7,,,6.66,0,-2.35,0,0,"RTL of 976fd2c (24149 own cells at synthesis), bank grid halo 1.0 um, branch-buffer clock balance: tree step 4289 hold buffers, global route 692, 0 overflow, route 0 violations 718984 um; ECO at 10 threads (a 14-thread ECO route was killed past 46 GB): 3277 cells added, 19448 nets rerouted, clean in 5 sessions; setup +6.66 ps SS, hold +25.5 SS/-2.35 FF in the flow's SDC (runs/run18_signoff.rst)"
 top_run18_last,road_matcher,eco,c455c32,7,,,-8.1,-20.0,17.1,0,792,"last ECO: hold repair to +18.47 ps FF took setup to +0.44 ps SS (no setup margin on repair_timing -hold); 4066 cells added, 24672 nets rerouted; net30376 kept one M3 spacing violation to a VDD strap through 14 route sessions; finish setup -8.23 ps SS, 7 slew pins, make top-eco-last fails; signoff --only: setup -8.1 ps SS (hit_valid to u_hit_input.events_open[1]), routing 791 corner-spacing plus 1 spacing violation, ir VDD 0.96% VSS 1.02% (passes), clocks pass; top-clock passes (runs/run18_signoff.rst)"
+tile_run19,road_tile,signoff,cabec2a,7,29939,4424,75.0,0,6.1,0,0,"tile rebuilt from an empty build folder at 7ed06af (synchronizer first stages given setup uncertainty), 8 threads; layout parts from run 16's at global placement; ECO changed nothing and, from cabec2a, routes only rerouted nets; signoff run -j 8 --record: SIGNOFF PASS road_tile 28 checks, 6.41 mW, IR 0.31% (runs/run19_tile.rst)"

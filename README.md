@@ -34,13 +34,20 @@ low during or just ahead of a core reset used to clear them and let the rest of
 a cut event pair 256 events apart; the bring-up now sets them with a
 `bist_mode` pulse through the TAP (doc/integration.rst, Reset and bring-up). The shift mode of both levels leaves `scan_en` free, so that
 sign-off times the enable tree against the 10 ns shift period. The tile's RTL
-did not change.
+did not change. The tile's constraints now give the first stages of its two
+configuration synchronizers the clocks' 30 ps setup uncertainty beside
+their 124 ps of hold uncertainty, where a pin setting of hold alone had left
+those setup checks with none (constraints/road_tile/tile.sdc).
 
-**The present design is not signed off.** Run 18
-([runs/run18_signoff.rst](runs/run18_signoff.rst)) lays out the present RTL
-with `make signoff` in a clean clone at 733135e (tile database of run 17,
-whose inputs are unchanged). The tile passes sign-off (`signoff run
---record` with the present bench: SIGNOFF PASS road_tile, 28 checks). The
+**The present design is not signed off.** Run 19
+([runs/run19_tile.rst](runs/run19_tile.rst)) rebuilt the tile from an empty
+build folder with the present constraints, and the tile passes sign-off
+(`signoff run --record`: SIGNOFF PASS road_tile, 28 checks). Its layout
+differs from run 16's tile from global placement on, and no top has been
+laid out with it. Run 18
+([runs/run18_signoff.rst](runs/run18_signoff.rst)) laid out the present RTL
+with `make signoff` in a clean clone at 733135e, with run 16's tile (laid
+out under the constraints before the setup uncertainty above). The
 top's ECO ended with hold -2.35 ps at FF in the flow's constraints, and its
 last ECO failed: one net kept a spacing violation against a VDD strap
 through all its route sessions, and setup came out at -8.2 ps at SS. On
@@ -60,8 +67,7 @@ rows below are of run 17 unless a row names run 18.
 Figures are from the run named beside them; the run records are in
 [runs/](runs/), and every open item stands in [signoff/pending](signoff/pending)
 with its figure. "tile run" is `signoff run signoff/road_tile.toml --record`
-on run 18's tile (run 16's database) at d518825 (SIGNOFF PASS road_tile, 28
-checks). "top run" is `signoff run signoff/road_matcher.toml` inside `make
+on run 19's tile at cabec2a (SIGNOFF PASS road_tile, 28 checks). "top run" is `signoff run signoff/road_matcher.toml` inside `make
 signoff` on run 17's top after its ECO, with the bench and cases of 9a180a9,
 on the RTL before 976fd2c. "last ECO" is the same command with `--only
 slack,clocks,electrical,routing,ir` on run 17's last ECO's result at c975dfe.
@@ -74,13 +80,13 @@ databases unless the row names run 18.
 |---|---|---|---|
 | event interval, full occupancy | at most 200 cycles | 194 cycles | tile run and top run, bench `test=workload` |
 | latency, last hit read to first candidate | at most 24 cycles | 18 cycles; the RTL asserts the bound in every run | tile run and top run, bench, `latency_bound` assertion |
-| tile setup at 1.0 GHz, every mode, SS | no negative slack | +72.3 ps | tile run, `signoff` slack |
-| tile hold, every mode and corner | no negative slack | +5.6 ps (FF) | tile run |
+| tile setup at 1.0 GHz, every mode, SS | no negative slack | +75.0 ps | tile run, `signoff` slack |
+| tile hold, every mode and corner | no negative slack | +6.1 ps (FF) | tile run |
 | tile slew, capacitance | Liberty and SDC limits | met at every pin | tile run, `signoff` electrical |
 | tile cells | plan 26,000, ceiling 52,000 | 26,320 synthesized | tile run, `signoff` size |
 | tile outline | 2:1 at 52%, die 8,630 to 8,970 um2 | 132.84 x 66.42 um die (8,823 um2) | tile run, `signoff` goals |
-| tile clock | port registers near the mean | port skew 15.6 ps (SS) against 50 ps | tile run, `signoff` clocks |
-| tile IR drop, power | 0.6% | 0.32% (VDD, run 17), 6.36 mW in the workload | tile run, `signoff` ir and power |
+| tile clock | port registers near the mean | port skew 12.1 ps (SS) against 50 ps | tile run, `signoff` clocks |
+| tile IR drop, power | 0.6% | 0.31% (VDD), 6.41 mW in the workload | tile run, `signoff` ir and power |
 | tile DRC, LVS, routing | clean | DRC passes in the 36 of 98 windows that the deck ran, LVS (metal traced to the pins) and routing clean | tile run |
 | mutants | 85% of 30, 70% of 20 in control | tile 28/30 and 19/20; top 29/30 and 19/20 (survivors 27 and 111, [runs/mutant_survivors.rst](runs/mutant_survivors.rst)) | tile run; top: `.ci/run` at c455c32 |
 | coverage | 90% of lines and branches | every line and branch passes sign-off's 90% at both levels (top 99.9% and 99.7%) | tile run; top: `.ci/run` at c455c32 |
@@ -100,7 +106,9 @@ databases unless the row names run 18.
 
 The rows below are written by `make figures` from the project's own scripts
 (`scripts/figures.py`, `scripts/readme_figures.py`), each with its run; these
-are of run 17's databases after its ECO. The top core clock row reads
+are of run 17's databases after its ECO; run 19's tile rows, from `make
+tile-figures` at cabec2a, are in [runs/run19_tile.rst](runs/run19_tile.rst).
+The top core clock row reads
 "(miss)" because `make top-clock` fails on `ring_clk`, which the row does
 not print.
 
@@ -122,6 +130,13 @@ not print.
 
 Closed in this revision:
 
+- The tile's synchronizer first stages carry setup uncertainty again
+  (`road_tile:sdc:uncertainty/shift`): their pins now take the clocks'
+  30 ps for setup with the 124 ps for hold, in shift and in the flow's
+  mode. The tile rebuilt with it passes sign-off (run 19). The tile's ECO
+  now runs no detailed route when it reroutes no net, since on run 19's
+  tile, with nothing changed, the router stopped on a pin it had reached
+  in the flow (DRT-1231).
 - IR drop at the top: the bank grid's halo is now 1.0 um, under the rows'
   1.08 um, and the rows beside the banks keep their M2 to M5 vias. On run
   18's last ECO result sign-off reads VDD 0.96% and VSS 1.02% (run 17:
@@ -129,7 +144,8 @@ Closed in this revision:
 - The tiles' clocks at the top: the ECO's balance sizes each side's branch
   buffer with the common delay stages, and `make top-clock` passes on run 18
   (`ring_clk`'s tiles +41.5 to +49.3 ps at FF; run 17: +59.7 ps).
-- The tile passes sign-off with the present bench (run 18, `--record`).
+- The tile passes sign-off with the present bench (run 18, `--record`, and
+  run 19 on the rebuilt tile).
 - Release 1.0 (run 12, at cae3238) and run 13 (40756ff): `make signoff`
   passes with SIGNOFF PASS at both levels and every own script, on the RTL
   before the repairs.
@@ -180,8 +196,9 @@ Open. Each miss stands in [signoff/pending](signoff/pending):
   bind fault confined to that tile cannot show; only the snapshot offsets 13 to
   22 ns separate a capture that moves from one that stays; the apply after a
   broadcast is tested with address 0x04 only.
-- A from-scratch `make signoff` in one go, tile included, has not been made
-  since run 16. Run 17 reused run 16's tile by its content stamps.
+- A from-scratch `make signoff` in one go has not been made since run 16.
+  The tile was rebuilt from an empty folder in run 19, alone; the top has
+  not been laid out with that tile, and run 18's top holds run 16's tile.
 - Global route's estimate puts the register clock pins 38 ps (FF) to 59 ps
   (SS) later than the extraction, by different amounts on different
   branches (runs/top_run11.rst), so the routed top loses hold that global
