@@ -111,3 +111,12 @@ its report step), scaled with ``convert final_all.webp.png -alpha off
 -resize 900x -colors 64 -strip``. The cells fill the north half and the
 middle of the core; the south-west and south-east corners hold only fill
 and the power grid.
+
+Release bars
+------------
+
+``signoff run signoff/road_tile.toml -j 6 --release --out
+build/signoff_release/road_tile`` at 7f6d73a on the same tile, beside a CI
+run, 21:46 to 22:26: ``SIGNOFF PASS road_tile: 29 passed; not applicable:
+macros, antenna, rebuilt, levels, faults``. Its record check compared 17
+figures with runs/signoff.csv and passed.

@@ -42,7 +42,8 @@ those setup checks with none (constraints/road_tile/tile.sdc).
 **The present design is not signed off.** Run 19
 ([runs/run19_tile.rst](runs/run19_tile.rst)) rebuilt the tile from an empty
 build folder with the present constraints, and the tile passes sign-off
-(`signoff run --record`: SIGNOFF PASS road_tile, 28 checks). Its layout
+(`signoff run --record`: SIGNOFF PASS road_tile, 28 checks) and the release
+bars (`signoff run --release`: SIGNOFF PASS road_tile, 29 checks). Its layout
 differs from run 16's tile from global placement on, and no top has been
 laid out with it. Run 18
 ([runs/run18_signoff.rst](runs/run18_signoff.rst)) laid out the present RTL
@@ -133,7 +134,8 @@ Closed in this revision:
 - The tile's synchronizer first stages carry setup uncertainty again
   (`road_tile:sdc:uncertainty/shift`): their pins now take the clocks'
   30 ps for setup with the 124 ps for hold, in shift and in the flow's
-  mode. The tile rebuilt with it passes sign-off (run 19). The tile's ECO
+  mode. The tile rebuilt with it passes sign-off, `--record` and
+  `--release` (run 19). The tile's ECO
   now runs no detailed route when it reroutes no net, since on run 19's
   tile, with nothing changed, the router stopped on a pin it had reached
   in the flow (DRT-1231).
