@@ -17,8 +17,7 @@ eco::reroute
 # With no net to route again, the wires stand as the flow's route left
 # them, clean. Read back from the routed database, the router recomputes
 # the pins' access and can stop on a pin that the flow's route reached
-# (DRT-1231, on a scan flop's SE pin of the tile at 7ed06af, where the ECO
-# had changed nothing).
+# (DRT-1231).
 if {$::eco::rerouted > 0} {
   eco::route tile
 } else {

@@ -34,10 +34,10 @@ low during or just ahead of a core reset used to clear them and let the rest of
 a cut event pair 256 events apart; the bring-up now sets them with a
 `bist_mode` pulse through the TAP (doc/integration.rst, Reset and bring-up). The shift mode of both levels leaves `scan_en` free, so that
 sign-off times the enable tree against the 10 ns shift period. The tile's RTL
-did not change. The tile's constraints now give the first stages of its two
+did not change. The tile's constraints give the first stages of its two
 configuration synchronizers the clocks' 30 ps setup uncertainty beside
-their 124 ps of hold uncertainty, where a pin setting of hold alone had left
-those setup checks with none (constraints/road_tile/tile.sdc).
+their 124 ps of hold uncertainty at their clock pins
+(constraints/road_tile/tile.sdc).
 
 **The present design is not signed off.** Run 19
 ([runs/run19_tile.rst](runs/run19_tile.rst)) rebuilt the tile from an empty
@@ -131,14 +131,11 @@ not print.
 
 Closed in this revision:
 
-- The tile's synchronizer first stages carry setup uncertainty again
-  (`road_tile:sdc:uncertainty/shift`): their pins now take the clocks'
-  30 ps for setup with the 124 ps for hold, in shift and in the flow's
-  mode. The tile rebuilt with it passes sign-off, `--record` and
-  `--release` (run 19). The tile's ECO
-  now runs no detailed route when it reroutes no net, since on run 19's
-  tile, with nothing changed, the router stopped on a pin it had reached
-  in the flow (DRT-1231).
+- `road_tile:sdc:uncertainty/shift`: the clock pins of the tile's
+  synchronizer first stages take the clocks' 30 ps for setup with their
+  124 ps for hold, in shift and in the flow's mode, and the tile built
+  with it passes sign-off, `--record` and `--release` (run 19). The
+  tile's ECO runs the detailed route only when it has rerouted a net.
 - IR drop at the top: the bank grid's halo is now 1.0 um, under the rows'
   1.08 um, and the rows beside the banks keep their M2 to M5 vias. On run
   18's last ECO result sign-off reads VDD 0.96% and VSS 1.02% (run 17:
